@@ -89,3 +89,9 @@ output_pct = [0, 50]
 figure = "ingest_beats_per_cycle"
 value = "bench_ingest_beats / bench_ingest_cycles"
 min = 1.0
+
+# Outline at RTL freeze: 1.6:1, long side east-west, 63% starting utilization
+# of the frozen netlist with its scan flops and macros (222.9 x 139.3 um).
+[[goal]]
+figure = "die_area_um2"
+max = 31100
