@@ -84,3 +84,125 @@ buffer and the clock tree outside the units do not. The miss stays in
 ``signoff/pending``. The same check on the synthesized netlist, without
 parasitics, had read 35.4% for quarter load and 3.4% for idle; the routed
 netlist adds the clock tree, the repair and hold buffers and the wire loads.
+
+Power by cell group
+-------------------
+
+Before any change for the quarter-load miss, the same three dumps were split
+by cell group (``make power-split`` after ``make power-workloads
+POWER_KEEP_DUMPS=1``; routed netlist of commit ``2a88d5e`` with its
+parasitics, TT). Clock buffers are counted under the gate above them, flops by
+the kind of clock that they get, and hold buffers by the unit whose paths they
+fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell group
+     - Cells
+     - Full load (mW)
+     - Quarter load (mW)
+     - Idle (mW)
+   * - clock buffers on the free clock
+     - 384
+     - 4.17
+     - 4.17
+     - 4.17
+   * - clock buffers behind a root gate
+     - 557
+     - 7.06
+     - 6.20
+     - 0.00
+   * - clock buffers behind a leaf gate
+     - 74
+     - 0.34
+     - 0.14
+     - 0.02
+   * - flops behind a root gate
+     - 3,396
+     - 7.01
+     - 5.05
+     - 0.00
+   * - flops behind a leaf gate
+     - 8,900
+     - 21.75
+     - 6.07
+     - 0.16
+   * - flops on the free clock
+     - 582
+     - 0.98
+     - 1.03
+     - 0.91
+   * - root and macro clock gates
+     - 40
+     - 0.78
+     - 0.29
+     - 0.01
+   * - leaf clock gates
+     - 1,321
+     - 6.62
+     - 2.97
+     - 0.40
+   * - hold buffers
+     - 4,301
+     - 1.00
+     - 0.31
+     - 0.00
+   * - repair buffers
+     - 8,607
+     - 14.79
+     - 4.04
+     - 0.02
+   * - other unit logic
+     - 49,717
+     - 16.45
+     - 4.59
+     - 0.05
+   * - total
+     - 77,879
+     - 80.95
+     - 34.84
+     - 5.73
+
+Hold buffers are not the cause: their 4,301 cells draw 0.31 mW at quarter
+load (ingest 793 cells, reorder buffer 726, through bus 666, near match 415,
+lanes and scan 409, sketch 375, far match 227). What does not scale is
+everything behind the root gates, and that splits by gate as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Root gate
+     - Buffers, flops behind it
+     - Full load (mW)
+     - Quarter load (mW)
+   * - lanes (``u_entropy.u_root_gate``)
+     - 255, 1,850
+     - 6.63
+     - 6.32
+   * - near match
+     - 89, none (506 leaf gates)
+     - 1.87
+     - 1.87
+   * - reorder buffer
+     - 52, 352
+     - 1.51
+     - 1.52
+   * - far match
+     - 25, 26
+     - 0.47
+     - 0.47
+   * - scan
+     - 90, 1,140
+     - 3.55
+     - 1.05
+
+The lane, near, reorder-buffer and far gates are open in every cycle at
+quarter load. Their enables are the units' pending work, the OR of every
+pipeline stage's valid, and with a beat every fourth cycle and four or more
+stages some stage is always valid. The 1,850 lane flops behind the lane gate
+load on every edge, with no enable of their own, so synthesis gave them no
+leaf gates. In the reorder buffer, the 320 per-entry flags sit directly behind
+its gate, which stays open while any entry is in use, and the fingerprint and
+reply capture registers load in every cycle that their ready is high. The scan
+gate does close between chunks.

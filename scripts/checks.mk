@@ -4,7 +4,7 @@ CHECKS_DIR ?= $(BUILD)/checks
 SIMULATE   ?= tools/simulate.sh
 PYTHON     ?= python3
 
-.PHONY: checks xcheck scan-shift slvt power-workloads
+.PHONY: checks xcheck scan-shift slvt power-workloads power-split
 
 checks: xcheck scan-shift slvt power-workloads
 
@@ -76,6 +76,18 @@ power-workloads: $(CELL_MODELS)/models.stamp
 	  $(SIMULATE) --gates dcr_power_tb $(POWER_DIR)/files.f +test=$$run +vcd=$(POWER_DIR)/$$run.vcd \
 	    > $(POWER_DIR)/$$run.log 2>&1 || { echo "power: FAIL the $$run run (log $(POWER_DIR)/$$run.log)"; exit 1; }; \
 	done
+	@cp $(POWER_SPEF) $(POWER_DIR)/netlist.spef 2>/dev/null || true
 	@$(PYTHON) scripts/power.py --netlist $(POWER_DIR)/netlist.v --source $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
 	  --sdc $(POWER_SDC) $(POWER_LIBS:%=--lib %) --runs $(POWER_DIR) --out $(POWER_DIR)/report
-	@rm -f $(POWER_DIR)/*.vcd
+	@$(if $(POWER_KEEP_DUMPS),true,rm -f $(POWER_DIR)/*.vcd)
+
+# POWER BY CELL GROUP
+# Splits the standard-cell power of the three runs by cell group and unit: clock buffers by the gate above
+# them, flops by the kind of clock that they get, hold buffers by the unit whose paths they fix. It reads
+# the dumps that power-workloads keeps with POWER_KEEP_DUMPS=1, or that a failed power check leaves.
+POWER_KEEP_DUMPS ?=
+
+power-split:
+	@test -s $(POWER_DIR)/netlist.v -a -s $(POWER_DIR)/netlist.spef || { echo "power split: FAIL no routed netlist with parasitics in $(POWER_DIR)"; exit 1; }
+	@$(PYTHON) scripts/power_split.py --netlist $(POWER_DIR)/netlist.v --spef $(POWER_DIR)/netlist.spef \
+	  --sdc $(POWER_SDC) $(POWER_LIBS:%=--lib %) --runs $(POWER_DIR) --out $(POWER_DIR)/split
