@@ -144,74 +144,237 @@ Two copies
 Clocks
 ------
 
-The block has three clocks, and no phase or frequency relation between them is
-assumed.
+The block has three clocks. They are asynchronous to each other, and the block
+assumes no phase or frequency relation between them. All crossings between
+them are inside the block, behind two-flop synchronisers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 18 52
+
+   * - Clock
+     - Function and BIST
+     - Scan shift
+     - Source
+   * - ``clk``
+     - 680 ps (1.47 GHz)
+     - 4.0 ns (250 MHz)
+     - the ingest pipe's core clock, shared with the chunker, hash engine,
+       index engine, descriptor receiver and compression engines
+   * - ``hclk``
+     - 2,724 ps (367 MHz)
+     - 4.0 ns (250 MHz)
+     - the AHB-Lite fabric clock
+   * - ``tck``
+     - 20 ns (50 MHz)
+     - 20 ns (50 MHz)
+     - the test host, through the chip's TAP chain
+
+The neighbours on the core ports must run on the same ``clk`` as the block,
+because those ports are timed synchronously with the budgets under Port
+timing. A controller that makes ``hclk`` by dividing a faster clock must still
+deliver it as a separate clock at the pin. In scan shift the chip drives
+``clk`` and ``hclk`` at 4.0 ns with ``test_mode`` and ``scan_en`` high, and
+``tck`` keeps its 20 ns.
+
+The port budgets are counted from the mean arrival of the clock at the block's
+port registers, not from the pin. They assume that the neighbours' port
+registers see the same edge at the same time. The controller's clock tree must
+therefore balance the neighbours to the block's insertion delay. The third
+sign-off run measured these arrivals, from the pin, in the functional mode.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Frequency
-     - Ports timed on it
+     - Port registers
+     - Mean arrival SS / TT / FF (ps)
+     - Port skew at SS (ps)
    * - ``clk``
-     - 1.47 GHz (680 ps)
-     - ingest, fingerprint, descriptor, index, through bus, scan
+     - 2,309
+     - 311.8 / 226.0 / 177.4
+     - 20.5
    * - ``hclk``
-     - 367 MHz (2,724 ps)
-     - AHB-Lite, ``hresetn`` release
+     - 244
+     - 234.2 / 171.1 / 135.6
+     - 20.4
    * - ``tck``
-     - 50 MHz (20 ns)
-     - TAP
-
-The chunker, hash engine, index engine, descriptor receiver and compression
-engines must run on the same ``clk`` as the block, with the port budgets of the
-specification. Each port is timed against the clock delivered at the block's
-boundary. If the controller makes ``hclk`` by dividing a faster clock, it
-must still deliver ``hclk`` itself at the boundary, and the block treats it as
-asynchronous to ``clk``.
-
-The block's ``clk`` tree is rooted at the die centre. The ``clk`` pin is on
-the south edge in the middle of the through-bus output pins, below the die
-centre.
+     - 8
+     - 172.7 / 126.3 / 100.1
+     - 1.1
 
 Resets
 ------
 
-``rst_n`` is the reset of the whole ingest pipe. The chunker and the hash engine
-must reset with it and restart with it, so that the first beat after the reset
-starts a chunk and the first fingerprint after the reset belongs to that chunk.
-A chunker that kept sending the rest of a chunk would have its remaining beats
-taken as a new chunk. ``rst_n`` may assert asynchronously. ``clk`` must run
-during the reset, and the core needs ``hclk`` running and ``hresetn`` released
-to start again, because it waits for its configuration from the register file.
+Each reset is active low and may assert asynchronously. A reset of one domain
+alone does the following.
 
-The index engine is not assumed to restart with ``rst_n``. It must implement the
-flush handshake. After it sees ``idx_flush_req`` rise, it returns a reply to
-each request that it accepted before, then raises ``idx_flush_ack``, and it
-lowers ``idx_flush_ack`` after ``idx_flush_req`` falls. Replies to requests
-from before the reset are dropped by the block and counted as stale. The engine
-must also accept that a request presented but not taken when the core reset
-takes effect is withdrawn, and must return one reply, with the request's tag,
-for each request that it does take.
+.. list-table::
+   :header-rows: 1
+   :widths: 11 19 40 30
 
-The descriptor receiver may keep running through a core reset. The chunks
-accepted before the reset whose descriptors it has not received will get none.
-On a descriptor with the restart bit, the receiver must drop or replay each of
-those chunks. The restart descriptor belongs to the first chunk after the
-reset, whose sequence number is 0. A descriptor presented but not taken when
-the reset takes effect is withdrawn.
+   * - Reset
+     - Release
+     - Clears or restarts
+     - Leaves alone
+   * - ``rst_n``
+     - through a two-flop synchroniser on ``clk``, which must run
+     - All chunks, fingerprints, descriptors and index requests in flight are
+       dropped. Histograms, position tables and sketch are cleared (256
+       cycles). The sequence number restarts at 0, the counters clear, and a
+       running MBIST stops with its status cleared. The register file resends
+       the thresholds and a flipped epoch.
+     - through bus, register values, snapshot registers, TAP
+   * - ``hresetn``
+     - synchronous to ``hclk``, within the AHB-Lite input budget
+     - All registers return to their reset values, the snapshot and the
+       register file's epoch included. The default thresholds are sent to the
+       core.
+     - core traffic, the core's epoch, counters, through bus, MBIST, TAP
+   * - ``trst_n``
+     - directly, with TMS high
+     - The TAP goes to Test-Logic-Reset with IDCODE selected, and its MBIST
+       start and ``tdo`` flops clear.
+     - everything else, a running MBIST included
 
-``hresetn`` may assert asynchronously, but it must be released synchronously
-to ``hclk`` within the AHB input budget (50% of the period), because the
-address-phase capture flops use its level at the first edge after release. The
-fabric may start a transfer in the very first cycle after the release. The
-fabric master must drive IDLE while ``hresetn`` is low.
+The core restarts after ``rst_n`` only once ``hclk`` runs and ``hresetn`` is
+released, because it waits for its configuration from the register file. The
+interfaces add these rules, detailed in the interface document (section
+"Resets at the ports").
 
-``trst_n`` clears the TAP directly, so TMS must be high while ``trst_n`` rises.
-Then the TAP stays in Test-Logic-Reset at the following ``tck`` edges,
-whatever the timing of the release against ``tck``. ``trst_n`` should be
-asserted at power-up, or the host must clock five ``tck`` edges with TMS high
-before its first scan.
+* ``rst_n`` is the reset of the whole ingest pipe. The chunker and the hash
+  engine reset and restart with it, so that the first beat afterwards starts
+  chunk 0 and the first fingerprint belongs to that chunk. A chunker that kept
+  sending the rest of a chunk would have those beats taken as a new chunk.
+* After ``rst_n`` falls, transfers can still complete at the first two ``clk``
+  edges. From the third edge the readies and the block's valids are low, and
+  ``idx_flush_req`` is high from the fourth. The readies rise no earlier than
+  260 ``clk`` cycles after ``rst_n`` rises.
+* The descriptor receiver may keep running through a core reset. Chunks
+  accepted before the reset whose descriptors it has not received will get
+  none. The first descriptor afterwards carries the restart bit (bit 2) and
+  sequence number 0, and on it the receiver must drop or replay those chunks.
+  A descriptor presented but not taken when the reset takes effect is
+  withdrawn.
+* The index engine is not assumed to reset with ``rst_n``, and it must follow
+  the flush handshake after each core reset:
+
+  1. The block raises ``idx_flush_req`` while the core is in reset.
+  2. The engine returns a reply for each request it accepted before
+     ``idx_flush_req`` rose, then raises ``idx_flush_ack``.
+  3. The block, out of reset, lowers ``idx_flush_req`` on seeing
+     ``idx_flush_ack`` high.
+  4. The engine lowers ``idx_flush_ack`` on seeing ``idx_flush_req`` low, and
+     the block sends no request until it sees ``idx_flush_ack`` low.
+
+  Replies returned while the handshake is open are taken, dropped and counted
+  in STALE_RSP. A request presented but not taken when the reset takes effect
+  is withdrawn, and the engine returns one reply, with the request's tag, for
+  each request that it does take.
+* ``hresetn`` must be released on an ``hclk`` edge within the AHB-Lite input
+  budget (1,362 ps), because the address-phase flops use its level as a
+  synchronous clear at the first edge after the release. The fabric may start
+  a transfer in the first cycle after the release, and the master must drive
+  IDLE while ``hresetn`` is low.
+* ``trst_n`` clears the TAP directly, and TMS must be high while ``trst_n``
+  rises. The TAP then stays in Test-Logic-Reset whatever the timing of the
+  release against ``tck``. The chip should assert ``trst_n`` at power-up, or
+  the test host must clock five ``tck`` edges with TMS high before its first
+  scan.
+* The through bus has no reset and keeps moving through all resets of the
+  block. ``thru_in_valid`` must be driven to a known level from power-up,
+  because ``thru_out_valid`` has no reset and follows it two edges later.
+* ``test_mode`` is 0 in functional use and in MBIST. In test mode ``rst_n`` and
+  ``hresetn`` bypass their synchronisers and act straight from the pins.
+
+Port timing
+-----------
+
+The constraints give each interface a budget outside the block, counted from
+the mean clock arrival at the port registers (see Clocks). Minimum delays are 0
+at all ports. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs drive
+3 fF. The setup uncertainty is 20 ps and the hold uncertainty 8 ps on all
+clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 8 16 16
+
+   * - Interface
+     - Inputs / outputs
+     - Clock
+     - Input delay, max (ps)
+     - Output delay, max (ps)
+   * - ingest, fingerprint
+     - ``ing_tdata``, ``ing_tvalid``, ``ing_tuser``, ``fp_data``,
+       ``fp_valid`` / ``ing_tready``, ``fp_ready``
+     - ``clk``
+     - 270
+     - 270
+   * - descriptor
+     - ``desc_ready`` / ``desc_data``, ``desc_valid``
+     - ``clk``
+     - 305
+     - 305
+   * - index
+     - ``idx_req_ready``, ``idx_rsp_valid``, ``idx_rsp_tag``,
+       ``idx_rsp_hit``, ``idx_rsp_ref``, ``idx_flush_ack`` /
+       ``idx_req_valid``, ``idx_req_tag``, ``idx_req_fp``, ``idx_rsp_ready``,
+       ``idx_flush_req``
+     - ``clk``
+     - 370
+     - 370
+   * - through bus
+     - ``thru_in_valid``, ``thru_in_data`` / ``thru_out_valid``,
+       ``thru_out_data``
+     - ``clk``
+     - 340
+     - 340
+   * - AHB-Lite
+     - all ``ahb_*`` inputs and ``hresetn`` / ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_hrdata``
+     - ``hclk``
+     - 1,362 (50%)
+     - 1,362 (50%)
+   * - TAP
+     - ``tms``, ``tdi`` / ``tdo``, launched on the falling edge
+     - ``tck``
+     - 4,000
+     - 4,000
+   * - scan, chains 0 to 14
+     - ``scan_in[14:0]`` / ``scan_out[14:0]``
+     - ``clk``
+     - 170 (func, BIST), 1,000 (shift)
+     - 170 (func, BIST), 1,000 (shift)
+   * - scan, chain 15
+     - ``scan_in[15]`` / ``scan_out[15]``
+     - ``hclk``
+     - 681 (func, BIST), 1,000 (shift)
+     - 681 (func, BIST), 1,000 (shift)
+
+The scan ports keep a quarter of their clock's period in all modes, so that no
+path through them is left untimed. In shift mode the functional ports are not
+timed, and ``hresetn`` keeps half of the 4.0 ns ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Input
+     - Constraint
+   * - ``rst_n``
+     - at most one ``clk`` period from the pin to the reset synchroniser, no
+       hold check
+   * - ``hresetn``
+     - at most one ``hclk`` period from the pin to the synchroniser's clear,
+       no removal check, besides its bus input budget
+   * - ``trst_n``
+     - at most one ``tck`` period (20 ns) from the pin to the TAP clears, no
+       hold check
+   * - ``test_mode``
+     - static, 0 in func and BIST and 1 in shift
+   * - ``scan_en``
+     - constant in each mode, 0 in func and BIST and 1 in shift
 
 Power
 -----
