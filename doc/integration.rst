@@ -379,15 +379,150 @@ timed, and ``hresetn`` keeps half of the 4.0 ns ``hclk``.
 Power
 -----
 
-The block is fed from bumps at a 50 um pitch in a VDD and VSS checkerboard,
-landing directly on the block's M9 straps. The bump lattice is fixed by the
-block's floorplan (guymon-dcr specification, section Floorplan), and the controller must place its
-bumps on those coordinates. With no controller grid between bump and block,
-the block takes the whole IR limit of 2.4% at full-load power. If the
-controller puts a grid in series, the limit must be shared between
-the two levels.
+The block has no power ring and no pads. Its supply pins are its M9 straps,
+which carry power only, and the bumps land on them directly. Signals use M1 to
+M7.
 
-M8 and M9 carry power only. The block's signals use M1 to M7.
+Bumps and straps
+~~~~~~~~~~~~~~~~
+
+The bumps are on a 50 um square pitch with VDD and VSS in a checkerboard, so
+each rail sits on a 70.7 um diagonal lattice. The block fixes the lattice,
+and the chip must place its bumps on these coordinates. Columns are at
+x = 11.456 + 50i um, centred on the die, and rows at y = 16.16 + 50j um, so
+that one row runs over the middle of the histogram macro row, which has the
+densest power. That puts 15 bumps over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, y (um)
+     - VDD bumps, x (um)
+     - VSS bumps, x (um)
+   * - 116.16
+     - 11.456, 111.456, 211.456
+     - 61.456, 161.456
+   * - 66.16
+     - 61.456, 161.456
+     - 11.456, 111.456, 211.456
+   * - 16.16
+     - 11.456, 111.456, 211.456
+     - 61.456, 161.456
+
+M8 and M9 are the top of the block's grid, and the bumps land on M9. Offsets
+are the power-grid settings, measured from the core's lower-left corner at
+(2.16, 2.16) um to the centre of the first strap. Centres and extents are read
+from the routed DEF of run10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 17 14 36 26
+
+   * - Layer
+     - Straps
+     - Pitch, offset (um)
+     - Centres (um)
+     - Extent (um)
+   * - M8
+     - horizontal, 2.0 um wide, VSS and VDD alternating with 1.0 um gaps
+     - 6.0 per rail, 0.5
+     - VSS at y = 2.66 + 6k (k = 0 to 22), VDD at y = 5.66 + 6k (k = 0 to
+       21)
+     - VSS x 4.716 to 215.604, VDD x 7.416 to 220.456
+   * - M9
+     - vertical, 2.0 um wide, in VDD and VSS pairs 2.0 um apart, one pair
+       centred on each bump column and four between
+     - 10.0 per pair (a fifth of the bump pitch), 7.296
+     - VDD at x = 9.456 + 10k (k = 0 to 21), VSS at x = 13.456 + 10k (k = 0
+       to 20)
+     - VDD y 2.151 to 137.169, VSS y 1.660 to 137.169
+
+Each bump lands with a 16 um pad on the M9 straps of its rail under it.
+The VDD bump at (11.456, 16.16) um, for example, meets the VDD straps at
+x = 9.456 um and, on the pad's edge, 19.456 um. The sign-off drop feeds each
+bump from ideal supplies at three points, y - 6, y and y + 6 um, on each strap
+of its rail whose centre line lies within the pad, 48 points for VDD and 30
+for VSS. Rounding at the pad edge leaves out the edge strap at the VSS bumps of
+x = 161.456 and 211.456 um, and the VSS bump at x = 11.456 um has no VSS strap
+on its edge. Fewer feed points can only raise the drop, which leaves the
+VSS figure on the safe side.
+
+IR drop
+~~~~~~~
+
+The specification's limit is a static drop of 3% per rail at 1.25 times
+full-load power. Drop is linear in current, so that is 2.4% at full-load
+power, and the block is signed to 2.4% at full load. The limit is shared
+between the levels of the hierarchy, because their drops add. As signed, the
+block takes the whole 3%, which leaves nothing for a chip grid between the
+bumps and the block's M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - At full-load power
+     - At 1.25 x full-load power
+   * - specification's limit
+     - 2.4%
+     - 3%
+   * - block, as signed
+     - 2.4%
+     - 3%
+   * - left for the chip's grid
+     - 0
+     - 0
+
+The runs measured these drops at the typical supply of 0.70 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 18 18
+
+   * - Run
+     - Power
+     - VDD
+     - VSS
+   * - early IR run on the floorplan (2,723 tap cells, the run10 outline),
+       fed at the 15 bump pads
+     - 71.9 mW, of which 21.9 mW macros at the specification's figures and
+       50.0 mW estimated for the cells, spread over the rows
+     - 13.73 mV (1.96%)
+     - 15.51 mV (2.22%)
+   * - third whole sign-off run, routed run10 layout, fed at the bump feed
+       points
+     - 97.2 mW, the TT power of the full-load bench run
+     - 10.1 mV (1.44%)
+     - 14.5 mV (2.06%)
+
+In the sign-off run the worst VSS point is a bus clock gate on the north edge,
+at (116.6, 136.6) um, about 49 um from the nearest VSS bump. The worst VDD
+point is a clock buffer at (24.6, 54.3) um.
+
+The measured drops are below the signed limit. If the chip needs a grid in
+series, the block has to be re-signed to a lower limit first, and the room that
+the third sign-off run leaves is the most such a grid could take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block at full load
+     - Block at 1.25 x full load
+     - Left of the 3%
+   * - VDD
+     - 1.44%
+     - 1.80%
+     - 1.20%
+   * - VSS
+     - 2.06%
+     - 2.58%
+     - 0.42%
+
+VSS sets the share. A chip grid in series could take at most 0.42% at 1.25
+times full load (0.34% at full load), and the block would then be signed with
+no margin on VSS. The sign-off fed the grid from ideal supplies at the feed
+points, and nothing outside the block's grid is in these figures.
 
 MBIST and test
 --------------
