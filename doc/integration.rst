@@ -524,9 +524,240 @@ times full load (0.34% at full load), and the block would then be signed with
 no margin on VSS. The sign-off fed the grid from ideal supplies at the feed
 points, and nothing outside the block's grid is in these figures.
 
-MBIST and test
---------------
+Test
+----
 
-An MBIST run overwrites all macros. Stop the traffic before a run, and reset
-the core with ``rst_n`` after it, which clears the macros again. ``test_mode``
-is static and 0 in functional use and in MBIST.
+Scan chains
+~~~~~~~~~~~
+
+The ``clk`` and ``hclk`` flops are on 16 scan chains, stitched by location
+after placement. The TAP's flops are on no chain, because they control the
+test. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold
+the ``clk`` flops and chain 15 the ``hclk`` flops, and no chain mixes clocks. A
+chain with one inversion returns the complement of the bits shifted in. The
+lengths are from the scan chain list of the placed run10 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Inversions
+   * - 0
+     - ``clk``
+     - 833
+     - 1
+   * - 1
+     - ``clk``
+     - 833
+     - 1
+   * - 2
+     - ``clk``
+     - 833
+     - 1
+   * - 3
+     - ``clk``
+     - 833
+     - 1
+   * - 4
+     - ``clk``
+     - 833
+     - 1
+   * - 5
+     - ``clk``
+     - 833
+     - 1
+   * - 6
+     - ``clk``
+     - 833
+     - 1
+   * - 7
+     - ``clk``
+     - 834
+     - 0
+   * - 8
+     - ``clk``
+     - 833
+     - 1
+   * - 9
+     - ``clk``
+     - 833
+     - 1
+   * - 10
+     - ``clk``
+     - 833
+     - 1
+   * - 11
+     - ``clk``
+     - 833
+     - 1
+   * - 12
+     - ``clk``
+     - 833
+     - 1
+   * - 13
+     - ``clk``
+     - 833
+     - 1
+   * - 14
+     - ``clk``
+     - 834
+     - 0
+   * - 15
+     - ``hclk``
+     - 296
+     - 0
+
+In shift mode ``test_mode`` and ``scan_en`` are high and ``clk`` and ``hclk``
+run at 4.0 ns (250 MHz). ``test_mode`` holds the clock gates open, takes
+``rst_n`` and ``hresetn`` straight from their pins and blocks macro writes, so
+a capture cannot write a macro. The longest chain, 834 flops, loads in
+3.34 us. The project's scan shift check passed on the routed run10 layout,
+with 16 chains of 296 to 834 flops (12,793 in all) shifting 962 bits with the
+traced length and inversion.
+
+No constraint mode times scan capture (``test_mode`` high, ``scan_en`` low),
+and ``scan_en`` is constant within each mode, which leaves its change between
+shift and capture untimed. We have generated no ATPG patterns and have no fault
+coverage figure.
+
+TAP
+~~~
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register and no
+boundary register, which leaves SAMPLE/PRELOAD and EXTEST unimplemented. The
+instruction register resets to IDCODE and captures 0001. Data shift least
+significant bit first. ``tdo`` changes on the falling edge of ``tck``, is
+driven low outside Shift-IR and Shift-DR, and has no output enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+     - Captures
+   * - IDCODE
+     - 0001
+     - 32 bits
+     - 0x1DC0_1001
+   * - MBIST
+     - 1000
+     - 32 bits
+     - the status of the last run, see below
+   * - BYPASS
+     - 1111
+     - 1 bit
+     - 0
+   * - any other code
+     -
+     - 1 bit (BYPASS)
+     - 0
+
+The IDCODE has version 1, part number 0xDC01 and a manufacturer field (bits 11
+to 1) of 0.
+
+MBIST
+~~~~~
+
+MBIST runs March C- at speed on ``clk`` at 680 ps, on all 20 macros in
+parallel. The sketch ways take longest, 2,560 cycles, and a run ends about
+2,570 ``clk`` cycles (1.75 us) after the start reaches the core. The BIST
+constraint mode times it at 680 ps, and the third sign-off run met it with
+16.0 ps of setup slack at SS. A run through the TAP goes as follows.
+
+1. Stop the traffic on the copy's core ports, with ``rst_n`` high and
+   ``test_mode`` and ``scan_en`` low. A start during a core reset is ignored.
+2. Reset the TAP with ``trst_n``, or with five ``tck`` edges with TMS high, and
+   shift 1000 into the instruction register.
+3. Shift the 32-bit data register with bit 0 set. The start is taken at
+   Update-DR and crosses to ``clk``.
+4. Wait for the run, about 1.75 us.
+5. Shift the data register again with bit 0 clear and read the captured status.
+   Repeat until done (bit 0) is set. A start shifted during a run is ignored,
+   but one shifted after the end starts a new run. The polls therefore shift 0.
+6. Pulse ``rst_n`` before traffic resumes. The run overwrites the macros, and
+   the core reset clears them again (256 cycles) and clears the MBIST status.
+
+From Run-Test/Idle the instruction scan takes 10 ``tck`` periods and each
+32-bit data scan 37. With a single poll the scans take 84 periods (1.68 us
+at 20 ns) besides the TAP reset and the run. The status reaches the TAP about
+three ``tck`` periods after the run ends.
+
+.. list-table:: MBIST data register at LANES = 5
+   :header-rows: 1
+
+   * - Bits
+     - Captured value
+   * - 0
+     - done, a run has ended since the last start
+   * - 1
+     - fail, the OR of the macro bits
+   * - 2
+     - running
+   * - 3 to 12
+     - histogram context c of lane l at bit 3 + 2l + c
+   * - 13 to 16
+     - position tables 0 to 3
+   * - 17 to 20
+     - sketch ways 0 to 3
+   * - 21
+     - reorder fingerprint macro
+   * - 22
+     - reorder metadata macro
+   * - 23 to 31
+     - 0
+
+The register file shows the same run, without the macro bits.
+
+.. list-table:: STATUS (0x008), MBIST bits
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 3
+     - MBIST_RUNNING
+     - a run is in progress
+   * - 4
+     - MBIST_FAIL
+     - the last run found a fault in some macro
+   * - 5
+     - MBIST_DONE
+     - a run has ended since the last start
+
+The third sign-off run ran both MBIST bench runs on the RTL, the synthesized
+netlist and the routed run10 netlist, each netlist from four start states
+(three random seeds and all ones). The macros in these runs are the
+testbench's behavioural models of the platform's SRAMs. The runs show that the
+controller, the March engines and both read-out paths work, and they say
+nothing of faults in real memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 36 8 8 8
+
+   * - Bench run
+     - Macros
+     - Checked
+     - RTL
+     - Synthesized
+     - Routed
+   * - ``+test=mbist``
+     - fault-free models
+     - Done with no fail bits, on the TAP and in STATUS. The run ended
+       within 2,670 ``clk`` cycles of the first start, although a second start
+       was shifted during it. A core reset during a later run cleared the
+       status.
+     - pass
+     - pass
+     - pass
+   * - ``+test=mbist_fail``
+     - data bit 5 stuck at 1 in eight models (both contexts of lane 1,
+       context 1 of lanes 0, 2, 3 and 4, position table 1, sketch way 1)
+     - Done and fail, with fail bits 4, 5, 6, 8, 10, 12, 14 and 18 and no
+       others.
+     - pass
+     - pass
+     - pass
