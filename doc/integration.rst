@@ -239,8 +239,8 @@ alone does the following.
 
 The core restarts after ``rst_n`` only once ``hclk`` runs and ``hresetn`` is
 released, because it waits for its configuration from the register file. The
-interfaces add these rules, detailed in the interface document (section
-"Resets at the ports").
+interfaces add these rules, detailed in the interface document (sections
+"Resets at the ports" and "Flush handshake").
 
 * ``rst_n`` is the reset of the whole ingest pipe. The chunker and the hash
   engine reset and restart with it, so that the first beat afterwards starts
