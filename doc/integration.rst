@@ -2,129 +2,762 @@ guymon-dcr integration notes
 ============================
 
 The controller holds two copies of guymon-dcr, one per ingest pipe. Each copy
-sits between its pipe's chunker and hash engine on the west, the index engine
-and the descriptor receiver on the east, and the compression engines' write-data
-bus, which enters on the north edge and leaves on the south edge. The port
-behaviour is specified in the interface document (guymon-dcr interface). These notes list what the
-controller must provide.
+is a flat ASAP7 block of 222.912 x 139.32 um with 20 SRAM macros
+(``LANES = 5``), clocked at 1.47 GHz. Its west edge takes chunks from the
+pipe's chunker and fingerprints from the pipe's hash engine. Its east edge
+sends index requests to the dedupe index engine and route descriptors to the
+descriptor receiver. The compression engines' 512-bit write-data bus enters on
+the north edge and leaves on the south edge two ``clk`` cycles later. The port
+behaviour is specified in the interface document. These notes give what the
+controller must provide around each copy.
+
+Layout figures are from the routed run10 layout of commit ``2a88d5e``, and run
+figures from the third whole sign-off run on that layout, which ended SIGNOFF
+PASS. The block is not yet signed off, because the project's quarter-load power
+check still fails. We therefore keep the figures in tables that can be
+refreshed from the closing layout.
+
+Pins
+----
+
+Pins sit on one routing track in three of their edge's layer, a pitch of
+0.144 um, on M5 along the north and south edges and on M4 along the east and
+west edges. Each pin is a 0.024 x 0.084 um shape at the block boundary.
+Positions are pin centres in um from the block's lower-left corner, read from
+the routed DEF of run10. Within a bus, bit 0 has the lowest coordinate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 46 7 7 18
+
+   * - Edge
+     - Interface
+     - Ports, lowest coordinate first
+     - Pins
+     - Layer
+     - Span (um)
+   * - north
+     - through bus in
+     - ``thru_in_data[255:0]``, ``thru_in_valid``, two empty slots,
+       ``thru_in_data[511:256]``
+     - 513
+     - M5
+     - x 74.364 to 148.380
+   * - south
+     - through bus out, core clock and reset
+     - ``thru_out_data[255:0]``, ``thru_out_valid``, ``clk``, ``rst_n``,
+       ``thru_out_data[511:256]``
+     - 515
+     - M5
+     - x 74.364 to 148.380, ``clk`` at 111.372, ``rst_n`` at 111.516
+   * - south
+     - fabric
+     - ``hclk``, ``hresetn``, ``ahb_hsel``, ``ahb_haddr``, ``ahb_htrans``,
+       ``ahb_hwrite``, ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``,
+       ``ahb_hwdata``, ``ahb_hready``, ``ahb_hreadyout``, ``ahb_hresp``,
+       ``ahb_hrdata``
+     - 95
+     - M5
+     - x 2.172 to 15.708
+   * - south
+     - test
+     - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``, ``test_mode``,
+       ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 39
+     - M5
+     - x 215.148 to 220.620
+   * - west
+     - ingest
+     - ``ing_tvalid``, ``ing_tready``, ``ing_tuser[17:0]``,
+       ``ing_tdata[255:0]``
+     - 276
+     - M4
+     - y 4.332 to 43.932
+   * - west
+     - fingerprint
+     - ``fp_valid``, ``fp_ready``, ``fp_data[255:0]``
+     - 258
+     - M4
+     - y 46.236 to 83.244
+   * - east
+     - descriptor
+     - ``desc_valid``, ``desc_ready``, ``desc_data[127:0]``
+     - 130
+     - M4
+     - y 4.332 to 22.908
+   * - east
+     - index
+     - ``idx_flush_req``, ``idx_flush_ack``, ``idx_rsp_valid``,
+       ``idx_rsp_ready``, ``idx_rsp_tag``, ``idx_rsp_hit``, ``idx_rsp_ref``,
+       ``idx_req_valid``, ``idx_req_ready``, ``idx_req_tag``, ``idx_req_fp``
+     - 325
+     - M4
+     - y 25.212 to 71.868
+   * - top
+     - supply
+     - ``VDD``, ``VSS`` (see Power)
+     - 2
+     - M9
+     - full height
+
+Bit i of the through bus has the same x on both edges. The controller's bus
+wiring can therefore meet the block straight from the north and leave it
+straight to the south. The north row has two empty slots at x = 111.372 and
+111.516 um, above ``clk`` and ``rst_n``. Those two pins are reached from the
+south, between ``thru_out_valid`` and ``thru_out_data[256]``, and the
+controller's clock and reset wires run inside the outgoing bus. Inside the
+block, ``clk`` runs about 69 um north to the root buffer of its tree near the
+die centre.
+
+Two copies
+----------
+
+* Both copies are placed R0. A copy mirrored east to west would put its ingest
+  and fingerprint pins on the east edge, and a copy flipped north to south
+  would turn the bus around.
+* Each copy's chunker and hash engine abut its west edge, facing the pins
+  between y = 4.332 and 83.244 um, as the ingest and fingerprint budgets
+  (270 ps) assume.
+* The descriptor receiver sits east of the copy. The index budget (370 ps)
+  allows for an index engine across the die.
+* The through bus enters each copy on the north edge and leaves it on the south
+  edge, within x = 74.364 to 148.380 um. Each copy adds two ``clk`` cycles, so
+  a bus that crosses both copies in series gets four, and the copies must then
+  stand with their bus spans at the same x.
+* Both copies must sit on the chip's bump lattice (see Power). The VDD bump at
+  (11.456, 16.16) um of each copy must fall on a VDD bump. The origins of the
+  two copies therefore differ by (50a, 50b) um with a + b even. For stacked
+  copies with aligned bus spans (a = 0), b must be even, which puts them at
+  least 200 um apart in y. At 150 um, VSS bumps would sit over the VDD straps.
+* Each copy has a separate ``rst_n`` from its ingest pipe, a separate index
+  channel and a separate descriptor receiver. An index engine that serves both
+  copies must run each channel's flush handshake over the requests of that
+  channel only.
+* ``hclk``, ``hresetn`` and the AHB-Lite bus can be shared. The fabric decodes
+  a separate ``ahb_hsel`` for each copy, and each copy decodes 12 address bits
+  (4 KiB).
+* The two TAPs can be chained, ``tdo`` of one to ``tdi`` of the other, with
+  ``tck``, ``tms`` and ``trst_n`` shared. Both return the same IDCODE, and the
+  test software tells them apart by their place in the chain.
+* The scan chains of the two copies are separate, 16 each.
 
 Clocks
 ------
 
-The block has three clocks, and no phase or frequency relation between them is
-assumed.
+The block has three clocks. They are asynchronous to each other, and the block
+assumes no phase or frequency relation between them. All crossings between
+them are inside the block, behind two-flop synchronisers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 18 52
+
+   * - Clock
+     - Function and BIST
+     - Scan shift
+     - Source
+   * - ``clk``
+     - 680 ps (1.47 GHz)
+     - 4.0 ns (250 MHz)
+     - the ingest pipe's core clock, shared with the chunker, hash engine,
+       index engine, descriptor receiver and compression engines
+   * - ``hclk``
+     - 2,724 ps (367 MHz)
+     - 4.0 ns (250 MHz)
+     - the AHB-Lite fabric clock
+   * - ``tck``
+     - 20 ns (50 MHz)
+     - 20 ns (50 MHz)
+     - the test host, through the chip's TAP chain
+
+The neighbours on the core ports must run on the same ``clk`` as the block,
+because those ports are timed synchronously with the budgets under Port
+timing. A controller that makes ``hclk`` by dividing a faster clock must still
+deliver it as a separate clock at the pin. In scan shift the chip drives
+``clk`` and ``hclk`` at 4.0 ns with ``test_mode`` and ``scan_en`` high, and
+``tck`` keeps its 20 ns.
+
+The port budgets are counted from the mean arrival of the clock at the block's
+port registers, not from the pin. They assume that the neighbours' port
+registers see the same edge at the same time. The controller's clock tree must
+therefore balance the neighbours to the block's insertion delay. The third
+sign-off run measured these arrivals, from the pin, in the functional mode.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - Frequency
-     - Ports timed on it
+     - Port registers
+     - Mean arrival SS / TT / FF (ps)
+     - Port skew at SS (ps)
    * - ``clk``
-     - 1.47 GHz (680 ps)
-     - ingest, fingerprint, descriptor, index, through bus, scan
+     - 2,309
+     - 311.8 / 226.0 / 177.4
+     - 20.5
    * - ``hclk``
-     - 367 MHz (2,724 ps)
-     - AHB-Lite, ``hresetn`` release
+     - 244
+     - 234.2 / 171.1 / 135.6
+     - 20.4
    * - ``tck``
-     - 50 MHz (20 ns)
-     - TAP
-
-The chunker, hash engine, index engine, descriptor receiver and compression
-engines must run on the same ``clk`` as the block, with the port budgets of the
-specification. Each port is timed against the clock delivered at the block's
-boundary. If the controller makes ``hclk`` by dividing a faster clock, it
-must still deliver ``hclk`` itself at the boundary, and the block treats it as
-asynchronous to ``clk``.
-
-The block's ``clk`` tree is rooted at the die centre. The ``clk`` pin is on
-the south edge in the middle of the through-bus output pins, below the die
-centre.
+     - 8
+     - 172.7 / 126.3 / 100.1
+     - 1.1
 
 Resets
 ------
 
-``rst_n`` is the reset of the whole ingest pipe. The chunker and the hash engine
-must reset with it and restart with it, so that the first beat after the reset
-starts a chunk and the first fingerprint after the reset belongs to that chunk.
-A chunker that kept sending the rest of a chunk would have its remaining beats
-taken as a new chunk. ``rst_n`` may assert asynchronously. ``clk`` must run
-during the reset, and the core needs ``hclk`` running and ``hresetn`` released
-to start again, because it waits for its configuration from the register file.
+Each reset is active low and may assert asynchronously. A reset of one domain
+alone does the following.
 
-The index engine is not assumed to restart with ``rst_n``. It must implement the
-flush handshake. After it sees ``idx_flush_req`` rise, it returns a reply to
-each request that it accepted before, then raises ``idx_flush_ack``, and it
-lowers ``idx_flush_ack`` after ``idx_flush_req`` falls. Replies to requests
-from before the reset are dropped by the block and counted as stale. The engine
-must also accept that a request presented but not taken when the core reset
-takes effect is withdrawn, and must return one reply, with the request's tag,
-for each request that it does take.
+.. list-table::
+   :header-rows: 1
+   :widths: 11 19 40 30
 
-The descriptor receiver may keep running through a core reset. The chunks
-accepted before the reset whose descriptors it has not received will get none.
-On a descriptor with the restart bit, the receiver must drop or replay each of
-those chunks. The restart descriptor belongs to the first chunk after the
-reset, whose sequence number is 0. A descriptor presented but not taken when
-the reset takes effect is withdrawn.
+   * - Reset
+     - Release
+     - Clears or restarts
+     - Leaves alone
+   * - ``rst_n``
+     - through a two-flop synchroniser on ``clk``, which must run
+     - All chunks, fingerprints, descriptors and index requests in flight are
+       dropped. Histograms, position tables and sketch are cleared (256
+       cycles). The sequence number restarts at 0, the counters clear, and a
+       running MBIST stops with its status cleared. The register file resends
+       the thresholds and a flipped epoch.
+     - through bus, register values, snapshot registers, TAP
+   * - ``hresetn``
+     - synchronous to ``hclk``, within the AHB-Lite input budget
+     - All registers return to their reset values, the snapshot and the
+       register file's epoch included. The default thresholds are sent to the
+       core.
+     - core traffic, the core's epoch, counters, through bus, MBIST, TAP
+   * - ``trst_n``
+     - directly, with TMS high
+     - The TAP goes to Test-Logic-Reset with IDCODE selected, and its MBIST
+       start and ``tdo`` flops clear.
+     - everything else, a running MBIST included
 
-``hresetn`` may assert asynchronously, but it must be released synchronously
-to ``hclk`` within the AHB input budget (50% of the period), because the
-address-phase capture flops use its level at the first edge after release. The
-fabric may start a transfer in the very first cycle after the release. The
-fabric master must drive IDLE while ``hresetn`` is low.
+The core restarts after ``rst_n`` only once ``hclk`` runs and ``hresetn`` is
+released, because it waits for its configuration from the register file. The
+interfaces add these rules, detailed in the interface document (sections
+"Resets at the ports" and "Flush handshake").
 
-``trst_n`` clears the TAP directly, so TMS must be high while ``trst_n`` rises.
-Then the TAP stays in Test-Logic-Reset at the following ``tck`` edges,
-whatever the timing of the release against ``tck``. ``trst_n`` should be
-asserted at power-up, or the host must clock five ``tck`` edges with TMS high
-before its first scan.
+* ``rst_n`` is the reset of the whole ingest pipe. The chunker and the hash
+  engine reset and restart with it, so that the first beat afterwards starts
+  chunk 0 and the first fingerprint belongs to that chunk. A chunker that kept
+  sending the rest of a chunk would have those beats taken as a new chunk.
+* After ``rst_n`` falls, transfers can still complete at the first two ``clk``
+  edges. From the third edge the readies and the block's valids are low, and
+  ``idx_flush_req`` is high from the fourth. The readies rise no earlier than
+  260 ``clk`` cycles after ``rst_n`` rises.
+* The descriptor receiver may keep running through a core reset. Chunks
+  accepted before the reset whose descriptors it has not received will get
+  none. The first descriptor afterwards carries the restart bit (bit 2) and
+  sequence number 0, and on it the receiver must drop or replay those chunks.
+  A descriptor presented but not taken when the reset takes effect is
+  withdrawn.
+* The index engine is not assumed to reset with ``rst_n``, and it must follow
+  the flush handshake after each core reset:
 
-Through bus
+  1. The block raises ``idx_flush_req`` while the core is in reset.
+  2. The engine returns a reply for each request it accepted before
+     ``idx_flush_req`` rose, then raises ``idx_flush_ack``.
+  3. The block, out of reset, lowers ``idx_flush_req`` on seeing
+     ``idx_flush_ack`` high.
+  4. The engine lowers ``idx_flush_ack`` on seeing ``idx_flush_req`` low, and
+     the block sends no request until it sees ``idx_flush_ack`` low.
+
+  Replies returned while the handshake is open are taken, dropped and counted
+  in STALE_RSP. A request presented but not taken when the reset takes effect
+  is withdrawn, and the engine returns one reply, with the request's tag, for
+  each request that it does take.
+* ``hresetn`` must be released on an ``hclk`` edge within the AHB-Lite input
+  budget (1,362 ps), because the address-phase flops use its level as a
+  synchronous clear at the first edge after the release. The fabric may start
+  a transfer in the first cycle after the release, and the master must drive
+  IDLE while ``hresetn`` is low.
+* ``trst_n`` clears the TAP directly, and TMS must be high while ``trst_n``
+  rises. The TAP then stays in Test-Logic-Reset whatever the timing of the
+  release against ``tck``. The chip should assert ``trst_n`` at power-up, or
+  the test host must clock five ``tck`` edges with TMS high before its first
+  scan.
+* The through bus has no reset and keeps moving through all resets of the
+  block. ``thru_in_valid`` must be driven to a known level from power-up,
+  because ``thru_out_valid`` has no reset and follows it two edges later.
+* ``test_mode`` is 0 in functional use and in MBIST. In test mode ``rst_n`` and
+  ``hresetn`` bypass their synchronisers and act straight from the pins.
+
+Port timing
 -----------
 
-Each copy adds two ``clk`` cycles to the write-data bus that crosses it. The
-bus has no flow control and no reset, and it keeps moving during all resets of
-the block. ``thru_in_valid`` must be driven to a known level from power-up,
-because ``thru_out_valid`` has no reset and follows it two edges later. Where a
-bus crosses both copies in series it gets four cycles.
+The constraints give each interface a budget outside the block, counted from
+the mean clock arrival at the port registers (see Clocks). Minimum delays are 0
+at all ports. Inputs are driven by a ``BUFx4_ASAP7_75t_R`` and outputs drive
+3 fF. The setup uncertainty is 20 ps and the hold uncertainty 8 ps on all
+clocks.
 
-The bus pins are centred on the north and south edges, 513 pins each at a
-0.144 um pitch on M5, from x = 74.22 to 148.52 um of the block. Each bit has
-the same x on both edges. The controller's bus wiring should meet them
-straight from north and south.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 8 16 16
 
-Two copies
-----------
+   * - Interface
+     - Inputs / outputs
+     - Clock
+     - Input delay, max (ps)
+     - Output delay, max (ps)
+   * - ingest, fingerprint
+     - ``ing_tdata``, ``ing_tvalid``, ``ing_tuser``, ``fp_data``,
+       ``fp_valid`` / ``ing_tready``, ``fp_ready``
+     - ``clk``
+     - 270
+     - 270
+   * - descriptor
+     - ``desc_ready`` / ``desc_data``, ``desc_valid``
+     - ``clk``
+     - 305
+     - 305
+   * - index
+     - ``idx_req_ready``, ``idx_rsp_valid``, ``idx_rsp_tag``,
+       ``idx_rsp_hit``, ``idx_rsp_ref``, ``idx_flush_ack`` /
+       ``idx_req_valid``, ``idx_req_tag``, ``idx_req_fp``, ``idx_rsp_ready``,
+       ``idx_flush_req``
+     - ``clk``
+     - 370
+     - 370
+   * - through bus
+     - ``thru_in_valid``, ``thru_in_data`` / ``thru_out_valid``,
+       ``thru_out_data``
+     - ``clk``
+     - 340
+     - 340
+   * - AHB-Lite
+     - all ``ahb_*`` inputs and ``hresetn`` / ``ahb_hreadyout``,
+       ``ahb_hresp``, ``ahb_hrdata``
+     - ``hclk``
+     - 1,362 (50%)
+     - 1,362 (50%)
+   * - TAP
+     - ``tms``, ``tdi`` / ``tdo``, launched on the falling edge
+     - ``tck``
+     - 4,000
+     - 4,000
+   * - scan, chains 0 to 14
+     - ``scan_in[14:0]`` / ``scan_out[14:0]``
+     - ``clk``
+     - 170 (func, BIST), 1,000 (shift)
+     - 170 (func, BIST), 1,000 (shift)
+   * - scan, chain 15
+     - ``scan_in[15]`` / ``scan_out[15]``
+     - ``hclk``
+     - 681 (func, BIST), 1,000 (shift)
+     - 681 (func, BIST), 1,000 (shift)
 
-* Place both copies R0. A mirrored copy would put the ingest pins on the east
-  edge, and a copy flipped north to south would reverse the bus.
-* Each copy has a separate ``rst_n`` from its ingest pipe, a separate index
-  channel and a separate descriptor receiver. An index engine that serves both
-  copies must run each channel's flush handshake over the requests of that
-  channel only.
-* ``hclk`` and ``hresetn`` can be shared. The fabric decodes a separate
-  ``ahb_hsel`` for each copy, and each copy sees its 12 address bits only.
-* The TAPs can be chained, ``tdo`` of one to ``tdi`` of the other, with shared
-  ``tck``, ``tms`` and ``trst_n``. Both return the same IDCODE.
-* The scan chains of the two copies are separate, 16 each.
+The scan ports keep a quarter of their clock's period in all modes, so that no
+path through them is left untimed. In shift mode the functional ports are not
+timed, and ``hresetn`` keeps half of the 4.0 ns ``hclk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Input
+     - Constraint
+   * - ``rst_n``
+     - at most one ``clk`` period from the pin to the reset synchroniser, no
+       hold check
+   * - ``hresetn``
+     - at most one ``hclk`` period from the pin to the synchroniser's clear,
+       no removal check, besides its bus input budget
+   * - ``trst_n``
+     - at most one ``tck`` period (20 ns) from the pin to the TAP clears, no
+       hold check
+   * - ``test_mode``
+     - static, 0 in func and BIST and 1 in shift
+   * - ``scan_en``
+     - constant in each mode, 0 in func and BIST and 1 in shift
 
 Power
 -----
 
-The block is fed from bumps at a 50 um pitch in a VDD and VSS checkerboard,
-landing directly on the block's M9 straps. The bump lattice is fixed by the
-block's floorplan (guymon-dcr specification, section Floorplan), and the controller must place its
-bumps on those coordinates. With no controller grid between bump and block,
-the block takes the whole IR limit of 2.4% at full-load power. If the
-controller puts a grid in series, the limit must be shared between
-the two levels.
+The block has no power ring and no pads. Its supply pins are its M9 straps,
+which carry power only, and the bumps land on them directly. Signals use M1 to
+M7.
 
-M8 and M9 carry power only. The block's signals use M1 to M7.
+Bumps and straps
+~~~~~~~~~~~~~~~~
 
-MBIST and test
---------------
+The bumps are on a 50 um square pitch with VDD and VSS in a checkerboard, so
+each rail sits on a 70.7 um diagonal lattice. The block fixes the lattice,
+and the chip must place its bumps on these coordinates. Columns are at
+x = 11.456 + 50i um, centred on the die, and rows at y = 16.16 + 50j um, so
+that one row runs over the middle of the histogram macro row, which has the
+densest power. That puts 15 bumps over the core.
 
-An MBIST run overwrites all macros. Stop the traffic before a run, and reset
-the core with ``rst_n`` after it, which clears the macros again. ``test_mode``
-is static and 0 in functional use and in MBIST.
+.. list-table::
+   :header-rows: 1
+
+   * - Row, y (um)
+     - VDD bumps, x (um)
+     - VSS bumps, x (um)
+   * - 116.16
+     - 11.456, 111.456, 211.456
+     - 61.456, 161.456
+   * - 66.16
+     - 61.456, 161.456
+     - 11.456, 111.456, 211.456
+   * - 16.16
+     - 11.456, 111.456, 211.456
+     - 61.456, 161.456
+
+M8 and M9 are the top of the block's grid, and the bumps land on M9. Offsets
+are the power-grid settings, measured from the core's lower-left corner at
+(2.16, 2.16) um to the centre of the first strap. Centres and extents are read
+from the routed DEF of run10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 17 14 36 26
+
+   * - Layer
+     - Straps
+     - Pitch, offset (um)
+     - Centres (um)
+     - Extent (um)
+   * - M8
+     - horizontal, 2.0 um wide, VSS and VDD alternating with 1.0 um gaps
+     - 6.0 per rail, 0.5
+     - VSS at y = 2.66 + 6k (k = 0 to 22), VDD at y = 5.66 + 6k (k = 0 to
+       21)
+     - VSS x 4.716 to 215.604, VDD x 7.416 to 220.456
+   * - M9
+     - vertical, 2.0 um wide, in VDD and VSS pairs 2.0 um apart, one pair
+       centred on each bump column and four between
+     - 10.0 per pair (a fifth of the bump pitch), 7.296
+     - VDD at x = 9.456 + 10k (k = 0 to 21), VSS at x = 13.456 + 10k (k = 0
+       to 20)
+     - VDD y 2.151 to 137.169, VSS y 1.660 to 137.169
+
+Each bump lands with a 16 um pad on the M9 straps of its rail under it.
+The VDD bump at (11.456, 16.16) um, for example, meets the VDD straps at
+x = 9.456 um and, on the pad's edge, 19.456 um. The sign-off drop feeds each
+bump from ideal supplies at three points, y - 6, y and y + 6 um, on each strap
+of its rail whose centre line lies within the pad, 48 points for VDD and 30
+for VSS. Rounding at the pad edge leaves out the edge strap at the VSS bumps of
+x = 161.456 and 211.456 um, and the VSS bump at x = 11.456 um has no VSS strap
+on its edge. Fewer feed points can only raise the drop, which leaves the
+VSS figure on the safe side.
+
+IR drop
+~~~~~~~
+
+The specification's limit is a static drop of 3% per rail at 1.25 times
+full-load power. Drop is linear in current, so that is 2.4% at full-load
+power, and the block is signed to 2.4% at full load. The limit is shared
+between the levels of the hierarchy, because their drops add. As signed, the
+block takes the whole 3%, which leaves nothing for a chip grid between the
+bumps and the block's M9 straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - At full-load power
+     - At 1.25 x full-load power
+   * - specification's limit
+     - 2.4%
+     - 3%
+   * - block, as signed
+     - 2.4%
+     - 3%
+   * - left for the chip's grid
+     - 0
+     - 0
+
+The runs measured these drops at the typical supply of 0.70 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 18 18
+
+   * - Run
+     - Power
+     - VDD
+     - VSS
+   * - early IR run on the floorplan (2,723 tap cells, the run10 outline),
+       fed at the 15 bump pads
+     - 71.9 mW, of which 21.9 mW macros at the specification's figures and
+       50.0 mW estimated for the cells, spread over the rows
+     - 13.73 mV (1.96%)
+     - 15.51 mV (2.22%)
+   * - third whole sign-off run, routed run10 layout, fed at the bump feed
+       points
+     - 97.2 mW, the TT power of the full-load bench run
+     - 10.1 mV (1.44%)
+     - 14.5 mV (2.06%)
+
+In the sign-off run the worst VSS point is a bus clock gate on the north edge,
+at (116.6, 136.6) um, about 49 um from the nearest VSS bump. The worst VDD
+point is a clock buffer at (24.6, 54.3) um.
+
+The measured drops are below the signed limit. If the chip needs a grid in
+series, the block has to be re-signed to a lower limit first, and the room that
+the third sign-off run leaves is the most such a grid could take.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block at full load
+     - Block at 1.25 x full load
+     - Left of the 3%
+   * - VDD
+     - 1.44%
+     - 1.80%
+     - 1.20%
+   * - VSS
+     - 2.06%
+     - 2.58%
+     - 0.42%
+
+VSS sets the share. A chip grid in series could take at most 0.42% at 1.25
+times full load (0.34% at full load), and the block would then be signed with
+no margin on VSS. The sign-off fed the grid from ideal supplies at the feed
+points, and nothing outside the block's grid is in these figures.
+
+Test
+----
+
+Scan chains
+~~~~~~~~~~~
+
+The ``clk`` and ``hclk`` flops are on 16 scan chains, stitched by location
+after placement. The TAP's flops are on no chain, because they control the
+test. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold
+the ``clk`` flops and chain 15 the ``hclk`` flops, and no chain mixes clocks. A
+chain with one inversion returns the complement of the bits shifted in. The
+lengths are from the scan chain list of the placed run10 layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Inversions
+   * - 0
+     - ``clk``
+     - 833
+     - 1
+   * - 1
+     - ``clk``
+     - 833
+     - 1
+   * - 2
+     - ``clk``
+     - 833
+     - 1
+   * - 3
+     - ``clk``
+     - 833
+     - 1
+   * - 4
+     - ``clk``
+     - 833
+     - 1
+   * - 5
+     - ``clk``
+     - 833
+     - 1
+   * - 6
+     - ``clk``
+     - 833
+     - 1
+   * - 7
+     - ``clk``
+     - 834
+     - 0
+   * - 8
+     - ``clk``
+     - 833
+     - 1
+   * - 9
+     - ``clk``
+     - 833
+     - 1
+   * - 10
+     - ``clk``
+     - 833
+     - 1
+   * - 11
+     - ``clk``
+     - 833
+     - 1
+   * - 12
+     - ``clk``
+     - 833
+     - 1
+   * - 13
+     - ``clk``
+     - 833
+     - 1
+   * - 14
+     - ``clk``
+     - 834
+     - 0
+   * - 15
+     - ``hclk``
+     - 296
+     - 0
+
+In shift mode ``test_mode`` and ``scan_en`` are high and ``clk`` and ``hclk``
+run at 4.0 ns (250 MHz). ``test_mode`` holds the clock gates open, takes
+``rst_n`` and ``hresetn`` straight from their pins and blocks macro writes, so
+a capture cannot write a macro. The longest chain, 834 flops, loads in
+3.34 us. The project's scan shift check passed on the routed run10 layout,
+with 16 chains of 296 to 834 flops (12,793 in all) shifting 962 bits with the
+traced length and inversion.
+
+No constraint mode times scan capture (``test_mode`` high, ``scan_en`` low),
+and ``scan_en`` is constant within each mode, which leaves its change between
+shift and capture untimed. We have generated no ATPG patterns and have no fault
+coverage figure.
+
+TAP
+~~~
+
+The TAP is an IEEE 1149.1 controller with a 4-bit instruction register and no
+boundary register, which leaves SAMPLE/PRELOAD and EXTEST unimplemented. The
+instruction register resets to IDCODE and captures 0001. Data shift least
+significant bit first. ``tdo`` changes on the falling edge of ``tck``, is
+driven low outside Shift-IR and Shift-DR, and has no output enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+     - Captures
+   * - IDCODE
+     - 0001
+     - 32 bits
+     - 0x1DC0_1001
+   * - MBIST
+     - 1000
+     - 32 bits
+     - the status of the last run, see below
+   * - BYPASS
+     - 1111
+     - 1 bit
+     - 0
+   * - any other code
+     -
+     - 1 bit (BYPASS)
+     - 0
+
+The IDCODE has version 1, part number 0xDC01 and a manufacturer field (bits 11
+to 1) of 0.
+
+MBIST
+~~~~~
+
+MBIST runs March C- at speed on ``clk`` at 680 ps, on all 20 macros in
+parallel. The sketch ways take longest, 2,560 cycles, and a run ends about
+2,570 ``clk`` cycles (1.75 us) after the start reaches the core. The BIST
+constraint mode times it at 680 ps, and the third sign-off run met it with
+16.0 ps of setup slack at SS. A run through the TAP goes as follows.
+
+1. Stop the traffic on the copy's core ports, with ``rst_n`` high and
+   ``test_mode`` and ``scan_en`` low. A start during a core reset is ignored.
+2. Reset the TAP with ``trst_n``, or with five ``tck`` edges with TMS high, and
+   shift 1000 into the instruction register.
+3. Shift the 32-bit data register with bit 0 set. The start is taken at
+   Update-DR and crosses to ``clk``.
+4. Wait for the run, about 1.75 us.
+5. Shift the data register again with bit 0 clear and read the captured status.
+   Repeat until done (bit 0) is set. A start shifted during a run is ignored,
+   but one shifted after the end starts a new run. The polls therefore shift 0.
+6. Pulse ``rst_n`` before traffic resumes. The run overwrites the macros, and
+   the core reset clears them again (256 cycles) and clears the MBIST status.
+
+From Run-Test/Idle the instruction scan takes 10 ``tck`` periods and each
+32-bit data scan 37. With a single poll the scans take 84 periods (1.68 us
+at 20 ns) besides the TAP reset and the run. The status reaches the TAP about
+three ``tck`` periods after the run ends.
+
+.. list-table:: MBIST data register at LANES = 5
+   :header-rows: 1
+
+   * - Bits
+     - Captured value
+   * - 0
+     - done, a run has ended since the last start
+   * - 1
+     - fail, the OR of the macro bits
+   * - 2
+     - running
+   * - 3 to 12
+     - histogram context c of lane l at bit 3 + 2l + c
+   * - 13 to 16
+     - position tables 0 to 3
+   * - 17 to 20
+     - sketch ways 0 to 3
+   * - 21
+     - reorder fingerprint macro
+   * - 22
+     - reorder metadata macro
+   * - 23 to 31
+     - 0
+
+The register file shows the same run, without the macro bits.
+
+.. list-table:: STATUS (0x008), MBIST bits
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 3
+     - MBIST_RUNNING
+     - a run is in progress
+   * - 4
+     - MBIST_FAIL
+     - the last run found a fault in some macro
+   * - 5
+     - MBIST_DONE
+     - a run has ended since the last start
+
+The third sign-off run ran both MBIST bench runs on the RTL, the synthesized
+netlist and the routed run10 netlist, each netlist from four start states
+(three random seeds and all ones). The macros in these runs are the
+testbench's behavioural models of the platform's SRAMs. The runs show that the
+controller, the March engines and both read-out paths work, and they say
+nothing of faults in real memories.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 36 8 8 8
+
+   * - Bench run
+     - Macros
+     - Checked
+     - RTL
+     - Synthesized
+     - Routed
+   * - ``+test=mbist``
+     - fault-free models
+     - Done with no fail bits, on the TAP and in STATUS. The run ended
+       within 2,670 ``clk`` cycles of the first start, although a second start
+       was shifted during it. A core reset during a later run cleared the
+       status.
+     - pass
+     - pass
+     - pass
+   * - ``+test=mbist_fail``
+     - data bit 5 stuck at 1 in eight models (both contexts of lane 1,
+       context 1 of lanes 0, 2, 3 and 4, position table 1, sketch way 1)
+     - Done and fail, with fail bits 4, 5, 6, 8, 10, 12, 14 and 18 and no
+       others.
+     - pass
+     - pass
+     - pass
