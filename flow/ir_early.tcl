@@ -99,8 +99,11 @@ foreach net {VDD VSS} {
                 if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M9"} {
                     continue
                 }
-                set centre [expr {[$box xCenter] / double([$block getDbUnitsPerMicron])}]
-                if {abs($centre - $x) <= $pad / 2} {
+                # Compared in database units, because a strap edge that lies exactly on the pad edge
+                # fell outside it in floating point.
+                set dbu [$block getDbUnitsPerMicron]
+                set centre [expr {[$box xCenter] / double($dbu)}]
+                if {abs([$box xCenter] - round($x * $dbu)) <= round($pad / 2 * $dbu)} {
                     foreach offset [list [expr {-$pad / 2 + 2}] 0 [expr {$pad / 2 - 2}]] {
                         lappend listed [format {["M9", %.3f, %.3f]} $centre [expr {$y + $offset}]]
                     }
