@@ -403,7 +403,7 @@ What a reset of one domain alone does:
        through bus, MBIST and the TAP.
    * - ``trst_n``
      - TAP controller to Test-Logic-Reset, instruction register to IDCODE, the
-       MBIST data register's shift stage.
+       TAP's MBIST start flop and its TDO flop.
      - Everything else, including a running MBIST.
 
 Floorplan
@@ -489,15 +489,15 @@ on the north and south edges, M4 on the east and west edges).
      - Pins
      - Position (um)
    * - north
-     - through bus in: ``thru_in_data[255:0]``, ``thru_in_valid``, four empty
+     - through bus in: ``thru_in_data[255:0]``, ``thru_in_valid``, two empty
        slots, ``thru_in_data[511:256]``
      - 513
-     - x 74.220 to 148.524
+     - x 74.364 to 148.380
    * - south
-     - through bus out: ``thru_out_data[255:0]``, ``thru_out_valid``, an empty
-       slot, ``clk``, ``rst_n``, an empty slot, ``thru_out_data[511:256]``
+     - through bus out: ``thru_out_data[255:0]``, ``thru_out_valid``,
+       ``clk``, ``rst_n``, ``thru_out_data[511:256]``
      - 515
-     - x 74.220 to 148.524, ``clk`` at 111.372
+     - x 74.364 to 148.380, ``clk`` at 111.372
    * - south
      - ``hclk``, ``hresetn``, AHB-Lite
      - 95
@@ -528,9 +528,8 @@ straight down. The south row holds the 513 bus pins with ``clk`` and
 ``rst_n`` in its middle, below the clock root, and no spare slot. At three
 tracks the 515 pins need 74.16 um, just under the 74.30 um third of the die
 width (x 74.304 to 148.608 um), and at four they would need 98.8 um, so three
-tracks is the widest pitch that keeps the bus in the middle third. The
-floorplan run of commit ``bc7f92e`` put the bus pins from x 74.364 to
-148.524 um.
+tracks is the widest pitch that keeps the bus in the middle third. The routed
+layout of commit ``2a88d5e`` has the bus pins from x 74.364 to 148.380 um.
 
 The AHB-Lite and test pins lie at the two ends of the south edge, in front of
 the port columns of the histogram row. The west pins start 4.33 um above the
