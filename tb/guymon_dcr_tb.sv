@@ -32,6 +32,14 @@ module guymon_dcr_tb;
   localparam real THRESHOLD_SETTLE_HCLK = 8.0;
   localparam int  MBIST_RUN_CYCLES   = 2570; // from the start reaching the core to the end of a run
   localparam int  MBIST_END_MARGIN   = 100;  // crossings and STATUS polling
+  localparam int  RESULT_EDGES       = 85;   // end beat transfer to its result, 84 cycles after the beat is in I1
+  localparam int  FP_ENTRY_EDGES     = 4;    // first beat taken to the edge its fingerprint must be taken by
+  localparam int  LOOKUP_EDGES       = 4;    // fingerprint to fingerprint, the rate of a run of sketch misses
+  localparam int  CHUNK_BEATS_MIN    = 64;
+  // Full load gave at most 9 cycles from the last input of a descriptor to its presentation (workload run, seeds 1
+  // to 9). The specification states no figure, so loads of 2 KiB chunks are held to that plus one quarter-load
+  // beat spacing.
+  localparam int  DESC_LATENCY_LIMIT = 9 + 4;
 
   // TRAFFIC PATTERNS
   localparam int PATTERN_OFF     = 0;
@@ -141,13 +149,18 @@ module guymon_dcr_tb;
   // CHUNK RECORDS
   typedef struct {
     longint         first_cycle;
+    longint         end_cycle;
+    int             beats;
+    bit             waited;       // the first beat waited for a reorder entry
     bit             complete;
     realtime        end_time;
     chunk_figures_t figures;
     bit             fp_seen;
     logic [255:0]   fingerprint;
     bit             sketch_hit;
+    longint         fp_cycle;
     bit             replied;
+    longint         reply_cycle;
     bit             index_hit;
     logic [47:0]    ref_value;
   } chunk_t;
@@ -262,6 +275,14 @@ module guymon_dcr_tb;
   logic [6:0]   middle_controls = '0;
   logic [127:0] middle_desc = '0;
   bit           middle_sampled = 1'b0;
+
+  // descriptor latency and first-cycle acceptance
+  int           latency_limit = 0;     // 0 leaves the latency unchecked
+  int           latency_worst = 0;
+  bit           desc_presented = 1'b0;
+  longint       desc_transfer_cycle = 0;
+  longint       fp_take_cycle = 0;
+  bit           steady_ingest = 1'b0;  // chunks of 64 beats or more only, so ing_tready stays high
 
   // TRAFFIC QUEUEING
   function automatic void queue_chunk(chunk_plan plan);
@@ -379,6 +400,7 @@ module guymon_dcr_tb;
     foreach (outstanding_valid[i]) outstanding_valid[i] = 1'b0;
     waiting_chunk = -1;
     readies_seen_after_reset = 1'b0;
+    desc_presented = 1'b0;
   endfunction
 
   function automatic void reset_end();
@@ -425,12 +447,14 @@ module guymon_dcr_tb;
     end
     if (!chunk_open) begin
       chunk_t record;
-      record = '{first_cycle: cycle, complete: 1'b0, end_time: 0, figures: '{default: 0}, fp_seen: 1'b0,
-                 fingerprint: '0, sketch_hit: 1'b0, replied: 1'b0, index_hit: 1'b0, ref_value: '0};
+      record = '{first_cycle: cycle, end_cycle: 0, beats: 0, waited: 1'b0, complete: 1'b0, end_time: 0,
+                 figures: '{default: 0}, fp_seen: 1'b0, fingerprint: '0, sketch_hit: 1'b0, fp_cycle: 0,
+                 replied: 1'b0, reply_cycle: 0, index_hit: 1'b0, ref_value: '0};
       if (!reorder_wait_on() && entries_held(chunks.size()) >= ROB_ENTRIES) begin
         waiting_chunk = chunks.size();
         beats_after_wait = 0;
         reorder_waits++;
+        record.waited = 1'b1;
       end
       chunks.push_back(record);
       chunk_open = 1'b1;
@@ -463,6 +487,8 @@ module guymon_dcr_tb;
       chunks[k].figures = model.add_chunk(data, length);
       chunks[k].complete = 1'b1;
       chunks[k].end_time = $realtime;
+      chunks[k].end_cycle = cycle;
+      chunks[k].beats = open_beats;
       chunk_open = 1'b0;
     end
   endfunction
@@ -478,6 +504,7 @@ module guymon_dcr_tb;
     if (fp_seen_count - desc_count - (desc_valid === 1'b1 ? 1 : 0) > ROB_ENTRIES)
       report_error($sformatf("fingerprint %0d accepted with %0d chunks in the pipeline", k, fp_seen_count - 1 - desc_count));
     chunks[k].fp_seen = 1'b1;
+    chunks[k].fp_cycle = cycle;
     chunks[k].fingerprint = fp_data;
     chunks[k].sketch_hit = model.sketch_lookup(fp_data);
     if (chunks[k].sketch_hit) begin
@@ -519,6 +546,7 @@ module guymon_dcr_tb;
       k = outstanding_chunk[entry];
       outstanding_valid[entry] = 1'b0;
       chunks[k].replied = 1'b1;
+      chunks[k].reply_cycle = cycle;
       chunks[k].index_hit = idx_rsp_hit;
       chunks[k].ref_value = idx_rsp_ref;
       if (idx_rsp_hit) count_index_hits++;
@@ -583,6 +611,41 @@ module guymon_dcr_tb;
     end
   endfunction
 
+  // DESCRIPTOR LATENCY
+  // Cycles from the last input of a descriptor to its presentation. The inputs are the result, the fingerprint, the
+  // reply of a sketch hit and the transfer of the previous descriptor.
+  function automatic void check_latency();
+    int k;
+    longint inputs_in;
+    int latency;
+    k = desc_count;
+    if (k >= chunks.size() || !chunks[k].complete || !chunks[k].fp_seen) return;
+    inputs_in = chunks[k].end_cycle + RESULT_EDGES;
+    if (chunks[k].fp_cycle > inputs_in) inputs_in = chunks[k].fp_cycle;
+    if (chunks[k].sketch_hit && chunks[k].replied && chunks[k].reply_cycle > inputs_in) inputs_in = chunks[k].reply_cycle;
+    if (k > 0 && desc_transfer_cycle > inputs_in) inputs_in = desc_transfer_cycle;
+    latency = int'(cycle - inputs_in);
+    if (latency > latency_worst) latency_worst = latency;
+    if (latency_limit > 0 && latency > latency_limit)
+      report_error($sformatf("descriptor %0d presented %0d cycles after its last input, limit %0d",
+                             k, latency, latency_limit));
+  endfunction
+
+  // FIRST-CYCLE ACCEPTANCE
+  // A fingerprint must be taken in the first cycle offered once its chunk has entered the pipeline and the sketch
+  // has finished the previous lookup. A first beat enters late only when it waits for a reorder entry or, after a
+  // short chunk, for its histogram context, so those chunks are left out.
+  function automatic bit fingerprint_due();
+    int k;
+    k = fp_seen_count;
+    if (!core_alive || !readies_seen_after_reset || k >= chunks.size() || chunks[k].waited) return 1'b0;
+    if (cycle < chunks[k].first_cycle + FP_ENTRY_EDGES) return 1'b0;
+    for (int j = k - 2; j < k; j++)
+      if (j >= 0 && chunks[j].beats < CHUNK_BEATS_MIN) return 1'b0;
+    if (k > 0 && cycle < fp_take_cycle + LOOKUP_EDGES) return 1'b0;
+    return 1'b1;
+  endfunction
+
   // PORT MONITOR
   always @(posedge clk) begin
     cycle++;
@@ -637,6 +700,19 @@ module guymon_dcr_tb;
     reply_taken_earlier = reply_taken_before;
     reply_taken_before = idx_rsp_valid === 1'b1 && idx_rsp_ready === 1'b1;
 
+    // first-cycle acceptance
+    if (steady_ingest && core_alive && readies_seen_after_reset && ing_tready !== 1'b1)
+      report_error($sformatf("ing_tready low in cycle %0d of a stream of chunks of 64 beats or more", cycle));
+    if (fp_valid === 1'b1 && fp_ready !== 1'b1 && fingerprint_due())
+      report_error($sformatf("fingerprint %0d not taken in cycle %0d, %0d cycles after its chunk's first beat",
+                             fp_seen_count, cycle, cycle - chunks[fp_seen_count].first_cycle));
+
+    // descriptor latency
+    if (core_alive && desc_valid === 1'b1 && !desc_presented) begin
+      desc_presented = 1'b1;
+      check_latency();
+    end
+
     // transfers
     if (ing_tvalid === 1'b1 && ing_tready === 1'b1 && core_alive) begin
       beat_taken = 1'b1;
@@ -645,10 +721,15 @@ module guymon_dcr_tb;
     if (fp_valid === 1'b1 && fp_ready === 1'b1 && core_alive) begin
       fp_taken = 1'b1;
       accept_fingerprint();
+      fp_take_cycle = cycle;
     end
     if (idx_req_valid === 1'b1 && idx_req_ready === 1'b1 && core_alive) accept_request();
     if (idx_rsp_valid === 1'b1 && idx_rsp_ready === 1'b1 && core_alive) accept_reply();
-    if (desc_valid === 1'b1 && desc_ready === 1'b1 && powered_up) check_descriptor();
+    if (desc_valid === 1'b1 && desc_ready === 1'b1 && powered_up) begin
+      check_descriptor();
+      desc_presented = 1'b0;
+      desc_transfer_cycle = cycle;
+    end
     if (waiting_chunk >= 0 && !reorder_wait_on()) waiting_chunk = -1;
     if (require_full_rate && measure_beats > 0 && chunks.size() <= measure_end_chunk && ing_tready !== 1'b1 &&
         !(chunks.size() == measure_end_chunk && !chunk_open))
@@ -845,6 +926,8 @@ module guymon_dcr_tb;
     measured = quarter ? 24 : 96;
     u_index.delay_min = 8;
     u_index.delay_max = 160;
+    steady_ingest = quarter;
+    latency_limit = DESC_LATENCY_LIMIT;
 
     for (int n = 0; n < warm; n++) begin
       traffic.pool.push_back(traffic.slotted_fingerprint(n));
@@ -866,6 +949,7 @@ module guymon_dcr_tb;
     if (count_sketch_hits != measured)
       report_error($sformatf("bench: %0d of %0d measured lookups hit the sketch", count_sketch_hits, measured));
 
+    $display("FIGURE descriptor_latency_max %0d", latency_worst);
     $display("FIGURE ingest_beats %0d", measure_beats);
     $display("FIGURE ingest_cycles %0d", measure_last_cycle - measure_start_cycle + 1);
     $display("FIGURE window_start_ns %0.3f", measure_start_time);
