@@ -106,6 +106,16 @@ package dcr_tb_pkg;
       return plan;
     endfunction
 
+    // Bytes from a few values that start on a histogram word: one word for up to 4 values, two for 8.
+    function chunk_plan word_chunk(int unsigned length, int symbols, logic [255:0] fingerprint, int fp_delay);
+      chunk_plan plan;
+      int base;
+      plan = chunk(length, STYLE_ZERO, 0, fingerprint, fp_delay);
+      base = 4 * random_range(0, 63);
+      foreach (plan.data[i]) plan.data[i] = 8'(base + $urandom % symbols);
+      return plan;
+    endfunction
+
     function logic [255:0] fresh_fingerprint();
       logic [255:0] value;
       do value = random_256(); while (value[127:64] == '0);

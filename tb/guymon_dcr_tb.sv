@@ -46,6 +46,7 @@ module guymon_dcr_tb;
   localparam int PATTERN_EVERY   = 1;
   localparam int PATTERN_QUARTER = 2;
   localparam int PATTERN_RANDOM  = 3;
+  localparam int PATTERN_SPACED  = 4;   // ingest only: spacing_min to spacing_max cycles from beat to beat
 
   // CLOCKS AND RESETS
   real clk_period_ns  = 0.68;
@@ -203,6 +204,10 @@ module guymon_dcr_tb;
   int           ingest_percent = 100;
   bit           ingest_junk = 1'b0;
   int           ingest_idle = 0;
+  int           spacing_min = 1;
+  int           spacing_max = 1;
+  int           spacing = 1;
+  longint       last_beat_cycle = 0;
 
   // fingerprint driver
   fp_plan_t     fp_plan[$];
@@ -284,6 +289,19 @@ module guymon_dcr_tb;
   longint       fp_take_cycle = 0;
   bit           steady_ingest = 1'b0;  // chunks of 64 beats or more only, so ing_tready stays high
 
+  // arrival patterns at the fingerprint and reply ports
+  typedef struct {
+    bit     valid_before;
+    bit     transfer_before;
+    bit     after_transfer;
+    longint offer_cycle;
+    int     after_gap;      // taken in the first cycle offered, after an idle cycle
+    int     back_to_back;   // offered in the cycle after the previous transfer
+  } arrival_t;
+
+  arrival_t     fp_arrivals;
+  arrival_t     reply_arrivals;
+
   // TRAFFIC QUEUEING
   function automatic void queue_chunk(chunk_plan plan);
     plan_queue.push_back(plan);
@@ -327,6 +345,7 @@ module guymon_dcr_tb;
       PATTERN_EVERY:   return 1'b1;
       PATTERN_QUARTER: return cycle % 4 == 0;
       PATTERN_RANDOM:  return chance(percent);
+      PATTERN_SPACED:  return cycle - last_beat_cycle >= spacing - 1;
       default:         return 1'b0;
     endcase
   endfunction
@@ -342,6 +361,7 @@ module guymon_dcr_tb;
     if (beat_taken) begin
       beat_on_port = 1'b0;
       beat_taken = 1'b0;
+      if (ingest_pattern == PATTERN_SPACED) spacing = random_range(spacing_min, spacing_max);
     end
     if (beat_queue.size() == 0 && plan_queue.size() > 0) expand_plan(plan_queue.pop_front());
     if (!beat_on_port && ingest_idle > 0) begin
@@ -646,6 +666,19 @@ module guymon_dcr_tb;
     return 1'b1;
   endfunction
 
+  function automatic void note_arrival(inout arrival_t port, input logic valid, input logic ready);
+    bit transfer;
+    transfer = valid === 1'b1 && ready === 1'b1;
+    if (valid === 1'b1 && (!port.valid_before || port.transfer_before)) begin
+      port.offer_cycle = cycle;
+      port.after_transfer = port.transfer_before;
+    end
+    if (transfer && port.after_transfer) port.back_to_back++;
+    else if (transfer && port.offer_cycle == cycle) port.after_gap++;
+    port.valid_before = valid === 1'b1;
+    port.transfer_before = transfer;
+  endfunction
+
   // PORT MONITOR
   always @(posedge clk) begin
     cycle++;
@@ -706,6 +739,8 @@ module guymon_dcr_tb;
     if (fp_valid === 1'b1 && fp_ready !== 1'b1 && fingerprint_due())
       report_error($sformatf("fingerprint %0d not taken in cycle %0d, %0d cycles after its chunk's first beat",
                              fp_seen_count, cycle, cycle - chunks[fp_seen_count].first_cycle));
+    note_arrival(fp_arrivals, fp_valid, fp_ready);
+    note_arrival(reply_arrivals, idx_rsp_valid, idx_rsp_ready);
 
     // descriptor latency
     if (core_alive && desc_valid === 1'b1 && !desc_presented) begin
@@ -716,6 +751,7 @@ module guymon_dcr_tb;
     // transfers
     if (ing_tvalid === 1'b1 && ing_tready === 1'b1 && core_alive) begin
       beat_taken = 1'b1;
+      last_beat_cycle = cycle;
       accept_beat();
     end
     if (fp_valid === 1'b1 && fp_ready === 1'b1 && core_alive) begin
@@ -1054,6 +1090,60 @@ module guymon_dcr_tb;
       queue_chunk(plan);
     end
     wait_drained(6000, "chunks that wait for the scan");
+
+    // Every beat spacing from 1 to 6 cycles, then random ones.
+    sweep_spacings();
+  endtask
+
+  // BEAT SPACINGS
+  // The bytes of a chunk come from one histogram word (1 or 4 values) or two (8 values), so that each lane counts one
+  // word in consecutive operations at every spacing. A late fingerprint followed by short chunks puts fingerprints
+  // back to back, and replies held until three requests are out come back to back.
+  task automatic sweep_spacings();
+    logic [255:0] first;
+    logic [255:0] second;
+    int gap_fps;
+    int adjacent_fps;
+    int gap_replies;
+    int adjacent_replies;
+
+    gap_fps = fp_arrivals.after_gap;
+    adjacent_fps = fp_arrivals.back_to_back;
+    gap_replies = reply_arrivals.after_gap;
+    adjacent_replies = reply_arrivals.back_to_back;
+    thru_pattern = PATTERN_RANDOM;
+    thru_percent = 50;
+    u_index.delay_min = 1;
+    u_index.delay_max = 12;
+    ingest_pattern = PATTERN_SPACED;
+
+    for (int step = 1; step <= 8; step++) begin
+      spacing_min = step <= 6 ? step : 1;
+      spacing_max = step <= 6 ? step : 8;
+      spacing = spacing_min;
+      first = traffic.fresh_fingerprint();
+      second = traffic.fresh_fingerprint();
+      queue_chunk(traffic.word_chunk(2048, 1, first, random_range(4, 12)));
+      queue_chunk(traffic.word_chunk(2048, 4, first, 64 * spacing_max + random_range(0, 12)));
+      queue_chunk(traffic.word_chunk(random_range(1, 96), 8, second, 0));
+      queue_chunk(traffic.word_chunk(random_range(1, 96), 4, first, 0));
+      queue_chunk(traffic.word_chunk(random_range(1, 64), 1, second, 0));
+      queue_chunk(traffic.word_chunk(random_range(100, 2100), 4, traffic.fresh_fingerprint(), random_range(4, 40)));
+      queue_chunk(traffic.chunk(2048, STYLE_TEXT, 50, second, random_range(0, 8)));
+      u_index.hold_all = 1'b1;
+      for (int n = 0; n < 4000 && u_index.outstanding() < 3; n++) @(posedge clk);
+      u_index.hold_all = 1'b0;
+      wait_drained(3000 + 200 * spacing_max, $sformatf("beats %0d to %0d cycles apart", spacing_min, spacing_max));
+    end
+    ingest_pattern = PATTERN_EVERY;
+
+    gap_fps = fp_arrivals.after_gap - gap_fps;
+    adjacent_fps = fp_arrivals.back_to_back - adjacent_fps;
+    gap_replies = reply_arrivals.after_gap - gap_replies;
+    adjacent_replies = reply_arrivals.back_to_back - adjacent_replies;
+    if (gap_fps < 8 || adjacent_fps < 8 || gap_replies < 8 || adjacent_replies < 4)
+      report_error($sformatf("bench: beat spacings gave %0d and %0d fingerprints and %0d and %0d replies after a gap and back to back",
+                             gap_fps, adjacent_fps, gap_replies, adjacent_replies));
   endtask
 
   // Hold the reply of the next request, whose fingerprint repeats one of this stream.
