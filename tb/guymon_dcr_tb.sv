@@ -208,6 +208,7 @@ module guymon_dcr_tb;
   int           spacing_max = 1;
   int           spacing = 1;
   longint       last_beat_cycle = 0;
+  bit           offer_now = 1'b0;      // a beat and a through-bus word at the next falling edge, whatever the pattern
 
   // fingerprint driver
   fp_plan_t     fp_plan[$];
@@ -287,6 +288,8 @@ module guymon_dcr_tb;
   bit           desc_presented = 1'b0;
   longint       desc_transfer_cycle = 0;
   longint       fp_take_cycle = 0;
+  longint       first_reply_cycle = -1;   // first reply taken since the last core reset
+  bit           flush_open_at_rise = 1'b0;
   bit           steady_ingest = 1'b0;  // chunks of 64 beats or more only, so ing_tready stays high
 
   // arrival patterns at the fingerprint and reply ports
@@ -366,7 +369,7 @@ module guymon_dcr_tb;
     if (beat_queue.size() == 0 && plan_queue.size() > 0) expand_plan(plan_queue.pop_front());
     if (!beat_on_port && ingest_idle > 0) begin
       ingest_idle--;
-    end else if (!beat_on_port && beat_queue.size() > 0 && slot_open(ingest_pattern, ingest_percent)) begin
+    end else if (!beat_on_port && beat_queue.size() > 0 && (offer_now || slot_open(ingest_pattern, ingest_percent))) begin
       current_beat = beat_queue.pop_front();
       beat_on_port = 1'b1;
     end
@@ -394,10 +397,11 @@ module guymon_dcr_tb;
     desc_ready = chance(desc_ready_percent);
 
     // through bus
-    thru_in_valid = slot_open(thru_pattern, thru_percent);
+    thru_in_valid = offer_now || slot_open(thru_pattern, thru_percent);
     if (thru_in_valid) begin
       for (int k = 0; k < 16; k++) thru_in_data[32 * k +: 32] = $urandom;
     end
+    offer_now = 1'b0;
   end
 
   // Mid-cycle copy of the outputs, to show that they change only at clock edges.
@@ -421,6 +425,7 @@ module guymon_dcr_tb;
     waiting_chunk = -1;
     readies_seen_after_reset = 1'b0;
     desc_presented = 1'b0;
+    first_reply_cycle = -1;
   endfunction
 
   function automatic void reset_end();
@@ -704,6 +709,7 @@ module guymon_dcr_tb;
     if (core_alive && !readies_seen_after_reset && ing_tready === 1'b1) begin
       readies_seen_after_reset = 1'b1;
       readies_rise_cycle = cycle;
+      flush_open_at_rise = flush_phase != FLUSH_DONE;
       if (flush_phase == FLUSH_WAIT_REQ) report_error("idx_flush_req did not rise during the core reset");
     end
 
@@ -760,7 +766,10 @@ module guymon_dcr_tb;
       fp_take_cycle = cycle;
     end
     if (idx_req_valid === 1'b1 && idx_req_ready === 1'b1 && core_alive) accept_request();
-    if (idx_rsp_valid === 1'b1 && idx_rsp_ready === 1'b1 && core_alive) accept_reply();
+    if (idx_rsp_valid === 1'b1 && idx_rsp_ready === 1'b1 && core_alive) begin
+      if (first_reply_cycle < 0) first_reply_cycle = cycle;
+      accept_reply();
+    end
     if (desc_valid === 1'b1 && desc_ready === 1'b1 && powered_up) begin
       check_descriptor();
       desc_presented = 1'b0;
@@ -1300,6 +1309,66 @@ module guymon_dcr_tb;
       end
       wait_for(WAIT_RUNNING, 2000, "after a snapshot and a core reset");
     end
+
+    quarter_load_resets();
+  endtask
+
+  // CORE RESETS AT QUARTER LOAD
+  // rst_n falls in the middle of a chunk, in the first cycle after a beat or in the idle gap before the next one,
+  // while a reply is held so that the flush handshake is still open when the readies rise. Every port is offered a
+  // transfer in the first cycle after rst_n rises.
+  task automatic quarter_load_resets();
+    logic [255:0] repeated;
+    int words_before;
+    int first;
+
+    ingest_pattern = PATTERN_QUARTER;
+    thru_pattern = PATTERN_QUARTER;
+    desc_ready_percent = 100;
+    u_index.req_ready_percent = 100;
+    steady_ingest = 1'b1;
+    latency_limit = DESC_LATENCY_LIMIT;
+    for (int gap = 1; gap <= 3; gap++) begin
+      repeated = traffic.fresh_fingerprint();
+      first = chunks.size();
+      queue_chunk(traffic.chunk(2048, STYLE_RANDOM, 0, repeated, 20));
+      queue_chunk(traffic.chunk(2048, STYLE_TEXT, 40, repeated, 20));
+      queue_chunk(traffic.chunk(2048, STYLE_RANDOM, 0, traffic.fresh_fingerprint(), 20));
+      u_index.hold_all = 1'b1;
+      while (!(chunks.size() == first + 3 && chunk_open && open_beats >= 20) && error_count == 0) @(negedge clk);
+      if (u_index.outstanding() == 0) report_error("bench: no index request outstanding at a quarter-load reset");
+
+      // Edge e takes a beat, and rst_n falls before edge e + gap.
+      do @(negedge clk); while (last_beat_cycle != cycle);
+      repeat (gap - 1) @(negedge clk);
+      #(clk_period_ns / 2.0 - 0.1);
+      rst_n = 1'b0;
+      restart_streams();
+      words_before = thru_beats_checked;
+      repeat (16) @(posedge clk);
+      #(clk_period_ns * 0.3);
+      rst_n = 1'b1;
+
+      u_index.hold_all = 1'b0;
+      fp_early = 1'b1;
+      offer_now = 1'b1;
+      for (int n = 0; n < 3; n++)
+        queue_chunk(traffic.chunk(2048, n == 1 ? STYLE_TEXT : STYLE_RANDOM, 40, n == 2 ? repeated : traffic.fresh_fingerprint(), 0));
+      wait_for(WAIT_RUNNING, 2000, $sformatf("after a quarter-load reset %0d cycles after a beat", gap));
+      if (chunks.size() == 0 || chunks[0].first_cycle != readies_rise_cycle)
+        report_error($sformatf("quarter-load reset %0d cycles after a beat: the first beat offered was not taken when ing_tready rose", gap));
+      if (!flush_open_at_rise) report_error("bench: the flush handshake ended before the readies rose");
+      if (first_reply_cycle < readies_rise_cycle || first_reply_cycle > readies_rise_cycle + 1)
+        report_error($sformatf("quarter-load reset %0d cycles after a beat: the first reply was taken %0d cycles after ing_tready rose",
+                               gap, first_reply_cycle - readies_rise_cycle));
+      if (thru_beats_checked - words_before < 16)
+        report_error("bench: too few through-bus words crossed a quarter-load reset");
+      fp_early = 1'b0;
+      wait_drained(4000, $sformatf("after a quarter-load reset %0d cycles after a beat", gap));
+      check_snapshot($sformatf("quarter-load reset %0d cycles after a beat", gap));
+    end
+    steady_ingest = 1'b0;
+    latency_limit = 0;
   endtask
 
   function automatic int current_count(int index);
