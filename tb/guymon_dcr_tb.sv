@@ -1442,6 +1442,49 @@ module guymon_dcr_tb;
     joint_reset();
     release_held_reply("after two joint resets");
     check_snapshot("after two joint resets");
+
+    quarter_load_side_resets();
+  endtask
+
+  // FABRIC AND TAP RESETS AT QUARTER LOAD
+  // hresetn alone and trst_n alone in the middle of chunks. The data path must not notice: ing_tready stays high,
+  // descriptors keep their sequence and latency, and no flush starts.
+  task automatic quarter_load_side_resets();
+    int first;
+    ingest_pattern = PATTERN_QUARTER;
+    thru_pattern = PATTERN_QUARTER;
+    desc_ready_percent = 100;
+    u_index.req_ready_percent = 100;
+    steady_ingest = 1'b1;
+    latency_limit = DESC_LATENCY_LIMIT;
+    first = chunks.size();
+    for (int n = 0; n < 6; n++)
+      queue_chunk(traffic.chunk(2048, n % 2 ? STYLE_TEXT : STYLE_RANDOM, 40, traffic.pick_fingerprint(60), 60));
+
+    while (!(chunks.size() == first + 2 && chunk_open && open_beats >= 10) && error_count == 0) @(negedge clk);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (5) @(negedge hclk);
+    #0.2;
+    hresetn = 1'b1;
+    thr_shadow = DEFAULT_THRESHOLDS;
+    thr_time.push_back($realtime);
+    thr_value.push_back(thr_shadow);
+    scratch_shadow = '0;
+
+    while (!(chunks.size() == first + 4 && chunk_open && open_beats >= 10) && error_count == 0) @(negedge clk);
+    @(negedge tck);
+    u_tap.tms = 1'b1;
+    #4.0;
+    trst_n = 1'b0;
+    repeat (3) @(negedge tck);
+    #2.0;
+    trst_n = 1'b1;
+
+    wait_drained(8000, "hresetn and trst_n at quarter load");
+    steady_ingest = 1'b0;
+    latency_limit = 0;
+    check_snapshot("after hresetn and trst_n at quarter load");
   endtask
 
   task automatic joint_reset();
