@@ -32,12 +32,21 @@ module guymon_dcr_tb;
   localparam real THRESHOLD_SETTLE_HCLK = 8.0;
   localparam int  MBIST_RUN_CYCLES   = 2570; // from the start reaching the core to the end of a run
   localparam int  MBIST_END_MARGIN   = 100;  // crossings and STATUS polling
+  localparam int  RESULT_EDGES       = 85;   // end beat transfer to its result, 84 cycles after the beat is in I1
+  localparam int  FP_ENTRY_EDGES     = 4;    // first beat taken to the edge its fingerprint must be taken by
+  localparam int  LOOKUP_EDGES       = 4;    // fingerprint to fingerprint, the rate of a run of sketch misses
+  localparam int  CHUNK_BEATS_MIN    = 64;
+  // Full load gave at most 9 cycles from the last input of a descriptor to its presentation (workload run, seeds 1
+  // to 9). The specification states no figure, so loads of 2 KiB chunks are held to that plus one quarter-load
+  // beat spacing.
+  localparam int  DESC_LATENCY_LIMIT = 9 + 4;
 
   // TRAFFIC PATTERNS
   localparam int PATTERN_OFF     = 0;
   localparam int PATTERN_EVERY   = 1;
   localparam int PATTERN_QUARTER = 2;
   localparam int PATTERN_RANDOM  = 3;
+  localparam int PATTERN_SPACED  = 4;   // ingest only: spacing_min to spacing_max cycles from beat to beat
 
   // CLOCKS AND RESETS
   real clk_period_ns  = 0.68;
@@ -141,13 +150,18 @@ module guymon_dcr_tb;
   // CHUNK RECORDS
   typedef struct {
     longint         first_cycle;
+    longint         end_cycle;
+    int             beats;
+    bit             waited;       // the first beat waited for a reorder entry
     bit             complete;
     realtime        end_time;
     chunk_figures_t figures;
     bit             fp_seen;
     logic [255:0]   fingerprint;
     bit             sketch_hit;
+    longint         fp_cycle;
     bit             replied;
+    longint         reply_cycle;
     bit             index_hit;
     logic [47:0]    ref_value;
   } chunk_t;
@@ -190,6 +204,11 @@ module guymon_dcr_tb;
   int           ingest_percent = 100;
   bit           ingest_junk = 1'b0;
   int           ingest_idle = 0;
+  int           spacing_min = 1;
+  int           spacing_max = 1;
+  int           spacing = 1;
+  longint       last_beat_cycle = 0;
+  bit           offer_now = 1'b0;      // a beat and a through-bus word at the next falling edge, whatever the pattern
 
   // fingerprint driver
   fp_plan_t     fp_plan[$];
@@ -263,6 +282,29 @@ module guymon_dcr_tb;
   logic [127:0] middle_desc = '0;
   bit           middle_sampled = 1'b0;
 
+  // descriptor latency and first-cycle acceptance
+  int           latency_limit = 0;     // 0 leaves the latency unchecked
+  int           latency_worst = 0;
+  bit           desc_presented = 1'b0;
+  longint       desc_transfer_cycle = 0;
+  longint       fp_take_cycle = 0;
+  longint       first_reply_cycle = -1;   // first reply taken since the last core reset
+  bit           flush_open_at_rise = 1'b0;
+  bit           steady_ingest = 1'b0;  // chunks of 64 beats or more only, so ing_tready stays high
+
+  // arrival patterns at the fingerprint and reply ports
+  typedef struct {
+    bit     valid_before;
+    bit     transfer_before;
+    bit     after_transfer;
+    longint offer_cycle;
+    int     after_gap;      // taken in the first cycle offered, after an idle cycle
+    int     back_to_back;   // offered in the cycle after the previous transfer
+  } arrival_t;
+
+  arrival_t     fp_arrivals;
+  arrival_t     reply_arrivals;
+
   // TRAFFIC QUEUEING
   function automatic void queue_chunk(chunk_plan plan);
     plan_queue.push_back(plan);
@@ -306,6 +348,7 @@ module guymon_dcr_tb;
       PATTERN_EVERY:   return 1'b1;
       PATTERN_QUARTER: return cycle % 4 == 0;
       PATTERN_RANDOM:  return chance(percent);
+      PATTERN_SPACED:  return cycle - last_beat_cycle >= spacing - 1;
       default:         return 1'b0;
     endcase
   endfunction
@@ -321,11 +364,12 @@ module guymon_dcr_tb;
     if (beat_taken) begin
       beat_on_port = 1'b0;
       beat_taken = 1'b0;
+      if (ingest_pattern == PATTERN_SPACED) spacing = random_range(spacing_min, spacing_max);
     end
     if (beat_queue.size() == 0 && plan_queue.size() > 0) expand_plan(plan_queue.pop_front());
     if (!beat_on_port && ingest_idle > 0) begin
       ingest_idle--;
-    end else if (!beat_on_port && beat_queue.size() > 0 && slot_open(ingest_pattern, ingest_percent)) begin
+    end else if (!beat_on_port && beat_queue.size() > 0 && (offer_now || slot_open(ingest_pattern, ingest_percent))) begin
       current_beat = beat_queue.pop_front();
       beat_on_port = 1'b1;
     end
@@ -353,10 +397,11 @@ module guymon_dcr_tb;
     desc_ready = chance(desc_ready_percent);
 
     // through bus
-    thru_in_valid = slot_open(thru_pattern, thru_percent);
+    thru_in_valid = offer_now || slot_open(thru_pattern, thru_percent);
     if (thru_in_valid) begin
       for (int k = 0; k < 16; k++) thru_in_data[32 * k +: 32] = $urandom;
     end
+    offer_now = 1'b0;
   end
 
   // Mid-cycle copy of the outputs, to show that they change only at clock edges.
@@ -379,6 +424,8 @@ module guymon_dcr_tb;
     foreach (outstanding_valid[i]) outstanding_valid[i] = 1'b0;
     waiting_chunk = -1;
     readies_seen_after_reset = 1'b0;
+    desc_presented = 1'b0;
+    first_reply_cycle = -1;
   endfunction
 
   function automatic void reset_end();
@@ -425,12 +472,14 @@ module guymon_dcr_tb;
     end
     if (!chunk_open) begin
       chunk_t record;
-      record = '{first_cycle: cycle, complete: 1'b0, end_time: 0, figures: '{default: 0}, fp_seen: 1'b0,
-                 fingerprint: '0, sketch_hit: 1'b0, replied: 1'b0, index_hit: 1'b0, ref_value: '0};
+      record = '{first_cycle: cycle, end_cycle: 0, beats: 0, waited: 1'b0, complete: 1'b0, end_time: 0,
+                 figures: '{default: 0}, fp_seen: 1'b0, fingerprint: '0, sketch_hit: 1'b0, fp_cycle: 0,
+                 replied: 1'b0, reply_cycle: 0, index_hit: 1'b0, ref_value: '0};
       if (!reorder_wait_on() && entries_held(chunks.size()) >= ROB_ENTRIES) begin
         waiting_chunk = chunks.size();
         beats_after_wait = 0;
         reorder_waits++;
+        record.waited = 1'b1;
       end
       chunks.push_back(record);
       chunk_open = 1'b1;
@@ -463,6 +512,8 @@ module guymon_dcr_tb;
       chunks[k].figures = model.add_chunk(data, length);
       chunks[k].complete = 1'b1;
       chunks[k].end_time = $realtime;
+      chunks[k].end_cycle = cycle;
+      chunks[k].beats = open_beats;
       chunk_open = 1'b0;
     end
   endfunction
@@ -478,6 +529,7 @@ module guymon_dcr_tb;
     if (fp_seen_count - desc_count - (desc_valid === 1'b1 ? 1 : 0) > ROB_ENTRIES)
       report_error($sformatf("fingerprint %0d accepted with %0d chunks in the pipeline", k, fp_seen_count - 1 - desc_count));
     chunks[k].fp_seen = 1'b1;
+    chunks[k].fp_cycle = cycle;
     chunks[k].fingerprint = fp_data;
     chunks[k].sketch_hit = model.sketch_lookup(fp_data);
     if (chunks[k].sketch_hit) begin
@@ -519,6 +571,7 @@ module guymon_dcr_tb;
       k = outstanding_chunk[entry];
       outstanding_valid[entry] = 1'b0;
       chunks[k].replied = 1'b1;
+      chunks[k].reply_cycle = cycle;
       chunks[k].index_hit = idx_rsp_hit;
       chunks[k].ref_value = idx_rsp_ref;
       if (idx_rsp_hit) count_index_hits++;
@@ -583,6 +636,54 @@ module guymon_dcr_tb;
     end
   endfunction
 
+  // DESCRIPTOR LATENCY
+  // Cycles from the last input of a descriptor to its presentation. The inputs are the result, the fingerprint, the
+  // reply of a sketch hit and the transfer of the previous descriptor.
+  function automatic void check_latency();
+    int k;
+    longint inputs_in;
+    int latency;
+    k = desc_count;
+    if (k >= chunks.size() || !chunks[k].complete || !chunks[k].fp_seen) return;
+    inputs_in = chunks[k].end_cycle + RESULT_EDGES;
+    if (chunks[k].fp_cycle > inputs_in) inputs_in = chunks[k].fp_cycle;
+    if (chunks[k].sketch_hit && chunks[k].replied && chunks[k].reply_cycle > inputs_in) inputs_in = chunks[k].reply_cycle;
+    if (k > 0 && desc_transfer_cycle > inputs_in) inputs_in = desc_transfer_cycle;
+    latency = int'(cycle - inputs_in);
+    if (latency > latency_worst) latency_worst = latency;
+    if (latency_limit > 0 && latency > latency_limit)
+      report_error($sformatf("descriptor %0d presented %0d cycles after its last input, limit %0d",
+                             k, latency, latency_limit));
+  endfunction
+
+  // FIRST-CYCLE ACCEPTANCE
+  // A fingerprint must be taken in the first cycle offered once its chunk has entered the pipeline and the sketch
+  // has finished the previous lookup. A first beat enters late only when it waits for a reorder entry or, after a
+  // short chunk, for its histogram context, so those chunks are left out.
+  function automatic bit fingerprint_due();
+    int k;
+    k = fp_seen_count;
+    if (!core_alive || !readies_seen_after_reset || k >= chunks.size() || chunks[k].waited) return 1'b0;
+    if (cycle < chunks[k].first_cycle + FP_ENTRY_EDGES) return 1'b0;
+    for (int j = k - 2; j < k; j++)
+      if (j >= 0 && chunks[j].beats < CHUNK_BEATS_MIN) return 1'b0;
+    if (k > 0 && cycle < fp_take_cycle + LOOKUP_EDGES) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void note_arrival(inout arrival_t port, input logic valid, input logic ready);
+    bit transfer;
+    transfer = valid === 1'b1 && ready === 1'b1;
+    if (valid === 1'b1 && (!port.valid_before || port.transfer_before)) begin
+      port.offer_cycle = cycle;
+      port.after_transfer = port.transfer_before;
+    end
+    if (transfer && port.after_transfer) port.back_to_back++;
+    else if (transfer && port.offer_cycle == cycle) port.after_gap++;
+    port.valid_before = valid === 1'b1;
+    port.transfer_before = transfer;
+  endfunction
+
   // PORT MONITOR
   always @(posedge clk) begin
     cycle++;
@@ -608,6 +709,7 @@ module guymon_dcr_tb;
     if (core_alive && !readies_seen_after_reset && ing_tready === 1'b1) begin
       readies_seen_after_reset = 1'b1;
       readies_rise_cycle = cycle;
+      flush_open_at_rise = flush_phase != FLUSH_DONE;
       if (flush_phase == FLUSH_WAIT_REQ) report_error("idx_flush_req did not rise during the core reset");
     end
 
@@ -637,18 +739,42 @@ module guymon_dcr_tb;
     reply_taken_earlier = reply_taken_before;
     reply_taken_before = idx_rsp_valid === 1'b1 && idx_rsp_ready === 1'b1;
 
+    // first-cycle acceptance
+    if (steady_ingest && core_alive && readies_seen_after_reset && ing_tready !== 1'b1)
+      report_error($sformatf("ing_tready low in cycle %0d of a stream of chunks of 64 beats or more", cycle));
+    if (fp_valid === 1'b1 && fp_ready !== 1'b1 && fingerprint_due())
+      report_error($sformatf("fingerprint %0d not taken in cycle %0d, %0d cycles after its chunk's first beat",
+                             fp_seen_count, cycle, cycle - chunks[fp_seen_count].first_cycle));
+    note_arrival(fp_arrivals, fp_valid, fp_ready);
+    note_arrival(reply_arrivals, idx_rsp_valid, idx_rsp_ready);
+
+    // descriptor latency
+    if (core_alive && desc_valid === 1'b1 && !desc_presented) begin
+      desc_presented = 1'b1;
+      check_latency();
+    end
+
     // transfers
     if (ing_tvalid === 1'b1 && ing_tready === 1'b1 && core_alive) begin
       beat_taken = 1'b1;
+      last_beat_cycle = cycle;
       accept_beat();
     end
     if (fp_valid === 1'b1 && fp_ready === 1'b1 && core_alive) begin
       fp_taken = 1'b1;
       accept_fingerprint();
+      fp_take_cycle = cycle;
     end
     if (idx_req_valid === 1'b1 && idx_req_ready === 1'b1 && core_alive) accept_request();
-    if (idx_rsp_valid === 1'b1 && idx_rsp_ready === 1'b1 && core_alive) accept_reply();
-    if (desc_valid === 1'b1 && desc_ready === 1'b1 && powered_up) check_descriptor();
+    if (idx_rsp_valid === 1'b1 && idx_rsp_ready === 1'b1 && core_alive) begin
+      if (first_reply_cycle < 0) first_reply_cycle = cycle;
+      accept_reply();
+    end
+    if (desc_valid === 1'b1 && desc_ready === 1'b1 && powered_up) begin
+      check_descriptor();
+      desc_presented = 1'b0;
+      desc_transfer_cycle = cycle;
+    end
     if (waiting_chunk >= 0 && !reorder_wait_on()) waiting_chunk = -1;
     if (require_full_rate && measure_beats > 0 && chunks.size() <= measure_end_chunk && ing_tready !== 1'b1 &&
         !(chunks.size() == measure_end_chunk && !chunk_open))
@@ -845,6 +971,8 @@ module guymon_dcr_tb;
     measured = quarter ? 24 : 96;
     u_index.delay_min = 8;
     u_index.delay_max = 160;
+    steady_ingest = quarter;
+    latency_limit = DESC_LATENCY_LIMIT;
 
     for (int n = 0; n < warm; n++) begin
       traffic.pool.push_back(traffic.slotted_fingerprint(n));
@@ -866,6 +994,7 @@ module guymon_dcr_tb;
     if (count_sketch_hits != measured)
       report_error($sformatf("bench: %0d of %0d measured lookups hit the sketch", count_sketch_hits, measured));
 
+    $display("FIGURE descriptor_latency_max %0d", latency_worst);
     $display("FIGURE ingest_beats %0d", measure_beats);
     $display("FIGURE ingest_cycles %0d", measure_last_cycle - measure_start_cycle + 1);
     $display("FIGURE window_start_ns %0.3f", measure_start_time);
@@ -970,6 +1099,60 @@ module guymon_dcr_tb;
       queue_chunk(plan);
     end
     wait_drained(6000, "chunks that wait for the scan");
+
+    // Every beat spacing from 1 to 6 cycles, then random ones.
+    sweep_spacings();
+  endtask
+
+  // BEAT SPACINGS
+  // The bytes of a chunk come from one histogram word (1 or 4 values) or two (8 values), so that each lane counts one
+  // word in consecutive operations at every spacing. A late fingerprint followed by short chunks puts fingerprints
+  // back to back, and replies held until three requests are out come back to back.
+  task automatic sweep_spacings();
+    logic [255:0] first;
+    logic [255:0] second;
+    int gap_fps;
+    int adjacent_fps;
+    int gap_replies;
+    int adjacent_replies;
+
+    gap_fps = fp_arrivals.after_gap;
+    adjacent_fps = fp_arrivals.back_to_back;
+    gap_replies = reply_arrivals.after_gap;
+    adjacent_replies = reply_arrivals.back_to_back;
+    thru_pattern = PATTERN_RANDOM;
+    thru_percent = 50;
+    u_index.delay_min = 1;
+    u_index.delay_max = 12;
+    ingest_pattern = PATTERN_SPACED;
+
+    for (int step = 1; step <= 8; step++) begin
+      spacing_min = step <= 6 ? step : 1;
+      spacing_max = step <= 6 ? step : 8;
+      spacing = spacing_min;
+      first = traffic.fresh_fingerprint();
+      second = traffic.fresh_fingerprint();
+      queue_chunk(traffic.word_chunk(2048, 1, first, random_range(4, 12)));
+      queue_chunk(traffic.word_chunk(2048, 4, first, 64 * spacing_max + random_range(0, 12)));
+      queue_chunk(traffic.word_chunk(random_range(1, 96), 8, second, 0));
+      queue_chunk(traffic.word_chunk(random_range(1, 96), 4, first, 0));
+      queue_chunk(traffic.word_chunk(random_range(1, 64), 1, second, 0));
+      queue_chunk(traffic.word_chunk(random_range(100, 2100), 4, traffic.fresh_fingerprint(), random_range(4, 40)));
+      queue_chunk(traffic.chunk(2048, STYLE_TEXT, 50, second, random_range(0, 8)));
+      u_index.hold_all = 1'b1;
+      for (int n = 0; n < 4000 && u_index.outstanding() < 3; n++) @(posedge clk);
+      u_index.hold_all = 1'b0;
+      wait_drained(3000 + 200 * spacing_max, $sformatf("beats %0d to %0d cycles apart", spacing_min, spacing_max));
+    end
+    ingest_pattern = PATTERN_EVERY;
+
+    gap_fps = fp_arrivals.after_gap - gap_fps;
+    adjacent_fps = fp_arrivals.back_to_back - adjacent_fps;
+    gap_replies = reply_arrivals.after_gap - gap_replies;
+    adjacent_replies = reply_arrivals.back_to_back - adjacent_replies;
+    if (gap_fps < 8 || adjacent_fps < 8 || gap_replies < 8 || adjacent_replies < 4)
+      report_error($sformatf("bench: beat spacings gave %0d and %0d fingerprints and %0d and %0d replies after a gap and back to back",
+                             gap_fps, adjacent_fps, gap_replies, adjacent_replies));
   endtask
 
   // Hold the reply of the next request, whose fingerprint repeats one of this stream.
@@ -1126,6 +1309,66 @@ module guymon_dcr_tb;
       end
       wait_for(WAIT_RUNNING, 2000, "after a snapshot and a core reset");
     end
+
+    quarter_load_resets();
+  endtask
+
+  // CORE RESETS AT QUARTER LOAD
+  // rst_n falls in the middle of a chunk, in the first cycle after a beat or in the idle gap before the next one,
+  // while a reply is held so that the flush handshake is still open when the readies rise. Every port is offered a
+  // transfer in the first cycle after rst_n rises.
+  task automatic quarter_load_resets();
+    logic [255:0] repeated;
+    int words_before;
+    int first;
+
+    ingest_pattern = PATTERN_QUARTER;
+    thru_pattern = PATTERN_QUARTER;
+    desc_ready_percent = 100;
+    u_index.req_ready_percent = 100;
+    steady_ingest = 1'b1;
+    latency_limit = DESC_LATENCY_LIMIT;
+    for (int gap = 1; gap <= 3; gap++) begin
+      repeated = traffic.fresh_fingerprint();
+      first = chunks.size();
+      queue_chunk(traffic.chunk(2048, STYLE_RANDOM, 0, repeated, 20));
+      queue_chunk(traffic.chunk(2048, STYLE_TEXT, 40, repeated, 20));
+      queue_chunk(traffic.chunk(2048, STYLE_RANDOM, 0, traffic.fresh_fingerprint(), 20));
+      u_index.hold_all = 1'b1;
+      while (!(chunks.size() == first + 3 && chunk_open && open_beats >= 20) && error_count == 0) @(negedge clk);
+      if (u_index.outstanding() == 0) report_error("bench: no index request outstanding at a quarter-load reset");
+
+      // Edge e takes a beat, and rst_n falls before edge e + gap.
+      do @(negedge clk); while (last_beat_cycle != cycle);
+      repeat (gap - 1) @(negedge clk);
+      #(clk_period_ns / 2.0 - 0.1);
+      rst_n = 1'b0;
+      restart_streams();
+      words_before = thru_beats_checked;
+      repeat (16) @(posedge clk);
+      #(clk_period_ns * 0.3);
+      rst_n = 1'b1;
+
+      u_index.hold_all = 1'b0;
+      fp_early = 1'b1;
+      offer_now = 1'b1;
+      for (int n = 0; n < 3; n++)
+        queue_chunk(traffic.chunk(2048, n == 1 ? STYLE_TEXT : STYLE_RANDOM, 40, n == 2 ? repeated : traffic.fresh_fingerprint(), 0));
+      wait_for(WAIT_RUNNING, 2000, $sformatf("after a quarter-load reset %0d cycles after a beat", gap));
+      if (chunks.size() == 0 || chunks[0].first_cycle != readies_rise_cycle)
+        report_error($sformatf("quarter-load reset %0d cycles after a beat: the first beat offered was not taken when ing_tready rose", gap));
+      if (!flush_open_at_rise) report_error("bench: the flush handshake ended before the readies rose");
+      if (first_reply_cycle < readies_rise_cycle || first_reply_cycle > readies_rise_cycle + 1)
+        report_error($sformatf("quarter-load reset %0d cycles after a beat: the first reply was taken %0d cycles after ing_tready rose",
+                               gap, first_reply_cycle - readies_rise_cycle));
+      if (thru_beats_checked - words_before < 16)
+        report_error("bench: too few through-bus words crossed a quarter-load reset");
+      fp_early = 1'b0;
+      wait_drained(4000, $sformatf("after a quarter-load reset %0d cycles after a beat", gap));
+      check_snapshot($sformatf("quarter-load reset %0d cycles after a beat", gap));
+    end
+    steady_ingest = 1'b0;
+    latency_limit = 0;
   endtask
 
   function automatic int current_count(int index);
@@ -1199,6 +1442,49 @@ module guymon_dcr_tb;
     joint_reset();
     release_held_reply("after two joint resets");
     check_snapshot("after two joint resets");
+
+    quarter_load_side_resets();
+  endtask
+
+  // FABRIC AND TAP RESETS AT QUARTER LOAD
+  // hresetn alone and trst_n alone in the middle of chunks. The data path must not notice: ing_tready stays high,
+  // descriptors keep their sequence and latency, and no flush starts.
+  task automatic quarter_load_side_resets();
+    int first;
+    ingest_pattern = PATTERN_QUARTER;
+    thru_pattern = PATTERN_QUARTER;
+    desc_ready_percent = 100;
+    u_index.req_ready_percent = 100;
+    steady_ingest = 1'b1;
+    latency_limit = DESC_LATENCY_LIMIT;
+    first = chunks.size();
+    for (int n = 0; n < 6; n++)
+      queue_chunk(traffic.chunk(2048, n % 2 ? STYLE_TEXT : STYLE_RANDOM, 40, traffic.pick_fingerprint(60), 60));
+
+    while (!(chunks.size() == first + 2 && chunk_open && open_beats >= 10) && error_count == 0) @(negedge clk);
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (5) @(negedge hclk);
+    #0.2;
+    hresetn = 1'b1;
+    thr_shadow = DEFAULT_THRESHOLDS;
+    thr_time.push_back($realtime);
+    thr_value.push_back(thr_shadow);
+    scratch_shadow = '0;
+
+    while (!(chunks.size() == first + 4 && chunk_open && open_beats >= 10) && error_count == 0) @(negedge clk);
+    @(negedge tck);
+    u_tap.tms = 1'b1;
+    #4.0;
+    trst_n = 1'b0;
+    repeat (3) @(negedge tck);
+    #2.0;
+    trst_n = 1'b1;
+
+    wait_drained(8000, "hresetn and trst_n at quarter load");
+    steady_ingest = 1'b0;
+    latency_limit = 0;
+    check_snapshot("after hresetn and trst_n at quarter load");
   endtask
 
   task automatic joint_reset();
