@@ -508,7 +508,7 @@ order, with the request's tag. A reply is applied when all of these hold:
 
 Any other reply is accepted and dropped, and counted in STALE_RSP. It changes
 nothing else. ``idx_rsp_ready`` is low while the core is not running. While the
-flush handshake is open, it rises one cycle after ``ing_tready`` and then stays
+flush handshake is open, it rises in the same cycle as ``ing_tready`` and then stays
 high except for one or two cycles after each reply taken (two while no chunk is
 in flight). At other times it may be low.
 
