@@ -1,9 +1,10 @@
-include = ["signoff/guymon_dcr.limits.toml", "signoff/guymon_dcr_bumps.toml"]
+include = ["signoff/guymon_dcr.limits.toml", "signoff/guymon_dcr_bumps.toml", "signoff/guymon_dcr_power_$workload.toml"]
 design = "design.json"
 patience = 3
 
 [vars]
 layout = "build/flow/final/guymon_dcr"
+workload = "full"                # or quarter, idle: the bench that power and drop run
 
 [files]
 synth = "build/synth/guymon_dcr.v"
@@ -96,17 +97,12 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # POWER
-# The typical macro views (make macro-views) carry no power of their own, so each macro's power is
-# exactly the specification's figure for a macro enabled every cycle (1.5 mW a two-clock macro,
-# 2.5 mW a single-port one), scaled by its read-enable duty in the full-load run: histogram
-# contexts 0.99, position tables 1.00, sketch ways 0.016, reorder fingerprints 0.031, reorder
-# metadata 0.064.
-[power]
-macro_mw.fakeregfile_64x64 = 1.485
-macro_mw.fakeregfile_128x64 = 1.5
-macro_mw.fakeram_256x64 = 0.04
-macro_mw.fakeram7_64x256 = 0.078
-macro_mw.fakeram7_128x64 = 0.16
+# Power and drop run the bench that the variable workload names, with the [power] settings of
+# guymon_dcr_power_$workload.toml. The typical macro views (make macro-views) carry no power of their
+# own, so each macro draws the specification's figure for a macro enabled every cycle (1.5 mW a
+# two-clock macro, 2.5 mW a single-port one) times its enable duty in that bench's window. The duty is
+# the mean over the macro's instances of the read enable of a two-clock macro and the chip enable of
+# a single-port one.
 
 # STRUCTURE
 [[allow]]
