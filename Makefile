@@ -43,7 +43,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-.PHONY: all ci lint bench synth equivalence equivalence-layout early signoff clean FORCE
+.PHONY: all ci lint bench synth equivalence equivalence-layout early signoff power-ir clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -79,7 +79,24 @@ SIGNOFF_THREADS := 8
 signoff: final views eco macro-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(TOP) || status=1; \
+	$(MAKE) --no-print-directory power-ir || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status
+
+# POWER AND DROP PER WORKLOAD
+# Power and drop on the final layout with each workload bench in turn, each run in its own folder.
+# Every workload runs even after one has failed.
+POWER_WORKLOADS := full quarter idle
+
+power-ir: macro-views
+	@status=0; \
+	for workload in $(POWER_WORKLOADS); do \
+	  start=$$(date +%s); \
+	  signoff run $(SIGNOFF_CONFIG) -D workload=$$workload -j $(THREADS) --only power,ir \
+	    --out $(BUILD)/signoff/$(TOP).power_$$workload || status=1; \
+	  echo "power-ir: $$workload took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	$(PYTHON) scripts/power_ir_table.py $(POWER_WORKLOADS:%=$(BUILD)/signoff/$(TOP).power_%) || status=1; \
 	exit $$status
 
 # CI
