@@ -13,7 +13,7 @@ guymon_dcr,hold_slack_ns,0.007638
 guymon_dcr,ingest_beats_per_cycle,1
 guymon_dcr,max_delays_ns,27.404
 guymon_dcr,period_ns,0.68
-guymon_dcr,power_mw,97.2302
+guymon_dcr,power_mw,100.366
 guymon_dcr,setup_slack_ns,0.016049
 guymon_dcr,synth_cells,64298
 guymon_dcr,timed_endpoints,87306
