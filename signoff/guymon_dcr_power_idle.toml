@@ -1,12 +1,8 @@
 # IDLE
 # No macro enable moves in the idle window of make power-workloads on the routed run10 netlist
-# (commit 2a88d5e) with its parasitics, so no macro draws power.
+# (commit 2a88d5e) with its parasitics, so no macro gets a figure. The sign-off command takes only
+# figures above zero here, and the macro views carry no power of their own.
 [power]
 workload = "test=idle"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
-macro_mw.fakeregfile_64x64 = 0
-macro_mw.fakeregfile_128x64 = 0
-macro_mw.fakeram_256x64 = 0
-macro_mw.fakeram7_64x256 = 0
-macro_mw.fakeram7_128x64 = 0
