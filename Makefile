@@ -96,7 +96,8 @@ power-ir: macro-views
 	    --out $(BUILD)/signoff/$(TOP).power_$$workload || status=1; \
 	  echo "power-ir: $$workload took $$(( $$(date +%s) - start )) s"; \
 	done; \
-	$(PYTHON) scripts/power_ir_table.py $(POWER_WORKLOADS:%=$(BUILD)/signoff/$(TOP).power_%) || status=1; \
+	$(PYTHON) scripts/power_ir_table.py $(POWER_WORKLOADS:%=$(BUILD)/signoff/$(TOP).power_%) \
+	  | tee $(BUILD)/signoff/$(TOP).power_ir.txt || status=1; \
 	exit $$status
 
 # CI
