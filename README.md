@@ -37,11 +37,32 @@ views and the specification's macro figures, so they are estimates.
 | Floorplan | 1.6:1, long side east-west, 63% at start | 222.9 x 139.3 um, 63.0% at the floorplan | `make check-floorplan` |
 | Routing layers | signals M1 to M7, M8 and M9 power only | met, 0 router violations, DRC and LVS pass | sign-off |
 | SLVT share | at most 25% of cells | 7.0% | `make slvt` on the routed layout |
-| Static IR drop at 1.25 x full load | 3% per rail (2.4% at full load) | VDD 1.44%, VSS 2.06% at full-load power, fed at the 50 um bump lattice | sign-off |
+| Static IR drop at 1.25 x full load | 3% per rail (2.4% at full load) | VDD 1.51%, VSS 2.12% at full-load power over the bench window, fed at the 50 um bump lattice | `make power-ir` at commit `d9952d7`, run10 layout |
 | Idle standard-cell power | within 15% of full load at TT | 7.1%, no SRAM enabled | `make power-workloads`, routed netlist with parasitics |
 | Quarter-load standard-cell power | within 40% of full load at TT | **43.1%, missed** | `make power-workloads`, routed netlist with parasitics |
 | Testbench, coverage, mutants | 12 runs, 90% lines and branches | 12 of 12 pass; 100% lines, 99.6% branches; mutants 100% and 95% | sign-off |
 | Equivalence, gate simulation | routed netlist equal to the RTL | proved; every run passes on both netlists | sign-off, `make equivalence-layout` |
+
+### Power and drop per workload
+
+The sign-off command's power and drop checks ran on each workload bench with
+`make power-ir` at commit `d9952d7`, on the routed run10 layout (RTL of commit
+`2a88d5e`) with its extracted parasitics at TT, the same bump feed and the same
+locked limit. Power is in mW over each bench's measurement window. The macro
+figures and the drops rest on typical-only SRAM views and on the
+specification's macro figures scaled by each workload's enable duty, so they
+are estimates (marked *). The record "Power and drop per workload" in `runs/`
+has the report excerpts, and `make power-ir` regenerates every figure here.
+
+| Workload | Standard cells | Macros* | Total | Drop VDD* | Drop VSS* |
+|---|---|---|---|---|---|
+| full load (`+test=workload`) | 78.86 | 21.50 | 100.37 | 1.51% | 2.12% |
+| quarter load (`+test=quarter`) | 34.07 | 5.33 | 39.40 | 0.68% | 0.89% |
+| idle (`+test=idle`) | 5.70 | 0.00 | 5.70 | 0.34% | 0.39% |
+
+Only the full-load drop is judged against the 2.4% limit. The quarter-load
+and idle budgets are judged by `make power-workloads`, which stays the
+reference for them.
 
 ## Status
 
@@ -86,7 +107,8 @@ changes. Build results go under `build/`.
 | `make eco` | the ECO stage on the routed database |
 | `make checks` | the project's own checks (four-state reset, scan shift, SLVT share, power at the three workloads) |
 | `make model` | the Murphi models of the reorder buffer (outside CI; needs the rumur package) |
-| `make signoff` | rebuilds every stage and runs the whole sign-off |
+| `make power-ir` | sign-off power and drop at full load, quarter load and idle on the final layout (about 22 minutes on four threads) |
+| `make signoff` | rebuilds every stage, runs the whole sign-off, then `make power-ir` and the project's own checks |
 
 ## Repository
 
