@@ -5,7 +5,6 @@ module dcr_near #(
   input  logic                   clk,
   input  logic                   rst,
   input  logic                   test_mode,
-  input  logic                   i1_valid_next,
   input  logic                   i1_valid,
   input  logic                   i1_first,
   input  logic                   i1_last,
@@ -29,8 +28,13 @@ module dcr_near #(
   localparam int SPAN       = POSITIONS / COPIES;   // positions served by one copy
   localparam int COUNT_BITS = $clog2(LANES + 1);
 
-  logic                              root_enable_q;
-  logic                              gclk;
+  logic [5:0]                        stage_enable;
+  logic                              s1_clk;
+  logic                              s2_clk;
+  logic                              s3_clk;
+  logic                              s4_clk;
+  logic                              s5_clk;
+  logic                              total_clk;
 
   logic                              s1_valid;
   logic                              s2_valid;
@@ -83,16 +87,51 @@ module dcr_near #(
   logic [14:0]                       count_sum;
   logic [14:0]                       window_sum;
 
-  // ROOT CLOCK GATE
-  always_ff @(posedge clk) begin
-    root_enable_q <= rst || i1_valid_next || i1_valid || s1_valid || s2_valid || s3_valid || s4_valid;
-  end
+  // STAGE CLOCK GATES
+  // Each stage's registers are clocked only at the edge that loads them. The enables are
+  // valid flops, and all gates stay open in reset for the registers with a reset.
+  assign stage_enable = {6{rst}} | {s5_valid, s4_valid, s3_valid, s2_valid, s1_valid, i1_valid};
 
-  dcr_clock_gate u_root_gate (
+  dcr_clock_gate u_s1_gate (
     .clk_in      (clk),
-    .enable      (root_enable_q),
+    .enable      (stage_enable[0]),
     .test_enable (test_mode),
-    .clk_out     (gclk)
+    .clk_out     (s1_clk)
+  );
+
+  dcr_clock_gate u_s2_gate (
+    .clk_in      (clk),
+    .enable      (stage_enable[1]),
+    .test_enable (test_mode),
+    .clk_out     (s2_clk)
+  );
+
+  dcr_clock_gate u_s3_gate (
+    .clk_in      (clk),
+    .enable      (stage_enable[2]),
+    .test_enable (test_mode),
+    .clk_out     (s3_clk)
+  );
+
+  dcr_clock_gate u_s4_gate (
+    .clk_in      (clk),
+    .enable      (stage_enable[3]),
+    .test_enable (test_mode),
+    .clk_out     (s4_clk)
+  );
+
+  dcr_clock_gate u_s5_gate (
+    .clk_in      (clk),
+    .enable      (stage_enable[4]),
+    .test_enable (test_mode),
+    .clk_out     (s5_clk)
+  );
+
+  dcr_clock_gate u_total_gate (
+    .clk_in      (clk),
+    .enable      (stage_enable[5]),
+    .test_enable (test_mode),
+    .clk_out     (total_clk)
   );
 
   // STAGE VALIDS
@@ -115,31 +154,43 @@ module dcr_near #(
   end
 
   // BEAT CONTROL PIPELINE
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge s1_clk) begin
     if (i1_valid) begin
       s1_first        <= i1_first;
       s1_last         <= i1_last;
       s1_seq          <= i1_seq;
       s1_window_valid <= i1_lane_window_valid;
     end
+  end
+
+  always_ff @(posedge s2_clk) begin
     if (s1_valid) begin
       s2_first        <= s1_first;
       s2_last         <= s1_last;
       s2_seq          <= s1_seq;
       s2_window_valid <= s1_window_valid;
     end
+  end
+
+  always_ff @(posedge s3_clk) begin
     if (s2_valid) begin
       s3_first        <= s2_first;
       s3_last         <= s2_last;
       s3_seq          <= s2_seq;
       s3_window_valid <= s2_window_valid;
     end
+  end
+
+  always_ff @(posedge s4_clk) begin
     if (s3_valid) begin
       s4_first        <= s3_first;
       s4_last         <= s3_last;
       s4_seq          <= s3_seq;
       s4_window_valid <= s3_window_valid;
     end
+  end
+
+  always_ff @(posedge s5_clk) begin
     if (s4_valid) begin
       s5_first        <= s4_first;
       s5_last         <= s4_last;
@@ -150,14 +201,14 @@ module dcr_near #(
   // HISTORY COPY W
   // The beat itself waits one cycle in west_current, so that the history
   // holds the four beats before it while its windows are compared.
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge s1_clk) begin
     if (i1_valid) begin
       west_current <= i1_data;
       west_history <= {west_current, west_history[3:1]};
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge s1_clk) begin
     if (rst) begin
       west_history_valid <= '0;
     end else if (i1_valid) begin
@@ -166,37 +217,42 @@ module dcr_near #(
   end
 
   // HISTORY COPY E
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge s2_clk) begin
     if (s1_valid) begin
       east_history <= west_history;
       east_head    <= west_current[23:0];
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge s2_clk) begin
     if (rst) begin
-      east_history_valid   <= '0;
+      east_history_valid <= '0;
+    end else if (s1_valid) begin
+      east_history_valid <= west_history_valid;
+    end
+  end
+
+  always_ff @(posedge s3_clk) begin
+    if (rst) begin
       east_history_valid_d <= '0;
-    end else begin
-      if (s1_valid) begin
-        east_history_valid <= west_history_valid;
-      end
-      if (s2_valid) begin
-        east_history_valid_d <= east_history_valid;
-      end
+    end else if (s2_valid) begin
+      east_history_valid_d <= east_history_valid;
     end
   end
 
   // WINDOW COPIES
   // Each window bit feeds 128 comparators. Every lane keeps one register per
   // 64 positions, so each half of the array has its own buffer tree.
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge s1_clk) begin
     if (i1_valid) begin
       for (int copy = 0; copy < COPIES; copy++) begin
         west_window[copy] <= i1_lane_window[WEST-1:0];
       end
       east_window_early <= i1_lane_window[LANES-1:WEST];
     end
+  end
+
+  always_ff @(posedge s2_clk) begin
     if (s1_valid) begin
       for (int copy = 0; copy < COPIES; copy++) begin
         east_window[copy] <= east_window_early;
@@ -209,7 +265,7 @@ module dcr_near #(
   assign west_string = {west_current[23:0], west_history};
   assign east_string = {east_head, east_history};
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge s2_clk) begin
     if (s1_valid) begin
       for (int lane = 0; lane < WEST; lane++) begin
         for (int position = 0; position < POSITIONS; position++) begin
@@ -219,7 +275,7 @@ module dcr_near #(
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge s3_clk) begin
     if (s2_valid) begin
       for (int lane = 0; lane < EAST; lane++) begin
         for (int position = 0; position < POSITIONS; position++) begin
@@ -231,12 +287,15 @@ module dcr_near #(
 
   // HIT PER LANE
   // East history valid bits in S2 are the ones that copy W had at its compare.
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge s3_clk) begin
     if (s2_valid) begin
       for (int lane = 0; lane < WEST; lane++) begin
         west_hit[lane] <= s2_window_valid[lane] && beat_hit(west_match[lane], east_history_valid);
       end
     end
+  end
+
+  always_ff @(posedge s4_clk) begin
     if (s3_valid) begin
       west_hit_d <= west_hit;
       for (int lane = 0; lane < EAST; lane++) begin
@@ -246,7 +305,7 @@ module dcr_near #(
   end
 
   // BEAT TOTALS
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge s5_clk) begin
     if (s4_valid) begin
       hit_total    <= ones({east_hit, west_hit_d});
       window_total <= ones(s4_window_valid);
@@ -257,7 +316,7 @@ module dcr_near #(
   assign count_sum  = (s5_first ? 15'd0 : count_acc) + 15'(hit_total);
   assign window_sum = (s5_first ? 15'd0 : window_acc) + 15'(window_total);
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge total_clk) begin
     if (s5_valid) begin
       count_acc  <= count_sum;
       window_acc <= window_sum;
@@ -289,6 +348,11 @@ module dcr_near #(
   endfunction
 
   // GATE CHECK
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) root_enable_q || !(i1_valid || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   (stage_enable | ~{s5_valid, s4_valid, s3_valid, s2_valid, s1_valid, i1_valid}) == '1)
+    else $error("near: a stage loads while its clock is gated");
+
+  assert property (@(posedge clk) rst !== 1'b1 || stage_enable == '1)
+    else $error("near: a stage clock is gated in reset");
 
 endmodule

@@ -321,7 +321,6 @@ module guymon_dcr
     .clk                  (clk),
     .rst                  (core_rst),
     .test_mode            (test_mode),
-    .i1_valid_next        (i1_valid_next),
     .i1_valid             (i1_valid),
     .i1_first             (i1_first),
     .i1_last              (i1_last),
