@@ -3,7 +3,6 @@ module dcr_far (
   input  logic             clk,
   input  logic             rst,
   input  logic             test_mode,
-  input  logic             i1_valid_next,
   input  logic             i1_valid,
   input  logic             i1_first,
   input  logic             i1_last,
@@ -12,7 +11,6 @@ module dcr_far (
   input  logic [3:0]       i1_far_window_valid,
   input  logic             init_active,
   input  logic [7:0]       init_addr,
-  input  logic             bist_active,
   input  logic             bist_start,
   output logic [3:0]       bist_busy,
   output logic [3:0]       bist_fail,
@@ -24,8 +22,11 @@ module dcr_far (
 
   import dcr_pkg::*;
 
-  logic                   root_enable_q;
-  logic                   gclk;
+  logic [3:0]             stage_enable;
+  logic                   f1_clk;
+  logic                   f2_clk;
+  logic                   f3_clk;
+  logic                   total_clk;
 
   logic                   clear;
   logic                   clear_q;
@@ -59,22 +60,42 @@ module dcr_far (
   logic [13:0]            count_sum;
   logic [13:0]            window_sum;
 
-  // ROOT CLOCK GATE
-  always_ff @(posedge clk) begin
-    root_enable_q <= rst || init_active || bist_active || i1_valid_next || i1_valid || f1_valid || f2_valid;
-  end
+  // TABLE CLEAR
+  // Entries are cleared in the upper half of the init count, when init_addr bit 7 is set.
+  assign clear = init_active && init_addr[7];
 
-  dcr_clock_gate u_root_gate (
+  // STAGE CLOCK GATES
+  // Each stage's registers are clocked only at the edge that loads them, and every gate is
+  // open in reset.
+  assign stage_enable = {4{rst}} | {f3_valid, f2_valid, f1_valid, i1_valid || clear};
+
+  dcr_clock_gate u_f1_gate (
     .clk_in      (clk),
-    .enable      (root_enable_q),
+    .enable      (stage_enable[0]),
     .test_enable (test_mode),
-    .clk_out     (gclk)
+    .clk_out     (f1_clk)
   );
 
-  // TABLE CLEAR
-  // Entries are cleared in the upper half of the init count, when init_addr
-  // bit 7 is set, so that the root gate has opened before the first write.
-  assign clear = init_active && init_addr[7];
+  dcr_clock_gate u_f2_gate (
+    .clk_in      (clk),
+    .enable      (stage_enable[1]),
+    .test_enable (test_mode),
+    .clk_out     (f2_clk)
+  );
+
+  dcr_clock_gate u_f3_gate (
+    .clk_in      (clk),
+    .enable      (stage_enable[2]),
+    .test_enable (test_mode),
+    .clk_out     (f3_clk)
+  );
+
+  dcr_clock_gate u_total_gate (
+    .clk_in      (clk),
+    .enable      (stage_enable[3]),
+    .test_enable (test_mode),
+    .clk_out     (total_clk)
+  );
 
   // STAGE VALIDS
   always_ff @(posedge clk) begin
@@ -96,7 +117,7 @@ module dcr_far (
   end
 
   // HASH AND TABLE ADDRESS
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge f1_clk) begin
     if (i1_valid || clear) begin
       for (int slot = 0; slot < 4; slot++) begin
         f1_index[slot]  <= clear ? init_addr[6:0] : far_hash(i1_far_window[slot]);
@@ -114,11 +135,13 @@ module dcr_far (
   // Each lookup reads and rewrites its entry at the same edge. The read
   // returns the old word, and every earlier beat has already written, so no
   // bypass is needed.
+  // The tables take the free clock, because their macro clocks have gates of
+  // their own and the March engines need the clock throughout BIST.
   for (genvar slot = 0; slot < FAR_TABLES; slot++) begin : g_table
     dcr_mem_2clk #(
       .DEPTH (FAR_ENTRIES)
     ) u_table (
-      .clk        (gclk),
+      .clk        (clk),
       .rst        (rst),
       .test_mode  (test_mode),
       .rd_en      (lookup_q[slot]),
@@ -135,7 +158,7 @@ module dcr_far (
   end
 
   // TAG COMPARE
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge f2_clk) begin
     if (f1_valid) begin
       f2_first  <= f1_first;
       f2_last   <= f1_last;
@@ -149,7 +172,7 @@ module dcr_far (
     assign hit[slot] = f2_lookup[slot] && entry[slot][48] && entry[slot][47:32] == f2_seq && entry[slot][31:0] == f2_window[slot];
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge f3_clk) begin
     if (f2_valid) begin
       f3_first  <= f2_first;
       f3_last   <= f2_last;
@@ -163,7 +186,7 @@ module dcr_far (
   assign count_sum  = (f3_first ? 14'd0 : count_acc) + 14'(ones(f3_hit));
   assign window_sum = (f3_first ? 14'd0 : window_acc) + 14'(ones(f3_lookup));
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge total_clk) begin
     if (f3_valid) begin
       count_acc  <= count_sum;
       window_acc <= window_sum;
@@ -180,6 +203,11 @@ module dcr_far (
   endfunction
 
   // GATE CHECK
-  assert property (@(posedge clk) disable iff (rst !== 1'b0) root_enable_q || !(i1_valid || clear || f1_valid || clear_q || f2_valid || f3_valid));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                   (stage_enable | ~{f3_valid, f2_valid, f1_valid, i1_valid || clear}) == '1)
+    else $error("far: a stage loads while its clock is gated");
+
+  assert property (@(posedge clk) rst !== 1'b1 || stage_enable == '1)
+    else $error("far: a stage clock is gated in reset");
 
 endmodule
