@@ -224,8 +224,8 @@ module dcr_rob
   end
 
   // FINGERPRINT CAPTURE
-  // fp_data_q loads in every cycle that ready is high, and fp_valid reaches only the three flops below. The port copy
-  // of ready drives the pin alone and can be placed beside it.
+  // fp_data_q loads only on a transfer, so fp_valid reaches its leaf gates besides the three flops below. The port
+  // copy of ready drives the pin alone and can be placed beside it.
   assign fp_ready      = fp_ready_port_q && !port_rst;
   assign fp_take       = fp_valid && fp_ready_q && !port_rst;
   assign fp_held_next  = fp_take || (fp_held_q && !lookup_taken);
@@ -242,7 +242,7 @@ module dcr_rob
       fp_ready_q      <= fp_ready_next;
       fp_ready_port_q <= fp_ready_next;
     end
-    if (fp_ready_q) begin
+    if (fp_take) begin
       fp_data_q <= fp_data;
     end
   end
@@ -348,7 +348,7 @@ module dcr_rob
 
   // REPLY CAPTURE
   // The capture register also holds an accepted hit until its reference is written, and the port stays closed
-  // meanwhile. Like the fingerprint, the reply loads in every cycle that ready is high.
+  // meanwhile. Like the fingerprint, the reply loads only on a transfer.
   assign idx_rsp_ready    = reply_ready_port_q && !port_rst;
   assign reply_take       = idx_rsp_valid && reply_ready_q && !port_rst;
   assign reply_entry      = reply_tag_q[5:0];
@@ -371,7 +371,7 @@ module dcr_rob
       reply_full_q       <= reply_full_next;
       reply_hold_q       <= reply_hold_next;
     end
-    if (reply_ready_q) begin
+    if (reply_take) begin
       reply_tag_q <= idx_rsp_tag;
       reply_hit_q <= idx_rsp_hit;
       reply_ref_q <= idx_rsp_ref;
@@ -651,5 +651,13 @@ module dcr_rob
         else $error("sketch took a fingerprint that was not pending");
     end
   end
+
+  a_fp_hold: assert property (@(posedge clk) disable iff (rst !== 1'b0) !fp_take |=> fp_data_q === $past(fp_data_q))
+    else $error("fingerprint capture loaded without a transfer");
+
+  a_reply_hold: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                 !reply_take |=> {reply_tag_q, reply_hit_q, reply_ref_q}
+                                                 === $past({reply_tag_q, reply_hit_q, reply_ref_q}))
+    else $error("reply capture loaded without a transfer");
 
 endmodule
