@@ -93,6 +93,12 @@ module dcr_rob
   logic [ROB_ENTRIES-1:0] reply_done_q;
   logic [ROB_ENTRIES-1:0] index_hit_q;
   logic [ROB_ENTRIES-1:0] result_done_q;
+  logic [ROB_ENTRIES-1:0] sketch_hit_next;
+  logic [ROB_ENTRIES-1:0] outstanding_next;
+  logic [ROB_ENTRIES-1:0] reply_done_next;
+  logic [ROB_ENTRIES-1:0] index_hit_next;
+  logic [ROB_ENTRIES-1:0] result_done_next;
+  logic [ROB_ENTRIES-1:0] entry_event;     // the entry's flags may change at the next edge
 
   // FINGERPRINT PORT
   logic         fp_ready_q;
@@ -448,41 +454,63 @@ module dcr_rob
 
   // ENTRY FLAGS
   // A hit reply counts as in only once its reference is written, because a result write may hold the port before it.
-  always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      sketch_hit_q  <= '0;
-      outstanding_q <= '0;
-      reply_done_q  <= '0;
-      index_hit_q   <= '0;
-      result_done_q <= '0;
-    end else begin
-      if (release_done) begin
-        sketch_hit_q[release_entry]  <= 1'b0;
-        reply_done_q[release_entry]  <= 1'b0;
-        index_hit_q[release_entry]   <= 1'b0;
-        result_done_q[release_entry] <= 1'b0;
+  always_comb begin
+    sketch_hit_next  = sketch_hit_q;
+    outstanding_next = outstanding_q;
+    reply_done_next  = reply_done_q;
+    index_hit_next   = index_hit_q;
+    result_done_next = result_done_q;
+    if (release_done) begin
+      sketch_hit_next[release_entry]  = 1'b0;
+      reply_done_next[release_entry]  = 1'b0;
+      index_hit_next[release_entry]   = 1'b0;
+      result_done_next[release_entry] = 1'b0;
+    end
+    if (sketch_result_valid) begin
+      sketch_hit_next[sketch_count_q[5:0]] = sketch_result_hit;
+    end
+    // No request is issued before the previous one is sent, so request_entry_q still names the sent entry. This
+    // leaves request_tag_q to the port.
+    if (request_sent_q) begin
+      outstanding_next[request_entry_q] = 1'b1;
+    end
+    if (reply_check && reply_accept) begin
+      outstanding_next[reply_entry] = 1'b0;
+      if (reply_hit_q) begin
+        index_hit_next[reply_entry] = 1'b1;
+      end else begin
+        reply_done_next[reply_entry] = 1'b1;
       end
-      if (sketch_result_valid) begin
-        sketch_hit_q[sketch_count_q[5:0]] <= sketch_result_hit;
-      end
-      // No request is issued before the previous one is sent, so request_entry_q still names the sent entry. This
-      // leaves request_tag_q to the port.
-      if (request_sent_q) begin
-        outstanding_q[request_entry_q] <= 1'b1;
-      end
-      if (reply_check && reply_accept) begin
-        outstanding_q[reply_entry] <= 1'b0;
-        if (reply_hit_q) begin
-          index_hit_q[reply_entry] <= 1'b1;
-        end else begin
-          reply_done_q[reply_entry] <= 1'b1;
-        end
-      end
-      if (reply_write) begin
-        reply_done_q[reply_entry] <= 1'b1;
-      end
-      if (result_pending_q && result_second_q) begin
-        result_done_q[result_entry_q] <= 1'b1;
+    end
+    if (reply_write) begin
+      reply_done_next[reply_entry] = 1'b1;
+    end
+    if (result_pending_q && result_second_q) begin
+      result_done_next[result_entry_q] = 1'b1;
+    end
+  end
+
+  // Each entry's flags load only in a cycle that names the entry, so that the five of them can share a leaf gate.
+  for (genvar entry = 0; entry < ROB_ENTRIES; entry++) begin : g_entry
+    assign entry_event[entry] = (release_done && release_entry == 6'(entry))
+                                || (sketch_result_valid && sketch_count_q[5:0] == 6'(entry))
+                                || (request_sent_q && request_entry_q == 6'(entry))
+                                || ((reply_check || reply_write) && reply_entry == 6'(entry))
+                                || (result_pending_q && result_second_q && result_entry_q == 6'(entry));
+
+    always_ff @(posedge gated_clk) begin
+      if (rst) begin
+        sketch_hit_q[entry]  <= 1'b0;
+        outstanding_q[entry] <= 1'b0;
+        reply_done_q[entry]  <= 1'b0;
+        index_hit_q[entry]   <= 1'b0;
+        result_done_q[entry] <= 1'b0;
+      end else if (entry_event[entry]) begin
+        sketch_hit_q[entry]  <= sketch_hit_next[entry];
+        outstanding_q[entry] <= outstanding_next[entry];
+        reply_done_q[entry]  <= reply_done_next[entry];
+        index_hit_q[entry]   <= index_hit_next[entry];
+        result_done_q[entry] <= result_done_next[entry];
       end
     end
   end
@@ -654,6 +682,12 @@ module dcr_rob
 
   a_fp_hold: assert property (@(posedge clk) disable iff (rst !== 1'b0) !fp_take |=> fp_data_q === $past(fp_data_q))
     else $error("fingerprint capture loaded without a transfer");
+
+  a_flags_hold: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                 1'b1 |=> (({sketch_hit_q, outstanding_q, reply_done_q, index_hit_q, result_done_q}
+                                            ^ $past({sketch_hit_q, outstanding_q, reply_done_q, index_hit_q, result_done_q}))
+                                           & ~{5{$past(entry_event)}}) === '0)
+    else $error("entry flags changed in a cycle that named no entry of theirs");
 
   a_reply_hold: assert property (@(posedge clk) disable iff (rst !== 1'b0)
                                  !reply_take |=> {reply_tag_q, reply_hit_q, reply_ref_q}
