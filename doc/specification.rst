@@ -324,26 +324,45 @@ sent. The crossings use two-flop ``dcr_sync`` synchronisers.
 Clock gating
 ~~~~~~~~~~~~
 
-Idle power is mostly clock, so the lanes, scan, near match, far match, sketch
-and reorder buffer each have a root gate (``u_root_gate``, a ``dcr_clock_gate``
-around ``ICGx2_ASAP7_75t_L``). Its enable is a free-clock flop beside the gate,
+Idle power is mostly clock, so the lanes, scan, sketch and reorder buffer
+each have a root gate (``u_root_gate``, a ``dcr_clock_gate`` around
+``ICGx2_ASAP7_75t_L``). Its enable is a free-clock flop beside the gate,
 ``root_enable_q``, loaded with the OR of the core reset, the clearing after
 reset, ``bist_active`` and the D inputs of all valid flops of the unit. The
 gate thus passes edge t + 1 when some stage of the unit holds work after edge
 t. Valid flops and the port capture flops run on the free clock, and data flops
 on the gated clock. ``test_mode`` holds the gates open. The floorplan keeps
-the six gates and their enable flops in an 8.64 x 4.32 um region at the die
+the root gates and their enable flops in an 8.64 x 4.32 um region at the die
 centre, next to the clock root.
+
+A root gate stays open at quarter load, because with a beat every fourth cycle
+some stage of a pipeline of four or more always holds work. Each data register
+bank behind it therefore loads only with the operation it carries, and
+synthesis gives the bank a leaf gate that opens once per operation:
+
+- In the lanes, each stage loads on the valid of its operation, the write
+  history on a write and the scan bins on a scan read at stage 2.
+- In the reorder buffer, the five flags of an entry load only in a cycle that
+  names the entry, and the fingerprint and reply captures only on a transfer.
+
+The near and far match units have no root gate. Each of their pipeline stages
+has its own ``dcr_clock_gate``, enabled by the core reset or by the valid flop
+that loads the stage, so a stage clock opens once per beat. The far unit's
+position tables run on the free clock behind their own macro clock gates.
 
 The plan takes the root gates to see the clock about 200 ps before the leaves,
 so a gate needs its enable 680 - 200 - 20 = 460 ps after the edge, less its
 setup time. A port valid cannot meet that. ``idx_rsp_valid`` arrives 370 ps
 after the edge, which leaves under 90 ps for the wire from the east edge to the
 clock root. An enable launched from a flop beside the gate has nearly the whole
-460 ps.
+460 ps. The stage gates of the near and far units are enabled from valid flops
+as well.
 
 The through bus and the ingest register have leaf gates only, which synthesis
-infers from ``thru_in_valid``, ``ing_tvalid`` and the stage-1 valid.
+infers from ``thru_in_valid``, ``ing_tvalid`` and the stage-1 valid. The
+fingerprint and reply captures of the reorder buffer take ``fp_valid`` and
+``idx_rsp_valid`` into their leaf gates in the same way, because a leaf gate
+sees the clock late.
 
 Resets
 ------
@@ -765,8 +784,9 @@ MBIST runs March C- at speed on each macro, all macros in parallel, with
 solid all-zero and all-one backgrounds. The engine in each wrapper does six
 cycles an address on a two-clock macro and ten on a single-port macro. The
 sketch macros are the longest, 2,560 cycles, so a run takes about 1.75 us at
-680 ps. Each unit ORs ``bist_active`` into its root enable, so BIST reaches
-macros behind gated clocks. A run is started and read through the TAP, and the
+680 ps. Each unit with a root gate ORs ``bist_active`` into its root enable,
+so BIST reaches macros behind gated clocks. The far unit's tables run on the
+free clock. A run is started and read through the TAP, and the
 result also shows in the STATUS register.
 
 TAP
