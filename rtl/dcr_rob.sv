@@ -93,6 +93,12 @@ module dcr_rob
   logic [ROB_ENTRIES-1:0] reply_done_q;
   logic [ROB_ENTRIES-1:0] index_hit_q;
   logic [ROB_ENTRIES-1:0] result_done_q;
+  logic [ROB_ENTRIES-1:0] sketch_hit_next;
+  logic [ROB_ENTRIES-1:0] outstanding_next;
+  logic [ROB_ENTRIES-1:0] reply_done_next;
+  logic [ROB_ENTRIES-1:0] index_hit_next;
+  logic [ROB_ENTRIES-1:0] result_done_next;
+  logic [ROB_ENTRIES-1:0] entry_event;     // the entry's flags may change at the next edge
 
   // FINGERPRINT PORT
   logic         fp_ready_q;
@@ -224,8 +230,8 @@ module dcr_rob
   end
 
   // FINGERPRINT CAPTURE
-  // fp_data_q loads in every cycle that ready is high, and fp_valid reaches only the three flops below. The port copy
-  // of ready drives the pin alone and can be placed beside it.
+  // fp_data_q loads only on a transfer, so fp_valid reaches its leaf gates besides the three flops below. The port
+  // copy of ready drives the pin alone and can be placed beside it.
   assign fp_ready      = fp_ready_port_q && !port_rst;
   assign fp_take       = fp_valid && fp_ready_q && !port_rst;
   assign fp_held_next  = fp_take || (fp_held_q && !lookup_taken);
@@ -242,7 +248,7 @@ module dcr_rob
       fp_ready_q      <= fp_ready_next;
       fp_ready_port_q <= fp_ready_next;
     end
-    if (fp_ready_q) begin
+    if (fp_take) begin
       fp_data_q <= fp_data;
     end
   end
@@ -348,7 +354,7 @@ module dcr_rob
 
   // REPLY CAPTURE
   // The capture register also holds an accepted hit until its reference is written, and the port stays closed
-  // meanwhile. Like the fingerprint, the reply loads in every cycle that ready is high.
+  // meanwhile. Like the fingerprint, the reply loads only on a transfer.
   assign idx_rsp_ready    = reply_ready_port_q && !port_rst;
   assign reply_take       = idx_rsp_valid && reply_ready_q && !port_rst;
   assign reply_entry      = reply_tag_q[5:0];
@@ -371,7 +377,7 @@ module dcr_rob
       reply_full_q       <= reply_full_next;
       reply_hold_q       <= reply_hold_next;
     end
-    if (reply_ready_q) begin
+    if (reply_take) begin
       reply_tag_q <= idx_rsp_tag;
       reply_hit_q <= idx_rsp_hit;
       reply_ref_q <= idx_rsp_ref;
@@ -448,41 +454,63 @@ module dcr_rob
 
   // ENTRY FLAGS
   // A hit reply counts as in only once its reference is written, because a result write may hold the port before it.
-  always_ff @(posedge gated_clk) begin
-    if (rst) begin
-      sketch_hit_q  <= '0;
-      outstanding_q <= '0;
-      reply_done_q  <= '0;
-      index_hit_q   <= '0;
-      result_done_q <= '0;
-    end else begin
-      if (release_done) begin
-        sketch_hit_q[release_entry]  <= 1'b0;
-        reply_done_q[release_entry]  <= 1'b0;
-        index_hit_q[release_entry]   <= 1'b0;
-        result_done_q[release_entry] <= 1'b0;
+  always_comb begin
+    sketch_hit_next  = sketch_hit_q;
+    outstanding_next = outstanding_q;
+    reply_done_next  = reply_done_q;
+    index_hit_next   = index_hit_q;
+    result_done_next = result_done_q;
+    if (release_done) begin
+      sketch_hit_next[release_entry]  = 1'b0;
+      reply_done_next[release_entry]  = 1'b0;
+      index_hit_next[release_entry]   = 1'b0;
+      result_done_next[release_entry] = 1'b0;
+    end
+    if (sketch_result_valid) begin
+      sketch_hit_next[sketch_count_q[5:0]] = sketch_result_hit;
+    end
+    // No request is issued before the previous one is sent, so request_entry_q still names the sent entry. This
+    // leaves request_tag_q to the port.
+    if (request_sent_q) begin
+      outstanding_next[request_entry_q] = 1'b1;
+    end
+    if (reply_check && reply_accept) begin
+      outstanding_next[reply_entry] = 1'b0;
+      if (reply_hit_q) begin
+        index_hit_next[reply_entry] = 1'b1;
+      end else begin
+        reply_done_next[reply_entry] = 1'b1;
       end
-      if (sketch_result_valid) begin
-        sketch_hit_q[sketch_count_q[5:0]] <= sketch_result_hit;
-      end
-      // No request is issued before the previous one is sent, so request_entry_q still names the sent entry. This
-      // leaves request_tag_q to the port.
-      if (request_sent_q) begin
-        outstanding_q[request_entry_q] <= 1'b1;
-      end
-      if (reply_check && reply_accept) begin
-        outstanding_q[reply_entry] <= 1'b0;
-        if (reply_hit_q) begin
-          index_hit_q[reply_entry] <= 1'b1;
-        end else begin
-          reply_done_q[reply_entry] <= 1'b1;
-        end
-      end
-      if (reply_write) begin
-        reply_done_q[reply_entry] <= 1'b1;
-      end
-      if (result_pending_q && result_second_q) begin
-        result_done_q[result_entry_q] <= 1'b1;
+    end
+    if (reply_write) begin
+      reply_done_next[reply_entry] = 1'b1;
+    end
+    if (result_pending_q && result_second_q) begin
+      result_done_next[result_entry_q] = 1'b1;
+    end
+  end
+
+  // Each entry's flags load only in a cycle that names the entry, so that the five of them can share a leaf gate.
+  for (genvar entry = 0; entry < ROB_ENTRIES; entry++) begin : g_entry
+    assign entry_event[entry] = (release_done && release_entry == 6'(entry))
+                                || (sketch_result_valid && sketch_count_q[5:0] == 6'(entry))
+                                || (request_sent_q && request_entry_q == 6'(entry))
+                                || ((reply_check || reply_write) && reply_entry == 6'(entry))
+                                || (result_pending_q && result_second_q && result_entry_q == 6'(entry));
+
+    always_ff @(posedge gated_clk) begin
+      if (rst) begin
+        sketch_hit_q[entry]  <= 1'b0;
+        outstanding_q[entry] <= 1'b0;
+        reply_done_q[entry]  <= 1'b0;
+        index_hit_q[entry]   <= 1'b0;
+        result_done_q[entry] <= 1'b0;
+      end else if (entry_event[entry]) begin
+        sketch_hit_q[entry]  <= sketch_hit_next[entry];
+        outstanding_q[entry] <= outstanding_next[entry];
+        reply_done_q[entry]  <= reply_done_next[entry];
+        index_hit_q[entry]   <= index_hit_next[entry];
+        result_done_q[entry] <= result_done_next[entry];
       end
     end
   end
@@ -651,5 +679,19 @@ module dcr_rob
         else $error("sketch took a fingerprint that was not pending");
     end
   end
+
+  a_fp_hold: assert property (@(posedge clk) disable iff (rst !== 1'b0) !fp_take |=> fp_data_q === $past(fp_data_q))
+    else $error("fingerprint capture loaded without a transfer");
+
+  a_flags_hold: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                 1'b1 |=> (({sketch_hit_q, outstanding_q, reply_done_q, index_hit_q, result_done_q}
+                                            ^ $past({sketch_hit_q, outstanding_q, reply_done_q, index_hit_q, result_done_q}))
+                                           & ~{5{$past(entry_event)}}) === '0)
+    else $error("entry flags changed in a cycle that named no entry of theirs");
+
+  a_reply_hold: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+                                 !reply_take |=> {reply_tag_q, reply_hit_q, reply_ref_q}
+                                                 === $past({reply_tag_q, reply_hit_q, reply_ref_q}))
+    else $error("reply capture loaded without a transfer");
 
 endmodule
