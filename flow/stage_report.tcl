@@ -33,14 +33,14 @@ foreach corner $::env(CORNERS) {
 }
 
 # CLOCK GATE ENABLES
-# Every gate's enable must meet its setup at SS with the tree in place. The unit root gates see the
-# clock earliest, so they are listed by name.
+# Every gate's enable must meet its setup at SS with the tree in place. The unit root and stage gates
+# see the clock earliest, so they are listed by name.
 set enables {}
 set root_enables {}
 foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
         lappend enables [get_pins "[$inst getName]/ENA"]
-        if {[string match *u_root_gate* [$inst getName]]} {
+        if {[regexp {u_(root|s[0-9]|f[0-9]|total)_gate} [$inst getName]]} {
             lappend root_enables [get_pins "[$inst getName]/ENA"]
         }
     }
@@ -54,7 +54,7 @@ foreach path $gate_paths {
 }
 puts $report [format "clock gate enables at slow: %d gates, worst setup slack %.1f ps, %d failing" [llength $enables] [get_property [lindex $gate_paths 0] slack] $gate_failing]
 foreach path [find_timing_paths -path_delay max -corner slow -to $root_enables -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
-    puts $report [format "  root gate %-40s setup slack %7.1f ps" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+    puts $report [format "  unit gate %-40s setup slack %7.1f ps" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
 
 # CLOCK TREE
