@@ -83,3 +83,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # FINISH
 export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/layer_rc.tcl
+
+# HAND-OFF VIEWS
+# The views are written at TT as well, where the SRAMs again take their one typical view.
+export TYPICAL_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -181,12 +181,16 @@ final: $(FINAL_DIR)/timing.txt $(FINAL_DIR)/report.txt $(FLOW_DIR)/pictures/fina
 # HAND-OFF VIEWS
 # Each corner's Liberty and SPEF come from a session that loads that corner alone, and the Liberty
 # from constraints without the driving cells, which would count the input driver into every arc.
+# With several corners loaded, the fast model would take the slow clock-to-output.
 VIEWS_DIR    := $(FLOW_DIR)/views
-CORNER_NAMES := slow fast
+CORNER_NAMES := slow typical fast
 
-$(VIEWS_DIR)/written: $(FINAL_DIR)/timing.txt flow/views.tcl
+$(VIEWS_DIR)/written: $(FINAL_DIR)/timing.txt flow/views.tcl flow/views_abstract.tcl
 	@mkdir -p $(@D)
 	@rm -f $@
+	VIEWS_DIR=$(abspath $(@D)) VIEWS_TOP=$(TOP) \
+	  $(call flow_script,flow/views_abstract.tcl,views_abstract) > $(@D)/views_abstract.log 2>&1 \
+	    || { tail -n 20 $(@D)/views_abstract.log; exit 1; }
 	@for corner in $(CORNER_NAMES); do \
 	  VIEWS_DIR=$(abspath $(@D)) VIEWS_CORNER=$$corner \
 	  VIEWS_CONSTRAINTS=$(abspath constraints) VIEWS_TOP=$(TOP) \
@@ -194,7 +198,7 @@ $(VIEWS_DIR)/written: $(FINAL_DIR)/timing.txt flow/views.tcl
 	    || { tail -n 20 $(@D)/views_$$corner.log; exit 1; }; \
 	done
 	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(addprefix $(FINAL_DIR)/$(TOP)_,$(MODES:=.sdc)) $(@D)/
-	@ls $(@D)
+	@ls -l $(@D)
 	@touch $@
 
 views: $(VIEWS_DIR)/written

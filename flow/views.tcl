@@ -8,6 +8,7 @@ set out_dir $::env(VIEWS_DIR)
 set constraints $::env(VIEWS_CONSTRAINTS)
 
 # PARASITICS
+# The platform's extraction rules hold one RC model, so every corner gets the same wires.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $out_dir/${top}_$corner.spef
@@ -30,12 +31,7 @@ set ::clock_tree_built 1
 source $copy_dir/${top}_func.sdc
 
 # TIMING MODEL
-# The model counts from the clock pin, so the source latency is left out.
+# The model counts from the clock pin, so the source latency is left out. Each corner's library
+# has a name of its own, so that a top can load all three side by side.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -corner $corner $out_dir/${top}_$corner.lib
-
-# ABSTRACT AND MODE CONSTRAINTS
-# These do not depend on the corner, so the slow session writes them.
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
-}
+write_timing_model -corner $corner -library_name ${top}_$corner $out_dir/${top}_$corner.lib
