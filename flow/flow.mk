@@ -9,7 +9,7 @@ PYTHON        ?= python3
 
 include tools/flow.mk
 
-.PHONY: floorplan place place-report ir-early check-floorplan pictures layout-tool-check cts global-route route final views eco power-sources macro-views readme-picture
+.PHONY: floorplan place place-report ir-early check-floorplan pictures layout-tool-check cts global-route route final views views-check eco power-sources macro-views readme-picture
 
 # Each stamp hashes the stage's scripts and the settings of config.mk up to the stage's own section,
 # so a stage is redone only when something that it reads has changed.
@@ -202,6 +202,41 @@ $(VIEWS_DIR)/written: $(FINAL_DIR)/timing.txt flow/views.tcl flow/views_abstract
 	@touch $@
 
 views: $(VIEWS_DIR)/written
+
+# HAND-OFF READ-BACK
+# Each view is read once, in a fresh session, by the tool that takes it in: the abstract and each
+# corner's model by OpenROAD around a one-instance wrapper, the netlist with each corner's SPEF by
+# OpenROAD, and the GDS by KLayout. The judge fails on a read that failed or left a figure out, and
+# compares each model with the block's own timing at its corner on the ports listed here.
+# VIEWS_CHECK_LEF points the check at another abstract.
+VIEWS_CHECK_DIR   := $(VIEWS_DIR)/check
+VIEWS_CHECK_LEF   ?= $(VIEWS_DIR)/$(TOP).lef
+VIEWS_CHECK_PORTS := ing_tvalid ing_tdata[0] fp_valid desc_ready idx_rsp_valid thru_in_data[0] ahb_hwrite \
+                     ing_tready fp_ready desc_valid idx_req_valid thru_out_data[0] ahb_hrdata[0]
+VIEWS_TOLERANCE   := 5
+KLAYOUT_PYTHON    ?= $(or $(PYTHON_EXE),python3)
+
+views-check: $(VIEWS_DIR)/written flow/views_check.tcl flow/views_check.sdc scripts/check_gds.py scripts/check_views.py
+	@rm -rf $(VIEWS_CHECK_DIR)
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@status=0; \
+	for corner in $(CORNER_NAMES); do \
+	  for part in model block; do \
+	    CHECK_PART=$$part VIEWS_CORNER=$$corner VIEWS_TOP=$(TOP) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
+	    CHECK_LEF=$(abspath $(VIEWS_CHECK_LEF)) CHECK_DIR=$(abspath $(VIEWS_CHECK_DIR)) \
+	    CHECK_FILE=$(abspath $(VIEWS_CHECK_DIR))/$${part}_$$corner.txt CHECK_SDC=$(abspath flow/views_check.sdc) \
+	    CHECK_PORTS='$(VIEWS_CHECK_PORTS)' \
+	    $(FLOW_MAKE) run OPENROAD_EXE=openroad RUN_SCRIPT=$(abspath flow/views_check.tcl) \
+	      RUN_LOG_NAME_STEM=views_check_$${part}_$$corner CORNERS=$$corner > $(VIEWS_CHECK_DIR)/$${part}_$$corner.log 2>&1 \
+	      || { echo "views-check: the $$part read-back at $$corner failed"; tail -n 5 $(VIEWS_CHECK_DIR)/$${part}_$$corner.log; status=1; }; \
+	  done; \
+	done; \
+	$(KLAYOUT_PYTHON) scripts/check_gds.py $(VIEWS_DIR)/$(TOP).gds --out $(VIEWS_CHECK_DIR)/gds.txt > $(VIEWS_CHECK_DIR)/gds.log 2>&1 \
+	  || { echo "views-check: the GDS read-back failed"; tail -n 5 $(VIEWS_CHECK_DIR)/gds.log; status=1; }; \
+	$(PYTHON) scripts/check_views.py --top $(TOP) --dir $(VIEWS_CHECK_DIR) --corners $(CORNER_NAMES) \
+	  --ports $(foreach port,$(VIEWS_CHECK_PORTS),'$(port)') --tolerance $(VIEWS_TOLERANCE) \
+	  --table $(VIEWS_CHECK_DIR)/comparison.txt || status=1; \
+	exit $$status
 
 # ECO
 # The ECO round works on the final database. It takes sign-off's parasitics where a sign-off run has
