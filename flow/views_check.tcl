@@ -134,8 +134,8 @@ if {$part eq "model"} {
     link_design $top
     puts $out "netlist/instances [llength [get_cells *]]"
 
-    # Outputs that drive nothing have no wires, so a driver without parasitics counts only where
-    # its net has a load.
+    # Outputs that drive nothing, or no net at all, have no wires, so a driver without parasitics
+    # counts only where its net has a load.
     read_spef $views/${top}_$corner_name.spef
     with_output_to_variable annotation {
         report_parasitic_annotation -report_unannotated
@@ -149,7 +149,10 @@ if {$part eq "model"} {
         if {$name eq "" || [string match Found* $name]} {
             continue
         }
-        set net [get_nets -of_objects [get_pins $name]]
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+        if {$net in {"" NULL}} {
+            continue
+        }
         if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] || [llength [get_ports -quiet -of_objects $net]]} {
             puts "views check: driver $name lacks parasitics on a net with loads"
             incr loaded
