@@ -1,0 +1,331 @@
+Hand-off views
+==============
+
+The top level takes guymon-dcr as a hard block: a GDS, a LEF abstract, a
+Liberty model of the functional mode at SS, TT and FF, the gate-level netlist,
+SPEF at each corner and the constraints of each mode. ``make views`` writes
+them from the final layout of run10 (77,879 cells and 20 macros, the layout of
+the README's table), and ``make views-check`` reads each one back in the tool
+that consumes it. Both were run at commit ``a7513dd`` with four threads.
+``make views`` took 61 s and ``make views-check`` about 2 minutes.
+
+The views
+---------
+
+Every file below is written to ``build/flow/views/`` and none is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Size (bytes)
+     - Written by
+   * - GDS
+     - ``guymon_dcr.gds``
+     - 136,268,150
+     - the finish stage's merge, copied
+   * - LEF abstract
+     - ``guymon_dcr.lef``
+     - 346,745
+     - ``flow/views_abstract.tcl``
+   * - Liberty, SS (0.63 V, 100 C)
+     - ``guymon_dcr_slow.lib``
+     - 5,583,755
+     - ``flow/views.tcl``, SS loaded alone
+   * - Liberty, TT (0.70 V, 0 C)
+     - ``guymon_dcr_typical.lib``
+     - 5,480,527
+     - ``flow/views.tcl``, TT loaded alone
+   * - Liberty, FF (0.77 V)
+     - ``guymon_dcr_fast.lib``
+     - 5,516,330
+     - ``flow/views.tcl``, FF loaded alone
+   * - Netlist
+     - ``guymon_dcr.v``
+     - 14,656,432
+     - the finish stage, copied
+   * - SPEF, SS, TT, FF
+     - ``guymon_dcr_{slow,typical,fast}.spef``
+     - 136,067,306 to 136,067,415
+     - ``flow/views.tcl``
+   * - Mode constraints
+     - ``guymon_dcr_{func,shift,bist}.sdc``
+     - 988,038, 1,077,103, 988,038
+     - the final timing check (``write_sdc``), copied
+
+Each Liberty library carries the corner in its name (``guymon_dcr_slow``,
+``guymon_dcr_typical``, ``guymon_dcr_fast``) and holds one cell,
+``guymon_dcr``. The SRAMs have one typical view, which every corner reads.
+The platform's extraction rules hold a single RC model, so the three SPEF
+files carry the same parasitics and differ only in the numbering of a few
+hundred internal nodes.
+
+The models are written from a copy of the functional constraints without
+``set_driving_cell``, since the driving cell would be counted into every arc,
+and with the source latency set to zero, since each model counts from its
+clock pin. Every corner is written in a session that loads only that corner.
+
+Abstract
+--------
+
+The grid makes pins of the M9 straps only, and the abstract used to block
+every layer in use over the whole die. We now add the M8 straps as pins of
+VDD and VSS and keep the obstructions on M1 to M7, so that the top's bumps on
+the 50 um checkerboard and its grid can land on either strap layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (commit ``ae6af51``)
+     - After
+   * - VDD pin shapes
+     - 22 on M9
+     - 22 on M8, 22 on M9
+   * - VSS pin shapes
+     - 21 on M9
+     - 23 on M8, 21 on M9
+   * - Obstructed layers
+     - M1 to M9 and the six threshold implants
+     - M1 to M7
+   * - Liberty corners
+     - SS, FF
+     - SS, TT, FF
+
+The 2,151 signal pins are all at the edge: 513 on M5 north, 649 on M5 south,
+534 on M4 west and 455 on M4 east. The block is 222.912 x 139.32 um.
+
+Read-back
+---------
+
+Each read runs in a fresh session. OpenROAD reads the kit's technology and
+cell LEFs, the SRAM LEFs and the abstract, then one corner's model, and links a
+wrapper with one instance of the block whose ports are wired to the top. A
+second OpenROAD session for each corner reads the netlist with that corner's
+libraries and SPEF. KLayout reads the GDS. ``scripts/check_views.py`` judges
+the figures of all seven sessions, and a session that fails or leaves a
+figure out fails the target.
+
+.. code-block:: text
+
+   [INFO ODB-0227] LEF file: .../build/flow/views/guymon_dcr.lef, created 1 library cells
+   PASS LEF signal pins match the netlist ports: 2151 pins
+   PASS VDD pins on the strap layers: 22 on M8, 22 on M9
+   PASS LEF obstructions on the signal layers only: M1,M2,M3,M4,M5,M6,M7
+   PASS Liberty at fast has setup, hold and clock-to-output arcs: 1178 1175 1902
+   PASS wrapper instance at fast has every port: 2151 pins
+   PASS netlist linked at fast: 77899 instances
+   PASS SPEF at fast annotates every loaded net: 0 loaded drivers unannotated, 147 drivers without loads
+   gds/top_cells guymon_dcr
+   gds/cells 285
+   gds/empty_cells 5 fakeram7_128x64 fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
+   gds/layers 44
+   gds/bbox 0.000 0.000 222.912 139.320
+   check_views: 107 passed, 0 failed
+
+The 147 drivers without parasitics are full-adder and half-adder outputs that
+drive nothing (146 CON pins and one SN pin, one of them left without a net).
+The five empty GDS cells are the SRAMs, whose layouts the platform does not
+ship.
+
+We also saw the check fail. An abstract cut after line 9,000, and one cut
+right after a whole pin, were both discarded by OpenROAD, and the three model
+sessions stopped:
+
+.. code-block:: text
+
+   [ERROR ODB-0292] LEF data from .../truncated.lef is discarded due to errors
+   views-check: the model read-back at slow failed
+
+The abstract as written before this change failed the VDD and VSS pin check
+and the obstruction check. A typical SPEF cut after 39,999 nets read without
+error, and the judge failed it on 41,443 loaded drivers without parasitics and
+on every compared port at TT. KLayout stops on a GDS cut at 5 MB with an
+unexpected end of file.
+
+Model against block
+-------------------
+
+Each session also times 13 port paths with the same constraints
+(``flow/views_check.sdc``): the functional periods, clocks ideal at the pins
+and propagated inside, every port delay zero, and the mode constraints'
+derates. The setup and hold of an input are the period less its slack and the
+negative hold slack. The clock-to-output of an output is read from its slack.
+The target fails where model and block differ by more than 5 ps. The largest
+difference over the 78 figures is 1.5 ps. A selection:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Port
+     - Figure
+     - Model (ps)
+     - Block (ps)
+     - Difference (ps)
+   * - SS
+     - ``ing_tvalid``
+     - setup
+     - 11.2
+     - 11.2
+     - 0.0
+   * - SS
+     - ``idx_rsp_valid``
+     - setup
+     - -85.3
+     - -85.3
+     - 0.0
+   * - SS
+     - ``thru_in_data[0]``
+     - setup
+     - -111.5
+     - -111.6
+     - +0.1
+   * - SS
+     - ``ahb_hwrite``
+     - setup
+     - -76.4
+     - -76.5
+     - +0.1
+   * - SS
+     - ``ing_tready``
+     - clock to output, late
+     - 580.8
+     - 580.8
+     - 0.0
+   * - SS
+     - ``desc_valid``
+     - clock to output, late
+     - 513.3
+     - 513.0
+     - +0.3
+   * - SS
+     - ``ahb_hrdata[0]``
+     - clock to output, late
+     - 726.1
+     - 724.6
+     - +1.5
+   * - TT
+     - ``ing_tready``
+     - clock to output, late
+     - 422.7
+     - 422.1
+     - +0.6
+   * - FF
+     - ``ing_tvalid``
+     - hold
+     - 111.6
+     - 111.6
+     - 0.0
+   * - FF
+     - ``idx_rsp_valid``
+     - hold
+     - 130.4
+     - 130.4
+     - 0.0
+   * - FF
+     - ``ahb_hwrite``
+     - hold
+     - 91.7
+     - 91.7
+     - 0.0
+   * - FF
+     - ``ing_tready``
+     - clock to output, early
+     - 253.4
+     - 253.4
+     - 0.0
+   * - FF
+     - ``ahb_hrdata[0]``
+     - clock to output, early
+     - 222.6
+     - 222.8
+     - -0.2
+
+The full table stands in ``build/flow/views/check/comparison.txt``.
+
+The router's ``write_timing_model`` keeps the constraints' 5% derates in the
+input checks and leaves them out of the clock-to-output arcs, which take them
+at the top as cell delays. Compared without derates, the inputs differed by
+up to 24 ps (``ing_tvalid`` setup at SS and zero slews, 11.2 ps with the
+derates and -9.5 ps without), so the comparison sets the same derates on both
+sides. The top must therefore keep its own cell derate on the block instance
+and add no second one to the input checks.
+
+With SS and FF loaded in one session, the router's fast model came out equal
+to the one-corner model on all 26 figures at FF, so the mixed clock-to-output
+that other writers give could not be shown here. The judge still requires
+each output's clock-to-output at FF to be below the one at SS.
+
+Interface budgets
+-----------------
+
+The top must meet these budgets, which are taken from
+``constraints/guymon_dcr_common.sdc`` and the sign-off configuration's port
+entries. Delays count from the mean clock arrival at the block's registers.
+Each input is driven by a BUFx4_ASAP7_75t_R, each output sees 3 fF, and the
+clocks carry 20 ps of setup and 8 ps of hold uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay, max / min (ps)
+     - Modes
+   * - ``ing_*``, ``fp_*``
+     - ``clk``
+     - 270 / 0
+     - func, bist
+   * - ``desc_*``
+     - ``clk``
+     - 305 / 0
+     - func, bist
+   * - ``idx_*``
+     - ``clk``
+     - 370 / 0
+     - func, bist
+   * - ``thru_*``
+     - ``clk``
+     - 340 / 0
+     - func, bist
+   * - ``ahb_*``, ``hresetn`` (as a bus input)
+     - ``hclk``
+     - 1,362 / 0 (half of 2,724)
+     - func, bist
+   * - ``tms``, ``tdi``, ``tdo`` (launched on the falling edge)
+     - ``tck``
+     - 4,000 / 0
+     - all
+   * - ``scan_in[0:14]``, ``scan_out[0:14]``
+     - ``clk``
+     - 170 / 0 (1,000 / 0 in shift)
+     - all
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``hclk``
+     - 681 / 0 (1,000 / 0 in shift)
+     - all
+
+The asynchronous inputs are bounded instead, with no hold check: ``rst_n``
+within one ``clk`` period (680 ps), the asynchronous clear of ``hresetn``
+within one ``hclk`` period (2,724 ps) and ``trst_n`` within one ``tck`` period
+(20 ns). In shift mode the functional ports are not timed.
+
+What was not run or is open
+---------------------------
+
+* The flow's route and finish rules depend on their scripts by date, and a
+  fresh checkout gives every script a new date, so ``make views`` would redo
+  the extraction, the route checks and the finish stage. Every content stamp
+  matched the build, so we ran ``make views -o build/flow/route/passed``, and
+  only the final timing check was redone, with the same slacks as before.
+* The abstract has no antenna values on its pins. The top's nets into the
+  block are not protected by them.
+* The models cover the functional mode only. The shift and BIST modes reach
+  the top as constraints alone. The writer leaves out exceptions given with
+  ``-through`` or ``-to``, so arcs over the ``hresetn`` clear may be tighter
+  than the block.
+* Only 13 port paths are compared, none on ``tck``. The SRAMs rest on their
+  typical view at every corner.
+* No top level has yet read these views.
