@@ -81,6 +81,7 @@ signoff: final views eco macro-views
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory power-ir || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	exit $$status
 
 # POWER AND DROP PER WORKLOAD
