@@ -428,20 +428,20 @@ What a reset of one domain alone does:
 Floorplan
 ---------
 
-The floorplan script derives the die from the netlist and places the pins, the
-macros, the through-bus bands and the root clock gates. The figures in this
-section are from the floorplan run of commit ``c7677c1`` at ``LANES = 5``,
-except where they are marked as the plan's.
+The floorplan script places the pins, the macros, the through-bus bands and the
+root clock gates on a frozen outline. The figures in this section are from the
+floorplan run of commit ``c7677c1`` at ``LANES = 5``, except where they are
+marked as the plan's.
 
 Die size
 ~~~~~~~~
 
-The die is a 1.6:1 rectangle, long side east-west. Starting utilisation is
-63%, counted as the netlist's standard cells as first placed, scan flops
-included and tap cells excluded, plus the macros, over the core area. The core
-is inset from the die by a margin of m = 2.16 um on all sides. That margin is
-8 rows of 0.27 um and 40 sites of 0.054 um, and it is a whole number of M4 and
-M5 tracks (0.048 um).
+The die is a 1.6:1 rectangle, long side east-west. It was sized at the RTL
+freeze for a starting utilisation of 63%, counted as the netlist's standard
+cells as first placed, scan flops included and tap cells excluded, plus the
+macros, over the core area. The core is inset from the die by a margin of
+m = 2.16 um on all sides. That margin is 8 rows of 0.27 um and 40 sites of
+0.054 um, and it is a whole number of M4 and M5 tracks (0.048 um).
 
 With cell area A_std, macro area A_mac, utilisation U = 0.63 and aspect
 r = 1.6::
@@ -493,6 +493,19 @@ for its scan twin, 0.0729 um2 from a plain flop (1.08 x 0.27 um) to an SDFH
 Positions below are from the die's lower left corner. The core runs from 2.16
 to 220.752 um in x and from 2.16 to 137.16 um in y, and the die centre is at
 (111.456, 69.66) um.
+
+The outline is frozen at these figures. The flow sets the die and the core as
+plain numbers, and the floorplan only reports the utilisation that a netlist
+gives on them. The floorplan check holds the die and the rows to the frozen
+outline and the starting utilisation to 61% to 65%.
+
+An RTL change after the freeze moves the utilisation and no longer the die.
+One point is 295 um2 of cells, about 3% of A_std, so the band lets the
+standard-cell area change by about 6% either way, enough for changes such as
+the planned finer clock gating. Beyond 65% the outline must be revisited,
+because in run10 (commit ``2a88d5e``) the placer already found only 15,386 um2
+of free area for 12,011 um2 of padded cells and raised its density target from
+0.68 to 0.79. Below 61% the die is larger than the block needs.
 
 Pins
 ~~~~

@@ -42,7 +42,10 @@ export SCAN_CHAINS = 16
 export SCAN_CLOCKS = clk hclk
 
 # FLOORPLAN
-# The die follows from the netlist's own area when the floorplan starts.
+# The outline is frozen at the floorplan of the RTL freeze, so that a netlist change moves the
+# utilisation and never the die.
+export DIE_AREA              = 0 0 222.912 139.32
+export CORE_AREA             = 2.16 2.16 220.752 137.16
 export FLOORPLAN_UTILIZATION = 0.63
 export FLOORPLAN_ASPECT      = 1.6
 export FLOORPLAN_MARGIN      = 2.16

@@ -17,7 +17,8 @@ PIN_SIDES = {
 EDGE_LAYERS = {"west": "M4", "east": "M4", "north": "M5", "south": "M5"}
 MACRO_ORIENTS = {"N", "FN"}
 ASPECT_TOLERANCE = 0.01
-UTILISATION_TOLERANCE = 0.01
+OUTLINE_TOLERANCE = 0.001
+UTILISATION_BAND = 0.02
 MIN_ROW_LENGTH = 14.0
 FILLER_MASTERS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
@@ -164,6 +165,23 @@ def read_def(path):
     return design
 
 
+def outline(config, name):
+    values = config.get(name, "").split()
+    try:
+        box = tuple(float(value) for value in values)
+    except ValueError:
+        return None
+    return box if len(box) == 4 else None
+
+
+def same_box(first, second):
+    return all(abs(a - b) <= OUTLINE_TOLERANCE for a, b in zip(first, second))
+
+
+def box_text(box):
+    return f"({box[0]:.3f} {box[1]:.3f}) to ({box[2]:.3f} {box[3]:.3f}) um"
+
+
 def box_of(component, masters):
     width, height = masters[component["master"]]["size"]
     if component["orient"] in ("E", "W", "FE", "FW"):
@@ -199,6 +217,9 @@ def check_floorplan(design, masters, config, limits, report):
     aspect = float(config.get("FLOORPLAN_ASPECT", "0"))
     report.check("die aspect", width > height and abs(width / height - aspect) <= ASPECT_TOLERANCE,
                  f"{width:.3f} x {height:.3f} um, {width / height:.3f} against {aspect}")
+    frozen_die = outline(config, "DIE_AREA")
+    report.check("die of the frozen outline", frozen_die is not None and same_box(die, frozen_die),
+                 f"{box_text(die)} against {box_text(frozen_die) if frozen_die else 'no DIE_AREA'}")
 
     missing = sorted({component["master"] for component in design["components"].values()} - set(masters))
     report.check("every master has a LEF", not missing, ", ".join(missing[:5]))
@@ -208,13 +229,17 @@ def check_floorplan(design, masters, config, limits, report):
 
     core = (min(row[0] for row in design["rows"]), min(row[1] for row in design["rows"]),
             max(row[2] for row in design["rows"]), max(row[1] for row in design["rows"]) + 0.27)
+    frozen_core = outline(config, "CORE_AREA")
+    report.check("core of the frozen outline", frozen_core is not None and same_box(core, frozen_core),
+                 f"rows span {box_text(core)} against {box_text(frozen_core) if frozen_core else 'no CORE_AREA'}")
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
                 for c in design["components"].values() if not FILLER_MASTERS.match(c["master"]))
     target = float(config.get("FLOORPLAN_UTILIZATION", "0"))
     utilisation = cells / core_area
-    report.check("starting utilisation", abs(utilisation - target) <= UTILISATION_TOLERANCE,
-                 f"{100 * utilisation:.2f}% against {100 * target:.0f}%")
+    report.check("starting utilisation", abs(utilisation - target) <= UTILISATION_BAND + 1e-9,
+                 f"{100 * utilisation:.2f}% against {100 * target:.0f}%, band "
+                 f"{100 * (target - UTILISATION_BAND):.0f}% to {100 * (target + UTILISATION_BAND):.0f}%")
 
     macros = {name: c for name, c in design["components"].items() if masters[c["master"]]["block"]}
     bad_orient = [f"{name} {c['orient']}" for name, c in macros.items() if c["orient"] not in MACRO_ORIENTS]
