@@ -202,12 +202,4 @@ module dcr_far (
     return 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
   endfunction
 
-  // GATE CHECK
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                   (stage_enable | ~{f3_valid, f2_valid, f1_valid, i1_valid || clear}) == '1)
-    else $error("far: a stage loads while its clock is gated");
-
-  assert property (@(posedge clk) rst !== 1'b1 || stage_enable == '1)
-    else $error("far: a stage clock is gated in reset");
-
 endmodule

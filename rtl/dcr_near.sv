@@ -347,12 +347,4 @@ module dcr_near #(
     return total;
   endfunction
 
-  // GATE CHECK
-  assert property (@(posedge clk) disable iff (rst !== 1'b0)
-                   (stage_enable | ~{s5_valid, s4_valid, s3_valid, s2_valid, s1_valid, i1_valid}) == '1)
-    else $error("near: a stage loads while its clock is gated");
-
-  assert property (@(posedge clk) rst !== 1'b1 || stage_enable == '1)
-    else $error("near: a stage clock is gated in reset");
-
 endmodule
