@@ -6,7 +6,10 @@ through it: ordinary traffic, resets and mode changes, and the area, timing,
 clock and power budgets. Findings DR-1 to DR-9 came from the review of the
 plan and were fixed in the plan. Cases SR-1 to SR-5 came from a second review,
 and all five are fixed in the design as first built. AC-1 is the architecture
-change that the fix of SR-1 made, reviewed in the same way.
+change that the fix of SR-1 made, reviewed in the same way. AC-2 to AC-5 come
+from the review of the finer clock gating that followed the quarter-load power
+miss (stage gates in the near and far units, leaf-gated lane stages and
+reorder-buffer fields); the reviewer got only the specification and the change.
 
 Runs named ``+test=...`` are testbench runs. The flow runs are the trial
 synthesis, the floorplan IR run and the gating setup check after the clock
@@ -160,3 +163,38 @@ tree.
        index channel, inside its 370 ps budget.
      - ``+test=core_reset``, ``+test=rob``, ``+test=fabric_reset``,
        ``make model``
+   * - AC-2
+     - The near and far gate checks compared each stage gate's enable with the
+       valid and reset that it is built from, so they held for any wiring. A
+       stage-3 gate wired to the stage-2 enable would lose beats at spacings
+       of 2 to 4 cycles with every assertion silent.
+     - minor
+     - The checks were removed. A gate on the wrong stage gives wrong near or
+       far counts, which the reference model sees.
+     - ``+test=lengths`` (beat spacings 1 to 6 and random); run once with the
+       near stage-3 gate on the stage-2 enable, which failed
+   * - AC-3
+     - Histogram counts of one word at beat spacings 1, 2 and 3, with and
+       without a write in between, once the write history shifts only on a
+       write. Worked through; no fault.
+     - none
+     - At stage 1 a recorded match picks the newest write when the port is
+       idle and the older one when the port writes.
+     - ``+test=lengths`` (spacing sweep, repeated bytes), ``+test=workload``
+   * - AC-4
+     - A core reset in mid-traffic, in an idle gap and with a beat in the
+       first cycle after the readies rise; ``hresetn`` alone and ``trst_n``
+       alone. Worked through; no fault.
+     - none
+     - Every stage gate is open in reset; no changed register is reached by
+       ``hresetn`` or ``trst_n``.
+     - ``+test=core_reset``, ``+test=fabric_reset`` (both at quarter load)
+   * - AC-5
+     - Gate enables at SS after the clock tree: the stage gates see the clock
+       early, and ``fp_take`` and ``reply_take`` come from ports. Estimated
+       with margin; the reset term was the tightest estimate.
+     - none
+     - None needed.
+     - the gating setup check after the clock tree and after routing (every
+       one of the 1,708 gates met, stage gates by 51 ps or more) and the
+       sign-off slack check
