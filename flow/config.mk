@@ -64,6 +64,7 @@ export PDN_TCL               = $(FLOW_SCRIPTS)/pdn.tcl
 export PLACE_DENSITY                      = 0.68
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL              = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export GLOBAL_PLACEMENT_ARGS              = -routability_target_rc_metric 0.9
 
 # CLOCK TREE
 # A BUFx12 root at the die centre with BUFx4 to BUFx12 below it. Skew is held to the 30 ps that a
@@ -79,6 +80,7 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTE

@@ -9,7 +9,7 @@ PYTHON        ?= python3
 
 include tools/flow.mk
 
-.PHONY: floorplan place place-report ir-early check-floorplan pictures layout-tool-check cts global-route route final views views-check eco power-sources macro-views readme-picture
+.PHONY: floorplan place place-report ir-early check-floorplan pictures congestion-picture layout-tool-check cts global-route route final views views-check eco power-sources macro-views readme-picture
 
 # Each stamp hashes the stage's scripts and the settings of config.mk up to the stage's own section,
 # so a stage is redone only when something that it reads has changed.
@@ -91,7 +91,7 @@ cts: $(FLOW_DIR)/cts/report.txt
 # GLOBAL ROUTE
 # The router stops with an error where congestion leaves overflow, so a global route that is written
 # has none. Its report gives the usage of each layer and the timing on the global routes.
-GRT_SCRIPTS := tools/flow.mk
+GRT_SCRIPTS := flow/global_route.tcl tools/flow.mk
 
 $(FLOW_DIR)/grt.sha256: FORCE
 	$(call content_stamp,$(GRT_SCRIPTS),$(call config_up_to,DETAILED ROUTE))
@@ -268,6 +268,28 @@ $(FLOW_DIR)/pictures/%.png: $(FLOW_DIR)/%/$(TOP).def flow/picture.tcl
 
 # The placement picture is drawn only once a placement exists.
 pictures: $(FLOW_DIR)/pictures/floorplan.png $(if $(wildcard $(FLOW_DIR)/place/$(TOP).def),$(FLOW_DIR)/pictures/place.png)
+
+# CONGESTION PICTURE
+# A heat map of the global route for the run records, committed with this rule as its generator.
+# It draws the global-route database of the build unless CONGESTION_ODB names another, and
+# CONGESTION_RUN names the picture after the run.
+CONGESTION_ODB     ?= $(FLOW_DIR)/grt/$(TOP).odb
+CONGESTION_RUN     ?= grt
+CONGESTION_DIR     := $(FLOW_DIR)/congestion
+CONGESTION_PICTURE := runs/images/global_route_$(CONGESTION_RUN).png
+
+congestion-picture: $(CONGESTION_ODB) flow/congestion_export.tcl flow/congestion_picture.tcl
+	@mkdir -p $(CONGESTION_DIR) $(dir $(CONGESTION_PICTURE))
+	CONGESTION_ODB=$(abspath $<) CONGESTION_DEF=$(abspath $(CONGESTION_DIR)/$(CONGESTION_RUN).def) \
+	  CONGESTION_GRID=$(abspath $(CONGESTION_DIR)/$(CONGESTION_RUN).grid) \
+	  $(call flow_script,flow/congestion_export.tcl,congestion_$(CONGESTION_RUN)) > $(CONGESTION_DIR)/$(CONGESTION_RUN).log 2>&1 \
+	  || { tail -n 20 $(CONGESTION_DIR)/$(CONGESTION_RUN).log; exit 1; }
+	@grep '^congestion:' $(CONGESTION_DIR)/$(CONGESTION_RUN).log
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(CONGESTION_DIR)/$(CONGESTION_RUN).def) \
+	  PICTURE_GRID=$(abspath $(CONGESTION_DIR)/$(CONGESTION_RUN).grid) PICTURE_FILE=$(abspath $(CONGESTION_PICTURE)) \
+	  $(FLOW_MAKE) run OPENROAD_EXE=openroad RUN_SCRIPT=$(abspath flow/congestion_picture.tcl) \
+	  RUN_LOG_NAME_STEM=picture_congestion_$(CONGESTION_RUN) > /dev/null
+	@test -s $(CONGESTION_PICTURE)
 
 # BUMP FEED POINTS FOR SIGN-OFF
 # The early IR run writes the feed points of the bump lattice; the sign-off configuration includes them.

@@ -114,6 +114,12 @@ keep_out $east_start $row_top $east_end [expr {$row_top + $strip_height}]
 # Lane logic drawn into the gap between the two halves of the row would reach its pins only over the
 # macros, on M6 alone, so global placement keeps out of the gap.
 keep_out [expr {$west_end + $halo_x}] $row_y [expr {$east_start - $halo_x}] $row_top
+
+# For the same reason lane logic in the west port column reaches its pins only across context 0 of
+# lane 0, on M6 beside the AHB wires from the centre. Global placement keeps to a strip along the west
+# edge of the column, for the ingest capture registers.
+set port_strip 6.48
+keep_out [expr {$core_left + $port_strip}] $row_y [expr {$core_left + $port_column - $halo_x}] $row_top
 puts [format "macros: histogram row %.3f to %.3f um, centre gap %.3f um" $row_y $row_top [expr {$east_start - $west_end}]]
 
 # SKETCH
@@ -205,7 +211,12 @@ band $block thru_stage2 [expr {double($low) / $dbu}] $bottom_band_y [expr {doubl
 # Two pairs, one above the other, against the east side of the through-bus corridor. This macro's M4
 # supply bars end 48 nm from its pin edge, and with the pins facing west (R0) the router left
 # end-of-line and spacing faults at every pin, so all four stand MY with their pins facing east.
+# Only M6 crosses a table, and most wires that cross the column run on to the reorder logic. The
+# pairs are therefore 4.32 um further apart than the keep-out strip and halo need, which gives
+# those wires M2 and M4 tracks between the pairs. A strip in front of the west faces keeps cells
+# out of the gcells where these wires climb to M6.
 set tables [macros_of $block fakeregfile_128x64]
+set pair_gap [expr {$strip_height + $::env(MACRO_ROWS_HALO_Y) + 4.32}]
 lassign [pin_span $block thru_in*] low high
 set tables_x [snap_up [expr {double($high) / $dbu + $halo_x + $strip_height}] $x_grid]
 set table_width [expr {double([[[lindex $tables 0] getMaster] getWidth]) / $dbu}]
@@ -217,11 +228,14 @@ foreach {west east} $tables {
     place $east $east_x $table_y MY
     set tables_end [expr {$east_x + $table_width}]
     keep_out $tables_x [expr {$table_y - $strip_height}] $tables_end $table_y
-    set table_y [snap_down [expr {$table_y - $strip_height - $::env(MACRO_ROWS_HALO_Y) - $table_height}] $y_grid]
+    keep_out [expr {$tables_x - $halo_x - $strip_height}] $table_y [expr {$tables_x - $halo_x}] [expr {$table_y + $table_height}]
+    set table_y [snap_down [expr {$table_y - $pair_gap - $table_height}] $y_grid]
 }
 
 # REORDER BUFFER
 # Both macros in the north-east corner with their pins to the west, where the reorder logic sits.
+# The fingerprint macro has 521 pins on its 46.8 um face, about 11 a um against 6 to 8 on the other
+# macros, so its keep-out is twice the strip, which leaves the pin wires room to fan out on M4.
 set fingerprints [lindex [macros_of $block fakeram7_64x256] 0]
 set metadata [lindex [macros_of $block fakeram7_128x64] 0]
 set width [expr {double([[$fingerprints getMaster] getWidth]) / $dbu}]
@@ -232,7 +246,7 @@ set width [expr {double([[$metadata getMaster] getWidth]) / $dbu}]
 set metadata_x [snap_down [expr {$core_right - $width}] $x_grid]
 set metadata_y [snap_down [expr {$fingerprints_y - [height_of $metadata]}] $y_grid]
 place $metadata $metadata_x $metadata_y R0
-keep_out [expr {$fingerprints_x - $strip_height}] $fingerprints_y $fingerprints_x $core_top
+keep_out [expr {$fingerprints_x - 2 * $strip_height}] $fingerprints_y $fingerprints_x $core_top
 keep_out [expr {$metadata_x - $strip_height}] $metadata_y $metadata_x $fingerprints_y
 
 # ROOT CLOCK GATES

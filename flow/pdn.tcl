@@ -32,7 +32,9 @@ set m9_offset [expr {fmod(fmod($first_strap, $m9_pitch) + $m9_pitch, $m9_pitch)}
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# The rails lie between M4 tracks, so a stack centred on a rail takes two M4 tracks under every M5
+# strap. On the tracks it takes one.
+add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 # Default via arrays between these straps break the cut spacing rules of V6 and V8.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
