@@ -206,3 +206,44 @@ leaf gates. In the reorder buffer, the 320 per-entry flags sit directly behind
 its gate, which stays open while any entry is in use, and the fingerprint and
 reply capture registers load in every cycle that their ready is high. The scan
 gate does close between chunks.
+
+Attempts on the quarter-load miss
+---------------------------------
+
+One design change was made for the miss: finer clock gating in the lanes,
+the near and far match units and the reorder buffer (stage gates whose enable
+is the previous stage's registered valid, the lanes' stage registers behind
+leaf gates, the reorder buffer's per-entry flags and capture registers clocked
+only when written). It is described in the clock gating section of the
+specification and reviewed in the design review table. The full-load bench
+was not changed; the full-load figure moved by 1.7 mW because the new gates
+and the closing layout's clock tree and repair differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout (routed netlist with its parasitics, TT)
+     - Full load (mW)
+     - Quarter load (mW, share)
+     - Idle (mW, share)
+   * - before: run10, RTL of commit ``2a88d5e``
+     - 80.9
+     - 34.8, 0.431
+     - 5.7, 0.071
+   * - attempt 1: integration layout of the finer gating, old flow
+     - 82.70
+     - 29.69, 0.359
+     - 5.50, 0.067
+   * - closing layout, commit ``dd88cdc`` (run f5)
+     - 82.60
+     - 28.73, 0.348
+     - 5.69, 0.069
+
+On the integration layout the split by cell group showed where the saving
+came from: the clock buffers behind root gates fell from 6.20 to 3.24 mW at
+quarter load, and the subtree of the lane root gate, which had been open in
+every cycle, was gone. The closing figures come from ``make power-workloads``
+on ``build/flow/final/guymon_dcr.v`` and its SPEF; macro enable duties at
+quarter load are 0.24 to 0.25 on the histogram contexts and position tables,
+and 0.00 for every macro at idle. The check passes, and its row left
+``signoff/pending``.
