@@ -38,8 +38,10 @@ views and the specification's macro figures, so they are estimates.
 | Routing layers | signals M1 to M7, M8 and M9 power only | met, 0 router violations, DRC and LVS pass | sign-off |
 | SLVT share | at most 25% of cells | 7.0% | `make slvt` on the routed layout |
 | Static IR drop at 1.25 x full load | 3% per rail (2.4% at full load) | VDD 1.51%, VSS 2.12% at full-load power over the bench window, fed at the 50 um bump lattice | `make power-ir` at commit `d9952d7`, run10 layout |
-| Idle standard-cell power | within 15% of full load at TT | 7.1%, no SRAM enabled | `make power-workloads`, routed netlist with parasitics |
-| Quarter-load standard-cell power | within 40% of full load at TT | **43.1%, missed** | `make power-workloads`, routed netlist with parasitics |
+| Idle standard-cell power | within 15% of full load at TT | 6.9% (5.69 of 82.60 mW), no SRAM enabled | `make power-workloads`, routed netlist of commit `dd88cdc` (run f5) with parasitics |
+| Quarter-load standard-cell power | within 40% of full load at TT | 34.8% (28.73 of 82.60 mW), met | `make power-workloads`, routed netlist of commit `dd88cdc` (run f5) with parasitics |
+| Global route overflow | none (project's target) | **31 gcell edges over the reduced capacity, open** (209 before) | run f5, record "Global route overflow" |
+| Flow's final timing, closing layout | as above | setup +7.6 ps at SS, hold +5.7 ps at FF (func, shift, BIST) | flow's final report, run f5 |
 | Testbench, coverage, mutants | 12 runs, 90% lines and branches | 12 of 12 pass; 100% lines, 99.6% branches; mutants 100% and 95% | sign-off |
 | Equivalence, gate simulation | routed netlist equal to the RTL | proved; every run passes on both netlists | sign-off, `make equivalence-layout` |
 
@@ -66,28 +68,29 @@ reference for them.
 
 ## Status
 
-The RTL is frozen at commit `2a88d5e`. A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+Closing layout: run f5, commit `dd88cdc` (finer clock gating in the RTL,
+the routing fixes of the record "Global route overflow"). The rows above that
+name run10 come from the earlier layout; the sign-off run on the closing
+layout is recorded in `runs/signoff.csv` once it has finished.
 
 Closed: the full-size RTL, testbench and reference model; the reorder buffer
-protocol model-checked; placement at 0.68 ns (placer's estimate -4.0 ps);
-the clock tree, routing, GDS and hand-off views; a whole sign-off run in all
-three modes at SS, TT and FF with the verdict SIGNOFF PASS, once the SRAM views
-carried only the specification's power; the scan chains shifting on the routed
+protocol model-checked; the finer clock gating, which brought quarter load
+from 43.1% to 34.8% of full load (record "Workload power"); the clock tree,
+routing, GDS and hand-off views; the scan chains shifting on the routed
 layout; the four-state reset check on the RTL and the routed netlist.
 
 Open (the first item stands in `signoff/pending`):
 
-- Quarter-load standard-cell power is 43.1% of full load against the
-  specification's 40% (`quarter_load_power`, record "Workload power" in
-  `runs/`). No design change has been tried yet.
-- Global routing still reports 206 edges over their reduced capacity, all with
-  free tracks; the detailed router finishes with no violation.
+- Global routing leaves 31 gcell edges over their reduced capacity, each by
+  one track with free physical tracks, in the near-match array; the detailed
+  router finishes with no violation. One round of fixes was run (209 to 31).
+- Release 1.0 has not been run: `signoff run --release` refuses to record in
+  the same run, and the recorded run on the closing layout had not finished
+  when this status was written.
 - The block has no metal fill, as the platform gives no fill rules; SRAM
   power and timing rest on typical-only views.
 
-The block is therefore not signed off: the sign-off command's checks pass,
-but the project's own quarter-load power check does not.
+The block is therefore not signed off.
 
 ## Building
 
