@@ -27,6 +27,11 @@ pictures in ``runs/images``.
      - 74
      - 31
      - 9, 0, 17, 0, 5
+   * - f6
+     - f5 with two sites of padding a side on the near-match cells
+     - 66
+     - 11
+     - 4, 0, 5, 1, 1
 
 Causes found in the base picture (``global_route_base.png``) and the fix of
 each, all in commit ``dd88cdc``:
@@ -46,7 +51,18 @@ each, all in commit ``dd88cdc``:
 
 What is left (``global_route_f5.png``): 31 edges, each over by one track, on
 M2, M4 and M6 in the near-match array west of the die centre; 113 of the cells
-in those gcells belong to the near-match unit. No further attempt was run, so
-the item stays open in ``signoff/pending`` with this figure. The next step that
-the picture supports is a lower placement density or extra cell padding over
-the near-match array alone.
+in those gcells belong to the near-match unit. Run f6 tried the step that this picture supports: one more free site on each
+side of every near-match cell in global placement (32,741 cells), through a
+hook sourced before global placement::
+
+    set_placement_padding -instances [get_cells u_near.*] -left 2 -right 2
+
+It left 11 edges (``global_route_f6.png``), with setup at SS +10.9 ps, hold
+at FF +6.6 ps and no router violation, but cell area rose from 11,999 to
+12,562 um2 (4.7%), since the placer, at 87% padded utilization, raised its
+target density from 0.68 to 0.88 and repair then sized the spread array up.
+The hook is not part of the closing layout: the area and power it costs were
+not yet weighed against the 20 edges it removes, and its sign-off run was not
+made. The item stays open in ``signoff/pending`` with the closing layout's
+figure of 31; a padding of one extra site on the near-match window and
+history registers alone is the next step to weigh.
