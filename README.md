@@ -48,8 +48,8 @@ views and the specification's macro figures, so they are estimates.
 ### Power and drop per workload
 
 The sign-off command's power and drop checks ran on each workload bench with
-`make power-ir` at commit `d9952d7`, on the routed run10 layout (RTL of commit
-`2a88d5e`) with its extracted parasitics at TT, the same bump feed and the same
+`make power-ir` at commit `a017efc`, on the closing layout (run f5, flow of
+commit `dd88cdc`) with its extracted parasitics at TT, the same bump feed and the same
 locked limit. Power is in mW over each bench's measurement window. The macro
 figures and the drops rest on typical-only SRAM views and on the
 specification's macro figures scaled by each workload's enable duty, so they
@@ -58,9 +58,9 @@ has the report excerpts, and `make power-ir` regenerates every figure here.
 
 | Workload | Standard cells | Macros* | Total | Drop VDD* | Drop VSS* |
 |---|---|---|---|---|---|
-| full load (`+test=workload`) | 78.86 | 21.50 | 100.37 | 1.51% | 2.12% |
-| quarter load (`+test=quarter`) | 34.07 | 5.33 | 39.40 | 0.68% | 0.89% |
-| idle (`+test=idle`) | 5.70 | 0.00 | 5.70 | 0.34% | 0.39% |
+| full load (`+test=workload`) | 80.38 | 21.48 | 101.86 | 1.72% | 1.96% |
+| quarter load (`+test=quarter`) | 28.08 | 5.32 | 33.41 | 0.66% | 0.89% |
+| idle (`+test=idle`) | 5.67 | 0.00 | 5.67 | 0.44% | 0.52% |
 
 Only the full-load drop is judged against the 2.4% limit. The quarter-load
 and idle budgets are judged by `make power-workloads`, which stays the
@@ -70,8 +70,10 @@ reference for them.
 
 Closing layout: run f5, commit `dd88cdc` (finer clock gating in the RTL,
 the routing fixes of the record "Global route overflow"). The rows above that
-name run10 come from the earlier layout; the sign-off run on the closing
-layout is recorded in `runs/signoff.csv` once it has finished.
+name run10 come from the earlier layout. The whole sign-off run on the closing
+layout (record "Closing sign-off run", `runs/signoff.csv`) ended SIGNOFF FAIL
+on the electrical check alone: setup +20.8 ps, hold +4.0 ps, drop VDD 1.72%
+and VSS 1.96% at full load, every other check passing.
 
 Closed: the full-size RTL, testbench and reference model; the reorder buffer
 protocol model-checked; the finer clock gating, which brought quarter load
@@ -79,14 +81,20 @@ from 43.1% to 34.8% of full load (record "Workload power"); the clock tree,
 routing, GDS and hand-off views; the scan chains shifting on the routed
 layout; the four-state reset check on the RTL and the routed netlist.
 
-Open (the first item stands in `signoff/pending`):
+Open (each stands in `signoff/pending`):
+
+- Two hold buffers inserted by the repair after global routing exceed the
+  0.32 ns slew limit at SS and TT (0.615 and 0.398 ns), since no slew repair
+  runs after the hold repair; and input `fp_valid` reaches the reorder
+  buffer's clock-gate enable with no port buffer. The sign-off command fails
+  the electrical check on these.
+- Hold slack on the closing layout is +4.0 ps, below run10's +7.6 ps.
 
 - Global routing leaves 31 gcell edges over their reduced capacity, each by
   one track with free physical tracks, in the near-match array; the detailed
   router finishes with no violation. One round of fixes was run (209 to 31).
-- Release 1.0 has not been run: `signoff run --release` refuses to record in
-  the same run, and the recorded run on the closing layout had not finished
-  when this status was written.
+- Release 1.0 has not been run: the closing run fails the electrical check,
+  so there is no released configuration yet.
 - The block has no metal fill, as the platform gives no fill rules; SRAM
   power and timing rest on typical-only views.
 
