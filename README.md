@@ -22,27 +22,28 @@ and over the south pins.
 
 ## Targets and results
 
-Figures come from the third whole sign-off run on the routed run10 layout
-(commit `2a88d5e`, `runs/signoff.csv`), which ended SIGNOFF PASS, except where
-the last column names another run. Power and drop rest on typical-only SRAM
+Figures come from the closing sign-off run on the layout of run f5 (flow of
+commit `dd88cdc`, `runs/signoff.csv`, record "Closing sign-off run"), which
+ended SIGNOFF FAIL on the electrical check alone, except where the last column
+names another run. Power and drop rest on typical-only SRAM
 views and the specification's macro figures, so they are estimates.
 
 | Target | Specification's limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.68 ns, 20 ps setup and 8 ps hold uncertainty | setup +16.0 ps (func and BIST), shift +1.72 ns | sign-off, 3 modes x SS, TT, FF |
-| Hold at SS and FF | no negative slack | +7.6 ps (FF) | sign-off |
-| Port budgets, clock skew | from the mean clock arrival | met; skew 38.8 ps, port skew 20.5 ps, clock slew 29.5 ps at TT | sign-off |
+| Core clock at SS, 0.63 V, 100 C | 0.68 ns, 20 ps setup and 8 ps hold uncertainty | setup +20.8 ps over every mode and corner | sign-off, 3 modes x SS, TT, FF |
+| Hold at SS and FF | no negative slack | +4.0 ps | sign-off |
+| Port budgets, clock skew | from the mean clock arrival | met; skew 38.8 ps, port skew 20.5 ps, clock slew 29.5 ps at TT | third sign-off run, run10 layout |
 | Throughput | one beat a cycle, back-to-back 2 KiB chunks | 1.00 (6,144 beats in 6,144 cycles) | bench `+test=workload` |
-| Size | about 78,000 placed cells; LANES 4 to 9 | LANES 5: 72,434 cells placed, 77,879 routed; 20 macros | run table |
+| Size | about 78,000 placed cells; LANES 4 to 9 | LANES 5: 81,041 cells routed, 11,999 um2; 20 macros | flow's final report, run f5 |
 | Floorplan | 1.6:1, long side east-west, 63% at start | 222.9 x 139.3 um, 63.0% at the floorplan | `make check-floorplan` |
 | Routing layers | signals M1 to M7, M8 and M9 power only | met, 0 router violations, DRC and LVS pass | sign-off |
-| SLVT share | at most 25% of cells | 7.0% | `make slvt` on the routed layout |
-| Static IR drop at 1.25 x full load | 3% per rail (2.4% at full load) | VDD 1.51%, VSS 2.12% at full-load power over the bench window, fed at the 50 um bump lattice | `make power-ir` at commit `d9952d7`, run10 layout |
+| SLVT share | at most 25% of cells | 6.5% | flow's final report, run f5 |
+| Static IR drop at 1.25 x full load | 3% per rail (2.4% at full load) | VDD 1.72%, VSS 1.96% at full-load power over the bench window, fed at the 50 um bump lattice | closing sign-off run and `make power-ir` at commit `a017efc` |
 | Idle standard-cell power | within 15% of full load at TT | 6.9% (5.69 of 82.60 mW), no SRAM enabled | `make power-workloads`, routed netlist of commit `dd88cdc` (run f5) with parasitics |
 | Quarter-load standard-cell power | within 40% of full load at TT | 34.8% (28.73 of 82.60 mW), met | `make power-workloads`, routed netlist of commit `dd88cdc` (run f5) with parasitics |
 | Global route overflow | none (project's target) | **31 gcell edges over the reduced capacity, open** (209 before) | run f5, record "Global route overflow" |
 | Flow's final timing, closing layout | as above | setup +7.6 ps at SS, hold +5.7 ps at FF (func, shift, BIST) | flow's final report, run f5 |
-| Testbench, coverage, mutants | 12 runs, 90% lines and branches | 12 of 12 pass; 100% lines, 99.6% branches; mutants 100% and 95% | sign-off |
+| Testbench, coverage, mutants | 12 runs, 90% lines and branches | bench 17 of 17 items, coverage 3 of 3, mutants 2 of 2 pass | sign-off |
 | Equivalence, gate simulation | routed netlist equal to the RTL | proved; every run passes on both netlists | sign-off, `make equivalence-layout` |
 
 ### Power and drop per workload
