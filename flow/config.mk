@@ -81,6 +81,7 @@ export SETUP_SLACK_MARGIN     = 0
 
 # GLOBAL ROUTE
 export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_SCRIPTS)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_SCRIPTS)/global_route_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # DETAILED ROUTE

@@ -91,7 +91,7 @@ cts: $(FLOW_DIR)/cts/report.txt
 # GLOBAL ROUTE
 # The router stops with an error where congestion leaves overflow, so a global route that is written
 # has none. Its report gives the usage of each layer and the timing on the global routes.
-GRT_SCRIPTS := flow/global_route.tcl tools/flow.mk
+GRT_SCRIPTS := flow/global_route.tcl flow/global_route_post.tcl tools/flow.mk
 
 $(FLOW_DIR)/grt.sha256: FORCE
 	$(call content_stamp,$(GRT_SCRIPTS),$(call config_up_to,DETAILED ROUTE))
