@@ -60,11 +60,13 @@ export PDN_TCL               = $(FLOW_SCRIPTS)/pdn.tcl
 
 # PLACEMENT
 # One site of padding on each side of every cell spreads the logic where the horizontal layers crowd
-# at the die centre. The density target leaves room for that padding.
+# at the die centre. The density target leaves room for that padding. The routability mode inflates
+# cells in the near-match array until the placer's RC metric is under 0.8, where 0.9 left the
+# global router 31 edges over reduced capacity there and 0.7 left 22.
 export PLACE_DENSITY                      = 0.68
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export POST_GLOBAL_PLACE_TCL              = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export GLOBAL_PLACEMENT_ARGS              = -routability_target_rc_metric 0.9
+export GLOBAL_PLACEMENT_ARGS              = -routability_target_rc_metric 0.8
 
 # CLOCK TREE
 # A BUFx12 root at the die centre with BUFx4 to BUFx12 below it. Skew is held to the 30 ps that a

@@ -1,19 +1,15 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
+load_design 5_route.odb 5_route.sdc
 
-set eco_dir $::env(ECO_DIR)
-set top $::env(DESIGN_NAME)
 set block [ord::get_db_block]
 
 # PARASITICS
-# Sign-off names its corners SS and FF.
-foreach {corner signoff_corner} {slow SS fast FF} {
-    set spef $::env(ECO_SPEF_DIR)/$signoff_corner.spef
-    if {![file exists $spef]} {
-        set spef $::env(ECO_FLOW_SPEF)
-    }
-    puts "eco: $corner parasitics from $spef"
-    read_spef -corner $corner $spef
+# ASAP7 has one set of extraction rules, which serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_DIR)/before_eco.spef
+foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_DIR)/before_eco.spef
 }
 
 proc slack_line {label} {
@@ -35,9 +31,13 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
+# Sign-off read hold at FF about 2 ps below the flow's extraction on the same layout, and the input
+# ports' hold paths were the ones left short. The round keeps 12 ps so that sign-off sees the
+# 7.6 ps of the earlier layout or more.
+set hold_margin 12
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $hold_margin
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 
@@ -65,22 +65,24 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 
 # ROUTING
+# The router's report of this round is written even when nothing was touched, so that the route
+# check always reads one.
+set drc_report $::env(ECO_DIR)/eco_router_violations.rpt
 if {[dict size $touched]} {
-    detailed_route -output_drc $eco_dir/router_violations.rpt -verbose 1
+    detailed_route -output_drc $drc_report -verbose 1
+} else {
+    close [open $drc_report w]
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
 # OUTPUTS
-write_db $eco_dir/$top.odb
-write_def $eco_dir/$top.def
-write_verilog -remove_cells [find_physical_only_masters] $eco_dir/$top.v
+write_db $::env(ECO_ODB)
 
-define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $eco_dir/$top.spef
+write_spef $::env(ECO_DIR)/after_eco.spef
 foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $eco_dir/$top.spef
+    read_spef -corner $corner $::env(ECO_DIR)/after_eco.spef
 }
 slack_line after

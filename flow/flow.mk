@@ -119,11 +119,17 @@ PENDING := $(wildcard signoff/pending)
 $(FLOW_DIR)/route.sha256: FORCE
 	$(call content_stamp,tools/flow.mk,$(call config_up_to,FINISH))
 
-$(FLOW_DIR)/route/$(TOP).def: $(FLOW_DIR)/grt/$(TOP).odb $(FLOW_DIR)/route.sha256
+# The ECO round repairs the last hold misses on the routed database with its extracted wires, routes
+# the nets that it touched, and writes the database back, so that the finish and every later
+# stage take it. The router violations of both routings are counted.
+$(FLOW_DIR)/route/$(TOP).def: $(FLOW_DIR)/grt/$(TOP).odb $(FLOW_DIR)/route.sha256 flow/eco.tcl
 	@mkdir -p $(@D)
 	$(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	ECO_DIR=$(abspath $(@D)) ECO_ODB=$(abspath $(FLOW_RESULTS)/5_route.odb) \
+	  $(call flow_script,flow/eco.tcl,route_eco) > $(@D)/eco.log 2>&1 || { tail -n 30 $(@D)/eco.log; exit 1; }
+	@grep '^eco:' $(@D)/eco.log
 	cp $(FLOW_RESULTS)/5_route.odb $(@D)/$(TOP).odb
-	cp $(FLOW_REPORTS)/5_route_drc.rpt $(@D)/router_violations.rpt
+	cat $(FLOW_REPORTS)/5_route_drc.rpt $(@D)/eco_router_violations.rpt > $(@D)/router_violations.rpt
 	EXPORT_ODB=$(abspath $(@D)/$(TOP).odb) EXPORT_DEF=$(abspath $@) EXPORT_VERILOG=$(abspath $(@D)/$(TOP).v) \
 	  $(call flow_script,flow/export.tcl,export_route) > /dev/null
 
@@ -239,18 +245,8 @@ views-check: $(VIEWS_DIR)/written flow/views_check.tcl flow/views_check.sdc scri
 	exit $$status
 
 # ECO
-# The ECO round works on the final database. It takes sign-off's parasitics where a sign-off run has
-# left them, else the flow's own.
-ECO_DIR := $(FLOW_DIR)/eco
-SIGNOFF_SPEF_DIR := $(BUILD)/signoff/$(TOP)/parasitics
-
-$(ECO_DIR)/$(TOP).def: $(FINAL_DIR)/$(TOP).gds flow/eco.tcl
-	@mkdir -p $(@D)
-	ECO_DIR=$(abspath $(@D)) ECO_SPEF_DIR=$(abspath $(SIGNOFF_SPEF_DIR)) ECO_FLOW_SPEF=$(abspath $(FINAL_DIR)/$(TOP).spef) \
-	  $(call flow_script,flow/eco.tcl,eco) > $(@D)/eco.log 2>&1 || { tail -n 30 $(@D)/eco.log; exit 1; }
-	@grep '^eco:' $(@D)/eco.log
-
-eco: $(ECO_DIR)/$(TOP).def
+# The ECO round is part of the route stage.
+eco: $(FLOW_DIR)/route/$(TOP).def
 
 # FLOORPLAN AND SCAN CHECK
 CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk \
