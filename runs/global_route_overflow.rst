@@ -32,6 +32,21 @@ pictures in ``runs/images``.
      - 66
      - 11
      - 4, 0, 5, 1, 1
+   * - f9
+     - f5 with the post-global-route repair hook, commit ``decd7f1``
+     - 74
+     - 22
+     - 7, 1, 9, 0, 5
+   * - f10
+     - f9 with the placer's routability target at an RC metric of 0.8
+     - 54
+     - 6
+     - 0, 0, 4, 0, 2
+   * - f11
+     - f9 with the routability target at 0.7
+     - not kept
+     - 22
+     - not drawn
 
 Causes found in the base picture (``global_route_base.png``) and the fix of
 each, all in commit ``dd88cdc``:
@@ -61,8 +76,33 @@ It left 11 edges (``global_route_f6.png``), with setup at SS +10.9 ps, hold
 at FF +6.6 ps and no router violation, but cell area rose from 11,999 to
 12,562 um2 (4.7%), since the placer, at 87% padded utilization, raised its
 target density from 0.68 to 0.88 and repair then sized the spread array up.
-The hook is not part of the closing layout: the area and power it costs were
-not yet weighed against the 20 edges it removes, and its sign-off run was not
-made. The item stays open in ``signoff/pending`` with the closing layout's
-figure of 31; a padding of one extra site on the near-match window and
-history registers alone is the next step to weigh.
+The hook is not part of the closing layout: it cost 4.7% of cell area for
+20 edges.
+
+The third attempt (runs f10 and f11, commit ``a9b6624``) lets the placer
+find the crowded gcells itself. Its routability mode inflates cells where its
+own congestion estimate is high, and stops once the RC metric of that estimate
+falls under the target. At the stock-like 0.9 it stopped with the near-match
+array still over capacity, so the target came down to 0.8:
+
+.. code-block:: text
+
+   f9  (0.9): GRT-9010 22 gcell edges exceed the adjusted capacity by 22 tracks
+   f10 (0.8): GRT-9010  6 gcell edges exceed the adjusted capacity by  6 tracks
+   f11 (0.7): GRT-9010 22 gcell edges exceed the adjusted capacity by 22 tracks
+
+Run f10 also improved the rest: setup at SS +25.8 ps (f9 +14.7), cell area
+11,946 um2 (f9 12,068) and 79,890 cells, at an SLVT share of 11.5% (5.9%).
+At 0.7 the inflation spread the array further than the timing-driven weights
+could hold, and the route check failed hold at FF by 2.2 ps, so f11 was
+dropped. The closing layout (f13) takes f10's placement and global route.
+
+The six edges left (``global_route_f10.png``) are four on M4 and two on M6,
+each over by one track with free physical tracks, in the middle of the
+near-match array. Three different attempts (fixes at the causes in f5,
+padding in f6, the placer's own inflation in f10) have missed the target of
+no overflow, so the item stays in ``signoff/pending`` with the figure of 6.
+What limits it is the horizontal demand of the history bytes, which reach
+every lane's comparators across the array; only M2, M4 and M6 run
+horizontally for signals, and the detailed router finishes that array with
+no violation.

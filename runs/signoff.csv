@@ -5,17 +5,17 @@ guymon_dcr,bench_ingest_beats,6144
 guymon_dcr,bench_ingest_cycles,6144
 guymon_dcr,bench_window_end_ns,5846.3
 guymon_dcr,bench_window_start_ns,1669.06
-guymon_dcr,cell_area_um2,11999
+guymon_dcr,cell_area_um2,11967.5
 guymon_dcr,core_area_um2,29509.9
 guymon_dcr,die_area_um2,31056.1
 guymon_dcr,excepted_endpoints,4163
 guymon_dcr,exceptions,22
-guymon_dcr,hold_slack_ns,0.003964
+guymon_dcr,hold_slack_ns,0.008502
 guymon_dcr,ingest_beats_per_cycle,1
 guymon_dcr,max_delays_ns,27.404
 guymon_dcr,period_ns,0.68
-guymon_dcr,power_mw,101.86
-guymon_dcr,setup_slack_ns,0.020835
+guymon_dcr,power_mw,103.557
+guymon_dcr,setup_slack_ns,0.030751
 guymon_dcr,synth_cells,65323
 guymon_dcr,timed_endpoints,88455
-guymon_dcr,wire_length_um,804696
+guymon_dcr,wire_length_um,825298
