@@ -4,10 +4,13 @@ Hand-off views
 The top level takes guymon-dcr as a hard block: a GDS, a LEF abstract, a
 Liberty model of the functional mode at SS, TT and FF, the gate-level netlist,
 SPEF at each corner and the constraints of each mode. ``make views`` writes
-them from the final layout of run10 (77,879 cells and 20 macros, the layout of
-the README's table), and ``make views-check`` reads each one back in the tool
-that consumes it. Both were run at commit ``a7513dd`` with four threads.
-``make views`` took 61 s and ``make views-check`` about 2 minutes.
+them from the closing layout, run f13 (80,254 cells and 20 macros, flow of
+commit ``a9b6624``, the layout of the README's table), and ``make
+views-check`` reads each one back in the tool that consumes it. Both were run
+on that layout at commit ``8382d04`` with four threads. ``make
+views-check`` failed on one of its 107 figures, the early clock-to-output of
+``ahb_hrdata[0]`` at SS (see "Model against block"); the earlier views of
+run10 had passed all 107.
 
 The views
 ---------
@@ -23,7 +26,7 @@ Every file below is written to ``build/flow/views/`` and none is committed.
      - Written by
    * - GDS
      - ``guymon_dcr.gds``
-     - 136,268,150
+     - 140,084,492
      - the finish stage's merge, copied
    * - LEF abstract
      - ``guymon_dcr.lef``
@@ -31,27 +34,27 @@ Every file below is written to ``build/flow/views/`` and none is committed.
      - ``flow/views_abstract.tcl``
    * - Liberty, SS (0.63 V, 100 C)
      - ``guymon_dcr_slow.lib``
-     - 5,583,755
+     - 5,534,402
      - ``flow/views.tcl``, SS loaded alone
    * - Liberty, TT (0.70 V, 0 C)
      - ``guymon_dcr_typical.lib``
-     - 5,480,527
+     - 5,510,477
      - ``flow/views.tcl``, TT loaded alone
    * - Liberty, FF (0.77 V)
      - ``guymon_dcr_fast.lib``
-     - 5,516,330
+     - 5,523,578
      - ``flow/views.tcl``, FF loaded alone
    * - Netlist
      - ``guymon_dcr.v``
-     - 14,656,432
+     - 14,980,578
      - the finish stage, copied
    * - SPEF, SS, TT, FF
      - ``guymon_dcr_{slow,typical,fast}.spef``
-     - 136,067,306 to 136,067,415
+     - 143,544,793 to 143,544,929
      - ``flow/views.tcl``
    * - Mode constraints
      - ``guymon_dcr_{func,shift,bist}.sdc``
-     - 988,038, 1,077,103, 988,038
+     - 985,106, 1,074,171, 985,106
      - the final timing check (``write_sdc``), copied
 
 Each Liberty library carries the corner in its name (``guymon_dcr_slow``,
@@ -59,7 +62,7 @@ Each Liberty library carries the corner in its name (``guymon_dcr_slow``,
 ``guymon_dcr``. The SRAMs have one typical view, which every corner reads.
 The platform's extraction rules hold a single RC model, so the three SPEF
 files carry the same parasitics and differ only in the numbering of a few
-hundred internal nodes.
+internal nodes.
 
 The models are written from a copy of the functional constraints without
 ``set_driving_cell``, since the driving cell would be counted into every arc,
@@ -109,24 +112,22 @@ figure out fails the target.
 
 .. code-block:: text
 
-   [INFO ODB-0227] LEF file: .../build/flow/views/guymon_dcr.lef, created 1 library cells
    PASS LEF signal pins match the netlist ports: 2151 pins
    PASS VDD pins on the strap layers: 22 on M8, 22 on M9
    PASS LEF obstructions on the signal layers only: M1,M2,M3,M4,M5,M6,M7
    PASS Liberty at fast has setup, hold and clock-to-output arcs: 1178 1175 1902
    PASS wrapper instance at fast has every port: 2151 pins
-   PASS netlist linked at fast: 77899 instances
-   PASS SPEF at fast annotates every loaded net: 0 loaded drivers unannotated, 147 drivers without loads
+   PASS netlist linked at fast: 80274 instances
+   PASS SPEF at fast annotates every loaded net: 0 loaded drivers unannotated, 127 drivers without loads
+   PASS GDS bounding box equals the LEF size: 0.000 0.000 222.912 139.320 against 222.912 x 139.320
    gds/top_cells guymon_dcr
-   gds/cells 285
+   gds/cells 310
    gds/empty_cells 5 fakeram7_128x64 fakeram7_64x256 fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64
-   gds/layers 44
-   gds/bbox 0.000 0.000 222.912 139.320
-   check_views: 107 passed, 0 failed
+   FAIL clock to output, early of ahb_hrdata[0] at slow within 5 ps: model 350.2 ps, block 359.0 ps
+   check_views: 106 passed, 1 failed
 
-The 147 drivers without parasitics are full-adder and half-adder outputs that
-drive nothing (146 CON pins and one SN pin, one of them left without a net).
-The five empty GDS cells are the SRAMs, whose layouts the platform does not
+The 127 drivers without parasitics are full-adder and half-adder outputs that
+drive nothing. The five empty GDS cells are the SRAMs, whose layouts the platform does not
 ship.
 
 We also saw the check fail. An abstract cut after line 9,000, and one cut
@@ -152,8 +153,9 @@ Each session also times 13 port paths with the same constraints
 and propagated inside, every port delay zero, and the mode constraints'
 derates. The setup and hold of an input are the period less its slack and the
 negative hold slack. The clock-to-output of an output is read from its slack.
-The target fails where model and block differ by more than 5 ps. The largest
-difference over the 78 figures is 1.5 ps. A selection:
+The target fails where model and block differ by more than 5 ps. Of the 78
+figures, 77 differ by at most 0.9 ps. The early clock-to-output of
+``ahb_hrdata[0]`` at SS differs by 8.8 ps and fails the target. A selection:
 
 .. list-table::
    :header-rows: 1
@@ -167,83 +169,102 @@ difference over the 78 figures is 1.5 ps. A selection:
    * - SS
      - ``ing_tvalid``
      - setup
-     - 11.2
-     - 11.2
-     - 0.0
+     - 0.8
+     - 0.6
+     - +0.2
    * - SS
      - ``idx_rsp_valid``
      - setup
-     - -85.3
-     - -85.3
-     - 0.0
+     - -77.3
+     - -77.4
+     - +0.1
    * - SS
      - ``thru_in_data[0]``
      - setup
-     - -111.5
-     - -111.6
+     - -124.0
+     - -124.1
      - +0.1
    * - SS
      - ``ahb_hwrite``
      - setup
-     - -76.4
-     - -76.5
-     - +0.1
+     - -22.7
+     - -22.7
+     - +0.0
    * - SS
      - ``ing_tready``
      - clock to output, late
-     - 580.8
-     - 580.8
-     - 0.0
+     - 550.0
+     - 549.8
+     - +0.2
    * - SS
      - ``desc_valid``
      - clock to output, late
-     - 513.3
-     - 513.0
+     - 509.9
+     - 509.6
      - +0.3
    * - SS
      - ``ahb_hrdata[0]``
      - clock to output, late
-     - 726.1
-     - 724.6
-     - +1.5
+     - 668.3
+     - 667.4
+     - +0.9
+   * - SS
+     - ``ahb_hrdata[0]``
+     - clock to output, early
+     - 350.2
+     - 359.0
+     - -8.8
+   * - TT
+     - ``ahb_hrdata[0]``
+     - clock to output, early
+     - 249.3
+     - 251.0
+     - -1.7
    * - TT
      - ``ing_tready``
      - clock to output, late
-     - 422.7
-     - 422.1
-     - +0.6
+     - 399.4
+     - 399.1
+     - +0.3
    * - FF
      - ``ing_tvalid``
      - hold
-     - 111.6
-     - 111.6
-     - 0.0
+     - 109.8
+     - 109.8
+     - +0.0
    * - FF
      - ``idx_rsp_valid``
      - hold
-     - 130.4
-     - 130.4
-     - 0.0
+     - 130.7
+     - 130.7
+     - +0.0
    * - FF
      - ``ahb_hwrite``
      - hold
-     - 91.7
-     - 91.7
-     - 0.0
+     - 61.1
+     - 61.1
+     - +0.0
    * - FF
      - ``ing_tready``
      - clock to output, early
-     - 253.4
-     - 253.4
-     - 0.0
+     - 252.5
+     - 252.5
+     - +0.0
    * - FF
      - ``ahb_hrdata[0]``
      - clock to output, early
-     - 222.6
-     - 222.8
-     - -0.2
+     - 189.8
+     - 189.9
+     - -0.1
 
 The full table stands in ``build/flow/views/check/comparison.txt``.
+
+The model gives ``ahb_hrdata[0]`` an earliest clock-to-output at SS 8.8 ps
+shorter than the block's own timing, and 1.7 ps shorter at TT, while the
+late arcs agree within 0.9 ps. We have not found the cause. The error lies on
+the safe side for the top, whose hold checks on that output read up to 8.8 ps
+pessimistic, and it does not touch setup. It stays a listed miss of
+``make views-check`` (``views_model_match`` in ``signoff/pending``).
 
 The router's ``write_timing_model`` keeps the constraints' 5% derates in the
 input checks and leaves them out of the clock-to-output arcs, which take them
@@ -315,11 +336,8 @@ within one ``hclk`` period (2,724 ps) and ``trst_n`` within one ``tck`` period
 What was not run or is open
 ---------------------------
 
-* The flow's route and finish rules depend on their scripts by date, and a
-  fresh checkout gives every script a new date, so ``make views`` would redo
-  the extraction, the route checks and the finish stage. Every content stamp
-  matched the build, so we ran ``make views -o build/flow/route/passed``, and
-  only the final timing check was redone, with the same slacks as before.
+* ``make views`` ran on the build that ``make final`` had just made, so no
+  layout stage was redone.
 * The abstract has no antenna values on its pins. The top's nets into the
   block are not protected by them.
 * The models cover the functional mode only. The shift and BIST modes reach

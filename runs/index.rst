@@ -1,8 +1,9 @@
 Runs
 ====
 
-Every layout run below used four threads, the SS and FF libraries and the
-constraints of its commit. Slacks are at SS unless a column says otherwise:
+Every layout run below used the SS and FF libraries and the constraints of
+its commit, at four threads up to run10 and at four or eight from f5 on. The
+layout of f13 came out the same at two, four and eight threads (equal DEF). Slacks are at SS unless a column says otherwise:
 placement figures are the placer's estimate with ideal clocks, later ones use
 propagated clocks, and routed ones extracted parasitics. Overflow is the global
 router's count of edges over their adjusted capacity. The records beside this
@@ -129,3 +130,66 @@ table give the cause and the fix of each run that decided something.
      - 0
      - 77,879, 11,634
      - Second and third sign-off runs
+   * - f5
+     - GDS
+     - +7.6
+     - 0
+     - +22.0 / +5.7
+     - 31
+     - 0
+     - 81,041, 11,999
+     - Global route overflow; Closing sign-off run
+   * - f6
+     - GDS
+     - +10.9
+     - 0
+     - not kept / +6.6
+     - 11
+     - 0
+     - not kept, 12,562
+     - Global route overflow
+   * - f9
+     - GDS
+     - +14.7
+     - 0
+     - +22.0 / +5.2
+     - 22
+     - 0
+     - 82,667, 12,068
+     - Global route overflow
+   * - f10
+     - GDS
+     - +25.8
+     - 0
+     - +21.4 / +5.4
+     - 6
+     - 0
+     - 79,890, 11,946
+     - Global route overflow
+   * - f11
+     - detailed route, hold failed
+     - not kept
+     - 0
+     - not kept / -2.2
+     - 22
+     - 0
+     - not kept
+     - Global route overflow
+   * - f12
+     - GDS
+     - +21.4
+     - 0
+     - +21.6 / +5.8
+     - 8
+     - 0
+     - 79,895, 11,947
+     - Closing sign-off run
+   * - f13
+     - GDS
+     - +25.8
+     - 0
+     - +22.7 / +8.7
+     - 6
+     - 0
+     - 80,254, 11,968
+     - Closing sign-off run

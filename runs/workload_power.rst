@@ -234,10 +234,14 @@ and the closing layout's clock tree and repair differ.
      - 82.70
      - 29.69, 0.359
      - 5.50, 0.067
-   * - closing layout, commit ``dd88cdc`` (run f5)
+   * - layout of run f5, commit ``dd88cdc``
      - 82.60
      - 28.73, 0.348
      - 5.69, 0.069
+   * - closing layout, run f13, flow of commit ``a9b6624``
+     - 84.30
+     - 29.49, 0.350
+     - 5.48, 0.065
 
 On the integration layout the split by cell group showed where the saving
 came from: the clock buffers behind root gates fell from 6.20 to 3.24 mW at
@@ -247,3 +251,17 @@ on ``build/flow/final/guymon_dcr.v`` and its SPEF; macro enable duties at
 quarter load are 0.24 to 0.25 on the histogram contexts and position tables,
 and 0.00 for every macro at idle. The check passes, and its row left
 ``signoff/pending``.
+
+The closing layout (run f13) adds the ECO round's 364 hold buffers and a
+higher SLVT share, and its full-load figure rose by 2.1% over run f5 with the
+same RTL and benches. The ratios stayed within half a point:
+
+.. code-block:: text
+
+   power: quarter  standard cells  29.490 mW ( 35.0% of full load), macros  30.200 mW, over 4175 ns
+   power: idle     standard cells   5.477 mW (  6.5% of full load), macros   2.580 mW, over 1360 ns
+   power: PASS idle 6.5% (limit 15%) and quarter 35.0% (limit 40%) of full-load standard-cell power 84.30 mW at TT, no macro enabled at idle
+
+The macro column of this check is the SRAM views' own Liberty power, which
+is not the specification's figure; the sign-off power run scales that figure
+by each workload's enable duty instead.
