@@ -11,11 +11,10 @@ the north edge and leaves on the south edge two ``clk`` cycles later. The port
 behaviour is specified in the interface document. These notes give what the
 controller must provide around each copy.
 
-Layout figures are from the routed run10 layout of commit ``2a88d5e``, and run
-figures from the third whole sign-off run on that layout, which ended SIGNOFF
-PASS. The block is not yet signed off, because the project's quarter-load power
-check still fails. We therefore keep the figures in tables that can be
-refreshed from the closing layout.
+Layout figures are from the routed layout of run f13 (flow of commit
+``a9b6624``), and run figures from the whole sign-off run on that layout, which
+ended SIGNOFF PASS. The project's own checks ran on the same layout. A figure
+from another run names that run.
 
 Pins
 ----
@@ -24,7 +23,7 @@ Pins sit on one routing track in three of their edge's layer, a pitch of
 0.144 um, on M5 along the north and south edges and on M4 along the east and
 west edges. Each pin is a 0.024 x 0.084 um shape at the block boundary.
 Positions are pin centres in um from the block's lower-left corner, read from
-the routed DEF of run10. Within a bus, bit 0 has the lowest coordinate.
+the routed DEF of run f13. Within a bus, bit 0 has the lowest coordinate.
 
 .. list-table::
    :header-rows: 1
@@ -106,7 +105,7 @@ straight to the south. The north row has two empty slots at x = 111.372 and
 111.516 um, above ``clk`` and ``rst_n``. Those two pins are reached from the
 south, between ``thru_out_valid`` and ``thru_out_data[256]``, and the
 controller's clock and reset wires run inside the outgoing bus. Inside the
-block, ``clk`` runs about 69 um north to the root buffer of its tree near the
+block, ``clk`` runs about 70 um north to the root buffer of its tree near the
 die centre.
 
 Two copies
@@ -180,8 +179,8 @@ deliver it as a separate clock at the pin. In scan shift the chip drives
 The port budgets are counted from the mean arrival of the clock at the block's
 port registers, not from the pin. They assume that the neighbours' port
 registers see the same edge at the same time. The controller's clock tree must
-therefore balance the neighbours to the block's insertion delay. The third
-sign-off run measured these arrivals, from the pin, in the functional mode.
+therefore balance the neighbours to the block's insertion delay. The sign-off
+run on run f13 measured these arrivals, from the pin, in the functional mode.
 
 .. list-table::
    :header-rows: 1
@@ -191,17 +190,17 @@ sign-off run measured these arrivals, from the pin, in the functional mode.
      - Mean arrival SS / TT / FF (ps)
      - Port skew at SS (ps)
    * - ``clk``
-     - 2,309
-     - 311.8 / 226.0 / 177.4
-     - 20.5
+     - 2,313
+     - 316.4 / 230.2 / 181.7
+     - 22.0
    * - ``hclk``
-     - 244
-     - 234.2 / 171.1 / 135.6
-     - 20.4
+     - 243
+     - 191.8 / 139.3 / 110.1
+     - 19.7
    * - ``tck``
      - 8
-     - 172.7 / 126.3 / 100.1
-     - 1.1
+     - 189.2 / 138.7 / 110.7
+     - 3.7
 
 Resets
 ------
@@ -412,7 +411,7 @@ densest power. That puts 15 bumps over the core.
 M8 and M9 are the top of the block's grid, and the bumps land on M9. Offsets
 are the power-grid settings, measured from the core's lower-left corner at
 (2.16, 2.16) um to the centre of the first strap. Centres and extents are read
-from the routed DEF of run10.
+from the routed DEF of run f13.
 
 .. list-table::
    :header-rows: 1
@@ -441,11 +440,9 @@ Each bump lands with a 16 um pad on the M9 straps of its rail under it.
 The VDD bump at (11.456, 16.16) um, for example, meets the VDD straps at
 x = 9.456 um and, on the pad's edge, 19.456 um. The sign-off drop feeds each
 bump from ideal supplies at three points, y - 6, y and y + 6 um, on each strap
-of its rail whose centre line lies within the pad, 48 points for VDD and 30
-for VSS. Rounding at the pad edge leaves out the edge strap at the VSS bumps of
-x = 161.456 and 211.456 um, and the VSS bump at x = 11.456 um has no VSS strap
-on its edge. Fewer feed points can only raise the drop, which leaves the
-VSS figure on the safe side.
+of its rail whose centre line lies within the pad or on its edge, 48 points for
+VDD and 39 for VSS. The VSS bump at x = 11.456 um has no VSS strap on its
+edge, so it is fed on one strap only.
 
 IR drop
 ~~~~~~~
@@ -489,19 +486,19 @@ The runs measured these drops at the typical supply of 0.70 V.
        50.0 mW estimated for the cells, spread over the rows
      - 13.73 mV (1.96%)
      - 15.51 mV (2.22%)
-   * - third whole sign-off run, routed run10 layout, fed at the bump feed
+   * - whole sign-off run, routed layout of run f13, fed at the bump feed
        points
-     - 97.2 mW, the TT power of the full-load bench run
-     - 10.1 mV (1.44%)
-     - 14.5 mV (2.06%)
+     - 103.6 mW, the TT power of the full-load bench run
+     - 11.6 mV (1.66%)
+     - 14.5 mV (2.07%)
 
-In the sign-off run the worst VSS point is a bus clock gate on the north edge,
-at (116.6, 136.6) um, about 49 um from the nearest VSS bump. The worst VDD
-point is a clock buffer at (24.6, 54.3) um.
+In the sign-off run the worst VSS point is a through-bus flop near the north
+edge, at (117.0, 132.8) um, about 47 um from the nearest VSS bump. The worst
+VDD point is a clock buffer at (113.8, 60.8) um.
 
 The measured drops are below the signed limit. If the chip needs a grid in
 series, the block has to be re-signed to a lower limit first, and the room that
-the third sign-off run leaves is the most such a grid could take.
+the sign-off run on run f13 leaves is the most such a grid could take.
 
 .. list-table::
    :header-rows: 1
@@ -511,16 +508,16 @@ the third sign-off run leaves is the most such a grid could take.
      - Block at 1.25 x full load
      - Left of the 3%
    * - VDD
-     - 1.44%
-     - 1.80%
-     - 1.20%
+     - 1.66%
+     - 2.07%
+     - 0.93%
    * - VSS
-     - 2.06%
+     - 2.07%
      - 2.58%
      - 0.42%
 
 VSS sets the share. A chip grid in series could take at most 0.42% at 1.25
-times full load (0.34% at full load), and the block would then be signed with
+times full load (0.33% at full load), and the block would then be signed with
 no margin on VSS. The sign-off fed the grid from ideal supplies at the feed
 points, and nothing outside the block's grid is in these figures.
 
@@ -535,7 +532,7 @@ after placement. The TAP's flops are on no chain, because they control the
 test. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14 hold
 the ``clk`` flops and chain 15 the ``hclk`` flops, and no chain mixes clocks. A
 chain with one inversion returns the complement of the bits shifted in. The
-lengths are from the scan chain list of the placed run10 layout.
+lengths are from the scan chain list of the placed layout of run f13.
 
 .. list-table::
    :header-rows: 1
@@ -546,64 +543,64 @@ lengths are from the scan chain list of the placed run10 layout.
      - Inversions
    * - 0
      - ``clk``
-     - 833
-     - 1
+     - 834
+     - 0
    * - 1
      - ``clk``
-     - 833
-     - 1
+     - 834
+     - 0
    * - 2
      - ``clk``
-     - 833
+     - 835
      - 1
    * - 3
      - ``clk``
-     - 833
-     - 1
+     - 834
+     - 0
    * - 4
      - ``clk``
-     - 833
-     - 1
+     - 834
+     - 0
    * - 5
      - ``clk``
-     - 833
+     - 835
      - 1
    * - 6
      - ``clk``
-     - 833
-     - 1
+     - 834
+     - 0
    * - 7
      - ``clk``
      - 834
      - 0
    * - 8
      - ``clk``
-     - 833
+     - 835
      - 1
    * - 9
      - ``clk``
-     - 833
-     - 1
+     - 834
+     - 0
    * - 10
-     - ``clk``
-     - 833
-     - 1
-   * - 11
-     - ``clk``
-     - 833
-     - 1
-   * - 12
-     - ``clk``
-     - 833
-     - 1
-   * - 13
-     - ``clk``
-     - 833
-     - 1
-   * - 14
      - ``clk``
      - 834
      - 0
+   * - 11
+     - ``clk``
+     - 835
+     - 1
+   * - 12
+     - ``clk``
+     - 834
+     - 0
+   * - 13
+     - ``clk``
+     - 834
+     - 0
+   * - 14
+     - ``clk``
+     - 835
+     - 1
    * - 15
      - ``hclk``
      - 296
@@ -612,10 +609,10 @@ lengths are from the scan chain list of the placed run10 layout.
 In shift mode ``test_mode`` and ``scan_en`` are high and ``clk`` and ``hclk``
 run at 4.0 ns (250 MHz). ``test_mode`` holds the clock gates open, takes
 ``rst_n`` and ``hresetn`` straight from their pins and blocks macro writes, so
-a capture cannot write a macro. The longest chain, 834 flops, loads in
-3.34 us. The project's scan shift check passed on the routed run10 layout,
-with 16 chains of 296 to 834 flops (12,793 in all) shifting 962 bits with the
-traced length and inversion.
+a capture cannot write a macro. The longest chain, 835 flops, loads in
+3.34 us. The project's scan shift check passed on the routed layout of run
+f13, with 16 chains of 296 to 835 flops (12,811 in all) shifting 963 bits with
+the traced length and inversion.
 
 No constraint mode times scan capture (``test_mode`` high, ``scan_en`` low),
 and ``scan_en`` is constant within each mode, which leaves its change between
@@ -664,8 +661,8 @@ MBIST
 MBIST runs March C- at speed on ``clk`` at 680 ps, on all 20 macros in
 parallel. The sketch ways take longest, 2,560 cycles, and a run ends about
 2,570 ``clk`` cycles (1.75 us) after the start reaches the core. The BIST
-constraint mode times it at 680 ps, and the third sign-off run met it with
-16.0 ps of setup slack at SS. A run through the TAP goes as follows.
+constraint mode times it at 680 ps, and the sign-off run on run f13 met it
+with 30.8 ps of setup slack at SS. A run through the TAP goes as follows.
 
 1. Stop the traffic on the copy's core ports, with ``rst_n`` high and
    ``test_mode`` and ``scan_en`` low. A start during a core reset is ignored.
@@ -727,11 +724,11 @@ The register file shows the same run, without the macro bits.
      - MBIST_DONE
      - a run has ended since the last start
 
-The third sign-off run ran both MBIST bench runs on the RTL, the synthesized
-netlist and the routed run10 netlist, each netlist from four start states
-(three random seeds and all ones). The macros in these runs are the
-testbench's behavioural models of the platform's SRAMs. The runs show that the
-controller, the March engines and both read-out paths work, and they say
+The sign-off run on run f13 ran both MBIST bench runs on the RTL, the
+synthesized netlist and the routed netlist of run f13, each netlist from four
+start states (three random seeds and all ones). The macros in these runs are
+the testbench's behavioural models of the platform's SRAMs. The runs show that
+the controller, the March engines and both read-out paths work, and they say
 nothing of faults in real memories.
 
 .. list-table::

@@ -138,3 +138,20 @@ The full-load power rose by 1.7%. The 364 hold buffers of the ECO round and
 the higher SLVT share (6.5% to 11.4% of cells), which the timing repair of
 the spread array chose, both add power; how the rise splits between them was
 not measured.
+
+Release run
+-----------
+
+``signoff run signoff/guymon_dcr.toml -j 8 --release`` ran on commit
+``8382d04`` (the same layout, rebuilt from the committed files with an equal
+DEF) in 26 minutes:
+
+.. code-block:: text
+
+   PASS  goals        2 of 2 items passed
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS guymon_dcr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The run passed with two project rows in ``signoff/pending`` (the global
+route overflow and the hand-off model's ``ahb_hrdata[0]`` arc). The command
+judges only its own checks, so those items stay open outside its verdict.

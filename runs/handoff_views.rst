@@ -261,7 +261,13 @@ The full table stands in ``build/flow/views/check/comparison.txt``.
 
 The model gives ``ahb_hrdata[0]`` an earliest clock-to-output at SS 8.8 ps
 shorter than the block's own timing, and 1.7 ps shorter at TT, while the
-late arcs agree within 0.9 ps. We have not found the cause. The error lies on
+late arcs agree within 0.9 ps. Reported by transition in the same sessions,
+the model's earliest arc is a falling output at 350.2 ps, while the block's
+earliest falling path takes 361.2 ps (from the core-run synchronizer through
+the read-data multiplexer, ``_4625_``, ``_4626_``, ``_4627_`` and the output
+buffer) and its earliest path of all, 359.0 ps, is a rising one. So the
+model's falling arc is 11.0 ps shorter than any falling path of the block.
+We have not found why the writer shortens that arc. The error lies on
 the safe side for the top, whose hold checks on that output read up to 8.8 ps
 pessimistic, and it does not touch setup. It stays a listed miss of
 ``make views-check`` (``views_model_match`` in ``signoff/pending``).

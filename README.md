@@ -8,7 +8,7 @@ asks the dedupe index about probable duplicates, and releases one 128-bit route
 descriptor per chunk in chunk order (dedupe-only, fast LZ, strong LZ or raw).
 It also carries the compression engines' 512-bit write-data bus through exactly
 two register stages. The block is implemented flat in ASAP7 at 1.47 GHz, with
-five probe lanes (about 75,000 placed cells and 20 SRAM macros).
+five probe lanes (about 80,000 placed cells and 20 SRAM macros).
 
 ![guymon-dcr after routing](doc/images/guymon_dcr_final.png)
 
@@ -17,89 +17,100 @@ along the south edge either side of the through bus, sketch ways north-west,
 position tables and reorder buffer north-east, the bus bands under the north
 and over the south pins.
 
-**The block is not signed off.** The open items are listed in
-`signoff/pending` and below.
+**The whole sign-off passes on the closing layout (SIGNOFF PASS, release
+1.0), and so do the project's own checks of scan shift, four-state reset, SLVT
+share and workload power.** Two project items stay open, the global router's
+overflow and one hand-off view comparison. They stand in `signoff/pending`
+and below.
 
 ## Targets and results
 
-Figures come from the closing sign-off run on the layout of run f5 (flow of
-commit `dd88cdc`, `runs/signoff.csv`, record "Closing sign-off run"), which
-ended SIGNOFF FAIL on the electrical check alone, except where the last column
-names another run. Power and drop rest on typical-only SRAM
-views and the specification's macro figures, so they are estimates.
+Figures come from the closing sign-off run on the layout of run f13 (flow of
+commit `a9b6624`, `runs/signoff.csv`, record "Closing sign-off run"), which
+ended SIGNOFF PASS, except where the last column names another run. Power and
+drop rest on typical-only SRAM views and the specification's macro figures,
+so they are estimates.
 
 | Target | Specification's limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.68 ns, 20 ps setup and 8 ps hold uncertainty | setup +20.8 ps over every mode and corner | sign-off, 3 modes x SS, TT, FF |
-| Hold at SS and FF | no negative slack | +4.0 ps | sign-off |
-| Port budgets, clock skew | from the mean clock arrival | met; skew 38.8 ps, port skew 20.5 ps, clock slew 29.5 ps at TT | third sign-off run, run10 layout |
+| Core clock at SS, 0.63 V, 100 C | 0.68 ns, 20 ps setup and 8 ps hold uncertainty | setup +30.8 ps over every mode and corner | sign-off, 3 modes x SS, TT, FF |
+| Hold at SS and FF | no negative slack | +8.5 ps | sign-off |
+| Port budgets, clock skew | from the mean clock arrival | met; port skew 22.0 ps at SS (at most 34 ps), clock slew 25.1 ps at TT | sign-off |
+| Slew, capacitance, port buffers | Liberty limits | met (worst slew 0.287 of 0.32 ns at SS) | sign-off |
 | Throughput | one beat a cycle, back-to-back 2 KiB chunks | 1.00 (6,144 beats in 6,144 cycles) | bench `+test=workload` |
-| Size | about 78,000 placed cells; LANES 4 to 9 | LANES 5: 81,041 cells routed, 11,999 um2; 20 macros | flow's final report, run f5 |
-| Floorplan | 1.6:1, long side east-west, 63% at start | 222.9 x 139.3 um, 63.0% at the floorplan | `make check-floorplan` |
+| Size | about 78,000 placed cells; LANES 4 to 9 | LANES 5: 80,254 cells routed, 11,968 um2; 20 macros | flow's final report, run f13 |
+| Floorplan | 1.6:1, long side east-west, 63% at start | 222.9 x 139.3 um, 63.0% at the floorplan; die 31,056 um2 (goal at most 31,100) | `make check-floorplan`, sign-off goals |
 | Routing layers | signals M1 to M7, M8 and M9 power only | met, 0 router violations, DRC and LVS pass | sign-off |
-| SLVT share | at most 25% of cells | 6.5% | flow's final report, run f5 |
-| Static IR drop at 1.25 x full load | 3% per rail (2.4% at full load) | VDD 1.72%, VSS 1.96% at full-load power over the bench window, fed at the 50 um bump lattice | closing sign-off run and `make power-ir` at commit `a017efc` |
-| Idle standard-cell power | within 15% of full load at TT | 6.9% (5.69 of 82.60 mW), no SRAM enabled | `make power-workloads`, routed netlist of commit `dd88cdc` (run f5) with parasitics |
-| Quarter-load standard-cell power | within 40% of full load at TT | 34.8% (28.73 of 82.60 mW), met | `make power-workloads`, routed netlist of commit `dd88cdc` (run f5) with parasitics |
-| Global route overflow | none (project's target) | **31 gcell edges over the reduced capacity, open** (209 before) | run f5, record "Global route overflow" |
-| Flow's final timing, closing layout | as above | setup +7.6 ps at SS, hold +5.7 ps at FF (func, shift, BIST) | flow's final report, run f5 |
+| SLVT share | at most 25% of cells | 11.4% | `make checks`, run f13 |
+| Static IR drop at 1.25 x full load | 3% per rail (2.4% at full load) | VDD 1.66%, VSS 2.07% at full-load power over the bench window, fed at the 50 um bump lattice | sign-off and `make power-ir`, run f13 |
+| Idle standard-cell power | within 15% of full load at TT | 6.5% (5.48 of 84.30 mW), no SRAM enabled | `make power-workloads`, routed netlist of run f13 with parasitics |
+| Quarter-load standard-cell power | within 40% of full load at TT | 35.0% (29.49 of 84.30 mW) | `make power-workloads`, routed netlist of run f13 with parasitics |
+| Global route overflow | none (project's target) | **6 gcell edges over the reduced capacity, open** (209 before the fixes; three attempts) | run f13, record "Global route overflow" |
+| Flow's final timing | as above | setup +25.8 ps at SS, hold +8.7 ps at FF (func, shift, BIST) | flow's final report, run f13 |
 | Testbench, coverage, mutants | 12 runs, 90% lines and branches | bench 17 of 17 items, coverage 3 of 3, mutants 2 of 2 pass | sign-off |
-| Equivalence, gate simulation | routed netlist equal to the RTL | proved; every run passes on both netlists | sign-off, `make equivalence-layout` |
+| Equivalence, gate simulation | routed netlist equal to the RTL | proved; every run passes on both netlists | sign-off |
+| Scan shift, four-state reset | every chain shifts; no control output unknown after reset | 16 chains, 12,811 flops, pass; 10 control outputs known on the RTL and the routed netlist, pass | `make checks` and `make xcheck XCHECK_NETLIST=...`, run f13 |
 
 ### Power and drop per workload
 
 The sign-off command's power and drop checks ran on each workload bench with
-`make power-ir` at commit `a017efc`, on the closing layout (run f5, flow of
-commit `dd88cdc`) with its extracted parasitics at TT, the same bump feed and the same
-locked limit. Power is in mW over each bench's measurement window. The macro
-figures and the drops rest on typical-only SRAM views and on the
-specification's macro figures scaled by each workload's enable duty, so they
-are estimates (marked *). The record "Power and drop per workload" in `runs/`
-has the report excerpts, and `make power-ir` regenerates every figure here.
+`make power-ir` at commit `a9b6624`, on the closing layout (run f13) with its
+extracted parasitics at TT, the same bump feed and the same locked limit.
+Power is in mW over each bench's measurement window. The macro figures and
+the drops rest on typical-only SRAM views and on the specification's macro
+figures scaled by each workload's enable duty, so they are estimates (marked
+*). The records "Power and drop per workload" and "Closing sign-off run" in
+`runs/` have the report excerpts, and `make power-ir` regenerates every figure
+here.
 
 | Workload | Standard cells | Macros* | Total | Drop VDD* | Drop VSS* |
 |---|---|---|---|---|---|
-| full load (`+test=workload`) | 80.38 | 21.48 | 101.86 | 1.72% | 1.96% |
-| quarter load (`+test=quarter`) | 28.08 | 5.32 | 33.41 | 0.66% | 0.89% |
-| idle (`+test=idle`) | 5.67 | 0.00 | 5.67 | 0.44% | 0.52% |
+| full load (`+test=workload`) | 82.09 | 21.47 | 103.56 | 1.66% | 2.07% |
+| quarter load (`+test=quarter`) | 28.86 | 5.32 | 34.18 | 0.76% | 0.98% |
+| idle (`+test=idle`) | 5.50 | 0.00 | 5.50 | 0.53% | 0.58% |
 
 Only the full-load drop is judged against the 2.4% limit. The quarter-load
 and idle budgets are judged by `make power-workloads`, which stays the
-reference for them.
+reference for them (its own full-load figure is 84.30 mW, from the same
+netlist and parasitics).
 
 ## Status
 
-Closing layout: run f5, commit `dd88cdc` (finer clock gating in the RTL,
-the routing fixes of the record "Global route overflow"). The rows above that
-name run10 come from the earlier layout. The whole sign-off run on the closing
-layout (record "Closing sign-off run", `runs/signoff.csv`) ended SIGNOFF FAIL
-on the electrical check alone: setup +20.8 ps, hold +4.0 ps, drop VDD 1.72%
-and VSS 1.96% at full load, every other check passing.
+Closing layout: run f13, flow of commit `a9b6624` (finer clock gating in the
+RTL, the routing fixes of the record "Global route overflow", slew repair
+after the global-route hold repair, and an ECO round for hold on the routed
+database). The whole sign-off run on it (record "Closing sign-off run",
+`runs/signoff.csv`) ended SIGNOFF PASS: 28 checks passed, setup +30.8 ps, hold
++8.5 ps, drop VDD 1.66% and VSS 2.07% at full load. The project's own checks
+pass on the same layout: scan shift, four-state reset, SLVT share, and idle
+and quarter-load power.
 
 Closed: the full-size RTL, testbench and reference model; the reorder buffer
 protocol model-checked; the finer clock gating, which brought quarter load
-from 43.1% to 34.8% of full load (record "Workload power"); the clock tree,
-routing, GDS and hand-off views; the scan chains shifting on the routed
-layout; the four-state reset check on the RTL and the routed netlist.
+from 43.1% to 35.0% of full load (record "Workload power"); the clock tree,
+routing, GDS and hand-off views; timing in every mode with the hold margin of
+run10 (+7.6 ps) exceeded; the electrical checks.
 
 Open (each stands in `signoff/pending`):
 
-- Two hold buffers inserted by the repair after global routing exceed the
-  0.32 ns slew limit at SS and TT (0.615 and 0.398 ns), since no slew repair
-  runs after the hold repair; and input `fp_valid` reaches the reorder
-  buffer's clock-gate enable with no port buffer. The sign-off command fails
-  the electrical check on these.
-- Hold slack on the closing layout is +4.0 ps, below run10's +7.6 ps.
-
-- Global routing leaves 31 gcell edges over their reduced capacity, each by
+- Global routing leaves 6 gcell edges over their reduced capacity, each by
   one track with free physical tracks, in the near-match array; the detailed
-  router finishes with no violation. One round of fixes was run (209 to 31).
-- Release 1.0 has not been run: the closing run fails the electrical check,
-  so there is no released configuration yet.
+  router finishes with no violation. Three different attempts (209 to 31,
+  11 and 6) are recorded, and what limits it is the horizontal demand of the
+  history bytes across the array.
+- The Liberty model's earliest clock-to-output of `ahb_hrdata[0]` at SS is
+  8.8 ps shorter than the block's own timing, over the 5 ps that
+  `make views-check` allows (record "Hand-off views"). The cause is not found.
 - The block has no metal fill, as the platform gives no fill rules; SRAM
   power and timing rest on typical-only views.
 
-The block is therefore not signed off.
+Release 1.0 is the layout of run f13. `signoff run --release` on commit
+`8382d04`, whose flow and RTL are those of `a9b6624`, ended SIGNOFF PASS
+with 29 checks, the record check among them (its figures within 2% of
+`runs/signoff.csv`). The open items above stay open in that release. Records:
+"Closing sign-off run", "Global route overflow", "Workload power", "Power and
+drop per workload" and "Hand-off views" in `runs/`, and the run table in
+`runs/index.rst`.
 
 ## Building
 
@@ -116,11 +127,11 @@ changes. Build results go under `build/`.
 | `make synth` | synthesis at SS, 0.68 ns |
 | `make floorplan place cts route final` | the layout stages, each saved as a database and a DEF |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
-| `make eco` | the ECO stage on the routed database |
+| `make eco` | the ECO round for hold on the routed database, which is part of the route stage |
 | `make checks` | the project's own checks (four-state reset, scan shift, SLVT share, power at the three workloads) |
 | `make model` | the Murphi models of the reorder buffer (outside CI; needs the rumur package) |
 | `make power-ir` | sign-off power and drop at full load, quarter load and idle on the final layout (about 22 minutes on four threads) |
-| `make signoff` | rebuilds every stage, runs the whole sign-off, then `make power-ir` and the project's own checks |
+| `make signoff` | rebuilds every stage, runs the whole sign-off, then `make power-ir`, the project's own checks and `make views-check` |
 
 ## Repository
 
