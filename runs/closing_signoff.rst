@@ -155,3 +155,29 @@ DEF) in 26 minutes:
 The run passed with two project rows in ``signoff/pending`` (the global
 route overflow and the hand-off model's ``ahb_hrdata[0]`` arc). The command
 judges only its own checks, so those items stay open outside its verdict.
+
+Clean checkout
+--------------
+
+``make signoff`` ran on a fresh clone of commit ``60ca5f3`` with an empty
+build folder, at the default four threads for the layout and eight for the
+sign-off command. It rebuilt every stage, and the final DEF came out equal to
+the one of the closing run (same SHA-256). It took 70 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS guymon_dcr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   guymon_dcr.power_full      82.09  21.47  103.56  VDD 1.66%, VSS 2.07%
+   guymon_dcr.power_quarter   28.86   5.32   34.18  VDD 0.76%, VSS 0.98%
+   guymon_dcr.power_idle       5.50   0.00    5.50  VDD 0.53%, VSS 0.58%
+   xcheck: PASS RTL (LANES=5), 10 control outputs known after the resets and the init sequence
+   scan-shift: PASS 16 chains of 296 to 835 flops (12811 in all)
+   slvt: PASS SLVT share 11.40% of 80254 standard cells
+   power: PASS idle 6.5% (limit 15%) and quarter 35.0% (limit 40%) of full-load standard-cell power 84.30 mW at TT
+   FAIL clock to output, early of ahb_hrdata[0] at slow within 5 ps: model 350.2 ps, block 359.0 ps
+   check_views: 106 passed, 1 failed
+
+Every figure equals the one of the closing run and the README. The lock
+check had nothing to compare, since the clone has no locked copy beside it.
+The target exits non-zero on the one hand-off comparison that is listed in
+``signoff/pending``.

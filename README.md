@@ -107,7 +107,10 @@ Open (each stands in `signoff/pending`):
 Release 1.0 is the layout of run f13. `signoff run --release` on commit
 `8382d04`, whose flow and RTL are those of `a9b6624`, ended SIGNOFF PASS
 with 29 checks, the record check among them (its figures within 2% of
-`runs/signoff.csv`). The open items above stay open in that release. Records:
+`runs/signoff.csv`). The open items above stay open in that release. A
+`make signoff` from a clean clone of commit `60ca5f3` rebuilt the same layout
+and gave every figure above (SIGNOFF PASS, own checks passing), and failed only
+on the listed hand-off comparison. Records:
 "Closing sign-off run", "Global route overflow", "Workload power", "Power and
 drop per workload" and "Hand-off views" in `runs/`, and the run table in
 `runs/index.rst`.
@@ -123,7 +126,7 @@ changes. Build results go under `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 19 minutes on four threads): lint, four-state reset check, the sign-off groups lock, design, bench, coverage and mutants, synthesis, equivalence, floorplan, early IR, placement, the floorplan and scan check, scan shift, SLVT share, clock tree, routing with its checks, and the early constraint check on the placed layout |
+| `make ci` | the test command (about 21 minutes on four threads): lint, four-state reset check, the sign-off groups lock, design, bench, coverage and mutants, synthesis, equivalence, floorplan, early IR, placement, the floorplan and scan check, scan shift, SLVT share, clock tree, routing with its checks, and the early constraint check on the placed layout |
 | `make synth` | synthesis at SS, 0.68 ns |
 | `make floorplan place cts route final` | the layout stages, each saved as a database and a DEF |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
