@@ -1,21 +1,26 @@
 # SYNTHESIS (gatesyn)
+# $1 folder, $2 RTL files, $3 what must be made before the RTL can be read
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
-$(SYNTH_DIR)/inputs.sha256: FORCE
-	$(call content_stamp,$(RTL) $(SDC_FILES) $(LIBS) tools/synth.tcl,$(SYNTH_VERSION) $(TOP) $(PARAMETERS) $(DONT_USE) $(CLOCK_GATE) $(SLVT_LIMIT))
+define synth_rules
+$1/inputs.sha256: $3 FORCE
+	$$(call content_stamp,$2 $$(SDC_FILES) $$(LIBS) tools/synth.tcl,$$(SYNTH_VERSION) $$(TOP) $$(PARAMETERS) $$(DONT_USE) $$(CLOCK_GATE) $$(SLVT_LIMIT))
 
-$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
-	@test -n "$(SYNTH_VERSION)" || { echo "gatesyn is not installed"; exit 1; }
-	@echo "synthesis of $(TOP) into $(SYNTH_DIR)"
-	@rm -rf $(SYNTH_DIR)/stages $(SYNTH_DIR)/hints
-	@SYNTH_TOP='$(TOP)' SYNTH_OUT='$(SYNTH_DIR)' SYNTH_FILES='$(RTL)' SYNTH_PARAMETERS='$(PARAMETERS)' \
-	SYNTH_SDC='$(SYNTH_SDC)' SYNTH_SDC_DIR='$(SIGNOFF_SDC_DIR)' SYNTH_LIBS='$(LIBS)' \
-	SYNTH_DONT_USE='$(DONT_USE)' SYNTH_CLOCK_GATE='$(CLOCK_GATE)' SYNTH_SLVT_LIMIT='$(SLVT_LIMIT)' SYNTH_THREADS='$(THREADS)' \
-	gatesyn tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
-	@grep -E 'FLOW-04[0-6]' $(SYNTH_DIR)/synth.log || true
-	@cat $(SYNTH_DIR)/summary.txt
+$1/$$(TOP).v: $1/inputs.sha256
+	@test -n "$$(SYNTH_VERSION)" || { echo "gatesyn is not installed"; exit 1; }
+	@echo "synthesis of $$(TOP) into $1"
+	@rm -rf $1/stages $1/hints
+	@SYNTH_TOP='$$(TOP)' SYNTH_OUT='$1' SYNTH_FILES='$2' SYNTH_PARAMETERS='$$(PARAMETERS)' \
+	SYNTH_SDC='$$(SYNTH_SDC)' SYNTH_SDC_DIR='$$(SIGNOFF_SDC_DIR)' SYNTH_LIBS='$$(LIBS)' \
+	SYNTH_DONT_USE='$$(DONT_USE)' SYNTH_CLOCK_GATE='$$(CLOCK_GATE)' SYNTH_SLVT_LIMIT='$$(SLVT_LIMIT)' SYNTH_THREADS='$$(THREADS)' \
+	gatesyn tools/synth.tcl > $1/synth.log 2>&1 || { tail -n 30 $1/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-6]' $1/synth.log || true
+	@cat $1/summary.txt
+endef
+
+$(eval $(call synth_rules,$(SYNTH_DIR),$(RTL)))
 
 # EQUIVALENCE (gatesyn ref, eqcheck)
 # eqcheck refuses paths through symbolic links and inputs in its working folder, so it runs in the
