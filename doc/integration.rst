@@ -11,10 +11,14 @@ the north edge and leaves on the south edge two ``clk`` cycles later. The port
 behaviour is specified in the interface document. These notes give what the
 controller must provide around each copy.
 
+Release 1.1 adds a register bit that turns the dedupe index off, so that a copy
+can run without a working index engine. It changes no port or pin (see Release
+1.1).
+
 Layout figures are from the routed layout of run f13 (flow of commit
 ``a9b6624``), and run figures from the whole sign-off run on that layout, which
 ended SIGNOFF PASS. The project's own checks ran on the same layout. A figure
-from another run names that run.
+from another run names that run. All of these are release 1.0 figures.
 
 Pins
 ----
@@ -222,14 +226,17 @@ alone does the following.
        dropped. Histograms, position tables and sketch are cleared (256
        cycles). The sequence number restarts at 0, the counters clear, and a
        running MBIST stops with its status cleared. The register file resends
-       the thresholds and a flipped epoch.
+       the thresholds and a flipped epoch, and in release 1.1 the current
+       INDEX_CTRL.OFF.
      - through bus, register values, snapshot registers, TAP
    * - ``hresetn``
      - synchronous to ``hclk``, within the AHB-Lite input budget
      - All registers return to their reset values, the snapshot and the
        register file's epoch included. The default thresholds are sent to the
-       core.
-     - core traffic, the core's epoch, counters, through bus, MBIST, TAP
+       core. In release 1.1 INDEX_CTRL takes the OFF value that the core uses
+       instead, and the load carries it unchanged.
+     - core traffic, the core's epoch, counters, through bus, MBIST, TAP, and
+       in release 1.1 the OFF value that the core uses
    * - ``trst_n``
      - directly, with TMS high
      - The TAP goes to Test-Logic-Reset with IDCODE selected, and its MBIST
@@ -638,7 +645,7 @@ driven low outside Shift-IR and Shift-DR, and has no output enable.
    * - IDCODE
      - 0001
      - 32 bits
-     - 0x1DC0_1001
+     - 0x1DC0_1001 (1.0), 0x2DC0_1001 (1.1)
    * - MBIST
      - 1000
      - 32 bits
@@ -652,8 +659,8 @@ driven low outside Shift-IR and Shift-DR, and has no output enable.
      - 1 bit (BYPASS)
      - 0
 
-The IDCODE has version 1, part number 0xDC01 and a manufacturer field (bits 11
-to 1) of 0.
+The IDCODE has version 1 in release 1.0 and 2 in release 1.1, part number
+0xDC01 and a manufacturer field (bits 11 to 1) of 0.
 
 MBIST
 ~~~~~
@@ -758,3 +765,96 @@ nothing of faults in real memories.
      - pass
      - pass
      - pass
+
+Release 1.1
+-----------
+
+Release 1.0 cannot run without a working index engine. An engine that is
+absent, in bring-up or in recovery neither completes the flush handshake nor
+takes requests, so the first sketch hit after a core reset waits for it and
+ingest stops once the reorder buffer is full. In release 1.1 firmware can turn
+the index off with INDEX_CTRL.OFF. Sketch hits then leave as misses, with
+descriptor bit 5 set, and nothing waits for the engine. The behaviour is
+specified in the interface document, section "Index off".
+
+What changed
+~~~~~~~~~~~~
+
+* INDEX_CTRL at 0x038, read-write, with OFF in bit 0. Release 1.0 leaves the
+  address unmapped and answers it with an ERROR.
+* STATUS bit 6, INDEX_OFF, shows the OFF value that the core uses.
+* The ID register reads 0x4443_5202 (0x4443_5201 in 1.0), and the TAP IDCODE
+  has a new version (see TAP).
+* Descriptor bit 5, index off, is 1 when the chunk's sketch hit was passed
+  over. It is 0 in 1.0, so a descriptor receiver that checks the reserved bits
+  must let it through.
+* An ``hresetn`` alone never changes the OFF value that the core uses, and
+  INDEX_CTRL reads that value afterwards.
+* Ports, pins, clocks, the outline, the macros and the bump lattice are those
+  of release 1.0. With OFF clear a copy behaves as release 1.0.
+* The hand-off views of release 1.1 come from the ECO database, which is the
+  routed release 1.0 database with the functional ECO applied.
+
+Running with the index off from power-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Release ``hresetn`` and keep ``rst_n`` low.
+2. Read ID and check that the copy is release 1.1.
+3. Write INDEX_CTRL with OFF set.
+4. Release ``rst_n``. The configuration load at the end of the core reset
+   carries OFF, so the core runs with the index off from its first beat.
+5. Poll STATUS until CORE_RUN (bit 0) and INDEX_OFF (bit 6) both read 1.
+
+An ``hresetn`` between steps 3 and 4 returns INDEX_CTRL to the core's value,
+which is 0 during a core reset, so step 3 must then be repeated. While no
+engine answers, ``idx_flush_req`` stays high, which is harmless with OFF set.
+
+Turning the index off in traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Write INDEX_CTRL with OFF set. Traffic need not stop, and the thresholds are
+   resent unchanged.
+2. Poll STATUS until INDEX_OFF reads 1.
+
+From then on every sketch hit that the reorder buffer reaches is passed over.
+A hit whose request was decided or presented before then stays a request. It
+waits to be taken, its reply is applied as in 1.0, and its descriptor waits
+for the reply. With a working engine nothing more is needed. If the engine has
+stopped with a request presented, ingest stops once the reorder buffer is full,
+and the copy must be recovered as below.
+
+Recovering from a stopped engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request presented to an engine that has stopped is cleared only by a core
+reset. OFF is set first so that the core comes out of the reset with the index
+off.
+
+1. Write INDEX_CTRL with OFF set, unless it is set already.
+2. Reset the ingest pipe with ``rst_n``, released after the write has
+   completed. The presented request is withdrawn, and chunks whose descriptors
+   were not transferred are dropped. The first descriptor afterwards carries
+   the restart bit, on which the receiver drops or replays those chunks.
+3. Poll STATUS until CORE_RUN and INDEX_OFF both read 1.
+
+``idx_flush_req`` rises in the reset and stays high while the engine does not
+answer, which is harmless while OFF is set. Once repaired, the engine must
+complete that handshake before the index is turned on again. The replies that
+it returns for requests taken before the reset are dropped and counted in
+STALE_RSP.
+
+Turning the index on again
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Make sure that the engine has completed the flush handshake after the last
+   core reset. It returns a reply for each request that it took before
+   ``idx_flush_req`` rose, raises ``idx_flush_ack``, and lowers it once
+   ``idx_flush_req`` has fallen. No register of the block shows the handshake,
+   so firmware must learn this from the engine. An engine that completed the
+   handshake before OFF was set has nothing more to do.
+2. Write INDEX_CTRL with OFF clear.
+3. Poll STATUS until INDEX_OFF reads 0.
+
+No reset is needed, and sketch hits reached from then on are requested. If OFF
+is cleared while the handshake is still open, the hits wait for it, and ingest
+stops once the reorder buffer is full until the engine completes it.

@@ -15,6 +15,10 @@ index request. Ready may change at any edge. Every valid and ready output of
 the router comes from a flop, gated only by the core reset, which is also a
 flop, so it changes only at ``clk`` edges.
 
+Two releases are described. Release 1.1 adds a register bit that turns the
+dedupe index off (see Index off), and its ports are those of release 1.0.
+Statements hold for both releases unless they are marked 1.0 or 1.1.
+
 Ports
 -----
 
@@ -271,11 +275,19 @@ A reset of one domain alone does the following at the ports.
   transferred are dropped. The first beat accepted afterwards starts chunk 0,
   and the first fingerprint belongs to it. The first descriptor afterwards has
   the restart bit. Counters clear. The through bus and the registers keep
-  going.
+  going. In 1.1 the core's copy of OFF is cleared, and the configuration load
+  at the end of the reset carries the current INDEX_CTRL.OFF, which the core
+  uses from its first beat. INDEX_CTRL keeps its value.
 * ``hresetn``: the registers return to their reset values and the default
-  thresholds are sent to the core. Traffic on the core ports continues.
+  thresholds are sent to the core. Traffic on the core ports continues. In 1.1
+  an ``hresetn`` alone never changes the OFF value that the core uses. While
+  the register file is held in reset, INDEX_CTRL.OFF follows the core's value
+  as synchronised for STATUS bit 6, so after the release INDEX_CTRL reads the
+  value that the core uses. The load sent at the release carries that value
+  with the default thresholds, and a later threshold write carries it
+  unchanged.
 * ``trst_n``: the TAP goes to Test-Logic-Reset with IDCODE selected. Nothing
-  else changes.
+  else changes, in either release.
 
 Ingest
 ------
@@ -345,7 +357,11 @@ There is one 128-bit descriptor per chunk, in chunk order.
    * - 4
      - index hit
      - the accepted index reply had ``idx_rsp_hit`` high
-   * - 7:5
+   * - 5
+     - index off
+     - 1.1: 1 when the sketch hit was passed over because OFF was set.
+       1.0: 0.
+   * - 7:6
      -
      - 0
    * - 15:8
@@ -381,10 +397,11 @@ number is 0 for the first chunk after a core reset and counts up by one per
 chunk, wrapping at 16 bits.
 
 The descriptor of a chunk is presented once the chunk's end beat, its
-fingerprint, its sketch lookup and, on a sketch hit, an accepted reply are all
-in, and the previous descriptor has been transferred. It does not wait for
-later traffic. After each transfer ``desc_valid`` is low for at least 5 cycles,
-so at most one descriptor is transferred every 6 cycles.
+fingerprint, its sketch lookup and, on a sketch hit, an accepted reply (or in
+1.1 the pass-over of the hit) are all in, and the previous descriptor has been
+transferred. It does not wait for later traffic. After each transfer
+``desc_valid`` is low for at least 5 cycles, so at most one descriptor is
+transferred every 6 cycles.
 
 Chunk figures
 -------------
@@ -494,7 +511,8 @@ in chunk order. ``idx_req_fp`` is the fingerprint, and ``idx_req_tag`` is the
 core's epoch in bit 6 and the chunk's entry, bits 5 to 0 of its sequence number,
 in bits 5 to 0. At most 64 requests are outstanding, and no two outstanding
 requests share an entry. No request is sent until the flush handshake after the
-last core reset has completed.
+last core reset has completed. In 1.1 a hit that is passed over with OFF set
+gets no request.
 
 Replies
 ~~~~~~~
@@ -558,6 +576,73 @@ The engine can only return them after the readies rise, so the handshake
 normally ends after the core starts. A new core reset during the handshake
 raises ``idx_flush_req`` again and the handshake goes on from step 2.
 
+Index off
+---------
+
+This section applies to release 1.1 only. INDEX_CTRL.OFF lets the router run
+without a working index engine. The core uses its own copy of OFF, which
+reaches it with the configuration (see Configuration) and which STATUS bit 6
+shows. With OFF clear the index channel works as in 1.0.
+
+Sketch hits
+~~~~~~~~~~~
+
+The reorder buffer's request pointer steps through the chunks in chunk order,
+as in 1.0, and decides each sketch hit with the OFF value that the core has in
+the cycle of the decision.
+
+* With OFF set, the hit is passed over like a miss. No request is sent and no
+  reply is awaited, and the pass-over does not wait for the flush handshake.
+  The descriptor has the chunk's class as its route, sketch hit (bit 3) 1,
+  index hit (bit 4) 0, index off (bit 5) 1, and the near and far counts in
+  bits 127 to 80.
+* With OFF clear, the hit is requested as in 1.0. It waits at the request
+  pointer until the flush handshake after the last core reset has completed,
+  and then until the previous request has been taken.
+
+A hit that waits with OFF clear, for the flush handshake or for the previous
+request to be taken, is not yet decided, and it is passed over as soon as the
+core's OFF is set. A pass-over waits for neither. Setting OFF therefore
+lets hits held behind a handshake that an absent engine never completes leave
+as misses, without a core reset.
+
+With OFF set no hit waits for a reply, so the router takes one beat a cycle at
+full load (back-to-back chunks of 64 beats) even when every sketch lookup hits,
+as long as the descriptors and fingerprints keep up.
+
+Requests already decided
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A hit that was decided as a request is presented on ``idx_req_valid`` two
+cycles later, whatever OFF does in between, and it counts as sent once
+``idx_req_valid`` rises for it. OFF never withdraws a presented request. Only a
+core reset does (see Resets at the ports). A sent request is awaited and its
+reply applied as in 1.0, whatever OFF does later, and its descriptor waits for
+the reply. Descriptors leave in chunk order, so a request presented to an
+engine that has stopped holds every later descriptor, and ingest stops when
+the reorder buffer is full, until a core reset.
+
+Flush handshake and replies
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flush handshake is the same as in 1.0 whatever OFF is. ``idx_flush_req``
+rises in every core reset, and requests wait for the handshake to complete. An
+engine that never answers leaves ``idx_flush_req`` high, which is harmless
+while OFF is set. OFF can be cleared again without a reset, and hits decided
+from then on are requested once the handshake after the last core reset has
+completed.
+
+Replies that arrive while OFF is set are applied or dropped by the rules of
+1.0 (see Replies). ``idx_rsp_ready`` behaves as in 1.0.
+
+Sketch and counters
+~~~~~~~~~~~~~~~~~~~
+
+The sketch is probed and updated as in 1.0 whatever OFF is. SKETCH_HITS counts
+passed-over hits as well (see Counters), while INDEX_HITS and DEDUPE count only
+applied replies and dedupe descriptors. With OFF set from power-up INDEX_HITS
+and DEDUPE therefore stay at 0 while SKETCH_HITS counts.
+
 Where requests meet
 -------------------
 
@@ -614,6 +699,47 @@ Where requests meet
      - MBIST and functional traffic.
      - Traffic must be stopped during a run. A core reset must follow a run
        before traffic resumes.
+   * - request pointer (1.1)
+     - A change of the core's OFF and a sketch hit at the request pointer.
+     - The hit is decided with the value that the core has in the cycle of the
+       decision (see Sketch hits), and a hit already decided as a request is
+       presented and sent whatever OFF does. Hits are decided in chunk order,
+       so each change of OFF divides them at one chunk, the earlier ones
+       taking the old value and the later ones the new.
+   * - request port (1.1)
+     - OFF set while a request is presented and not taken.
+     - The request stays presented, unchanged, until it is taken or a core
+       reset withdraws it. Once taken it is awaited as in 1.0, and its
+       descriptor and all later ones wait for its reply.
+   * - reorder entry (1.1)
+     - The pass-over of a chunk's hit and the chunk's result.
+     - The order is free. The descriptor is the same whichever comes first.
+   * - tag (1.1)
+     - A reply, arriving while OFF is set, to a request sent before OFF was
+       set.
+     - Applied as in 1.0 when it matches an outstanding request of the
+       current epoch, and otherwise dropped and counted in STALE_RSP. The
+       chunk's descriptor has bit 5 at 0.
+   * - flush handshake (1.1)
+     - OFF set or cleared while the flush handshake is open.
+     - The handshake goes on as in 1.0. With OFF set, hits are passed over and
+       the open handshake stops nothing. Hits reached after OFF is cleared wait
+       until the handshake has completed and are then requested, so an engine
+       that never completes it stops ingest when the reorder buffer is full.
+   * - configuration set (1.1)
+     - A write to INDEX_CTRL and a write to a threshold register.
+     - The order is free. Each write sends the whole set with the current
+       values of both registers, so the core ends with both. A chunk is still
+       classified with one whole threshold set.
+   * - configuration set (1.1)
+     - A write to INDEX_CTRL and the end of a core reset.
+     - A write completed before ``rst_n`` rises rides the load at the end of
+       the reset, so the core runs with it from its first beat. A write made
+       after the core reset has ended reaches the core with a load of its own.
+   * - INDEX_CTRL (1.1)
+     - A write to INDEX_CTRL still crossing when ``hresetn`` asserts.
+     - The write may or may not take effect. After the release INDEX_CTRL
+       reads the value that the core uses.
 
 Through bus
 -----------
@@ -644,8 +770,9 @@ Transfers complete with no wait state, OKAY, except in these cases.
   ``ahb_hreadyout`` is low with ``ahb_hresp`` high, and in the second both are
   high. Addresses whose bits 1 and 0 are not both zero are outside the map.
   A write is not performed and read data is not specified.
-* A write to a threshold register may be held with ``ahb_hreadyout`` low while
-  the previous configuration load is still crossing.
+* A write to a threshold register, or in 1.1 to INDEX_CTRL, may be held with
+  ``ahb_hreadyout`` low while the previous configuration load is still
+  crossing.
 * The transfer in the first cycle after ``hresetn`` rises.
 
 The bus outputs change only at ``hclk`` edges, also when ``hresetn`` falls.
@@ -674,8 +801,8 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 0x4443_5201
-     -
+     - 1.0: 0x4443_5201, 1.1: 0x4443_5202
+     - [7:0] revision
    * - 0x004
      - CTRL
      - RW
@@ -737,13 +864,22 @@ Register map
      - RO
      - 0x0000_1405 at ``LANES = 5``
      - [3:0] ``LANES``, [15:8] macro count ``2 x LANES + 10``
+   * - 0x038
+     - INDEX_CTRL (1.1)
+     - RW
+     - see below
+     - [0] OFF: 1 turns the dedupe index off (see Index off)
    * - 0x03C
      - SCRATCH
      - RW
      - 0
      - [31:0] no function
 
-All other addresses from 0x000 to 0xFFF are unmapped.
+All other addresses from 0x000 to 0xFFF are unmapped, and in 1.0 so is 0x038.
+
+INDEX_CTRL has no fixed reset value. During an ``hresetn`` it takes the OFF
+value that the core uses (see Resets at the ports), which is 0 after a
+power-up with both resets.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -771,6 +907,10 @@ All other addresses from 0x000 to 0xFFF are unmapped.
    * - 5
      - MBIST_DONE
      - A run has ended since the last start.
+   * - 6
+     - INDEX_OFF (1.1)
+     - The OFF value that the core uses, as seen on ``hclk`` through a
+       two-flop synchroniser. 0 during a core reset until the load at its end.
 
 Counters
 ~~~~~~~~
@@ -792,7 +932,8 @@ the snapshot registers but not the counters.
    * - DEDUPE
      - descriptors transferred with route 3
    * - SKETCH_HITS
-     - fingerprints that hit the sketch
+     - fingerprints that hit the sketch, in 1.1 with passed-over hits
+       included
    * - INDEX_HITS
      - applied replies with ``idx_rsp_hit`` high
    * - STALE_RSP
@@ -809,6 +950,13 @@ accepted more than 8 ``hclk`` cycles after a write completes, or after
 transferred before the write started is classified with the old set. Chunks in
 between may get either. A write made while the core is in reset reaches the
 core with the load at the end of the reset.
+
+In 1.1 the set also carries INDEX_CTRL.OFF, and a write to INDEX_CTRL sends the
+whole set as a threshold write does. Every load carries the current
+INDEX_CTRL.OFF, and every load outside a core reset sets the core's OFF, at
+the same edge as its thresholds. After a power-up with both resets the core
+therefore runs with OFF at 0, unless INDEX_CTRL was written before the core
+reset ended.
 
 TAP
 ---
@@ -828,7 +976,7 @@ Shift-IR and Shift-DR only.
      - Data register
    * - IDCODE
      - 0001
-     - 32 bits, captures 0x1DC0_1001
+     - 32 bits, captures 0x1DC0_1001 in 1.0 and 0x2DC0_1001 in 1.1
    * - MBIST
      - 1000
      - 32 bits, see below

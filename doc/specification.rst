@@ -34,6 +34,11 @@ What the ports and registers do is specified in the interface document, which is
 reference for verification. This document covers how the block is built. How
 the controller connects the block is in the integration notes.
 
+Release 1.1 adds a register bit that turns the dedupe index off, and is built
+as a functional ECO on the routed database of release 1.0 (see Release 1.1).
+The other sections describe release 1.0 and hold for release 1.1 where they
+are not marked otherwise.
+
 Units and pipeline
 ------------------
 
@@ -412,14 +417,16 @@ What a reset of one domain alone does:
        The sequence number restarts at 0, the counters clear, a running MBIST
        stops and its status clears. The register file resends the thresholds
        and a flipped epoch. The flush handshake runs before the first request,
-       and the first descriptor carries the restart bit.
+       and the first descriptor carries the restart bit. In 1.1 the core's OFF
+       clears and is loaded again from INDEX_CTRL by the resend.
      - Through bus (no beat lost), register values, snapshot registers, TAP.
    * - ``hresetn``
      - All registers return to their reset values, including the snapshot and
        the register file's epoch. The default thresholds are sent to the core,
-       which uses them for chunks classified after the load.
+       which uses them for chunks classified after the load. In 1.1 INDEX_CTRL
+       takes the core's OFF instead of a reset value.
      - Traffic through the core, the epoch used by the core, the counters, the
-       through bus, MBIST and the TAP.
+       through bus, MBIST and the TAP. In 1.1 also the OFF used by the core.
    * - ``trst_n``
      - TAP controller to Test-Logic-Reset, instruction register to IDCODE, the
        TAP's MBIST start flop and its TDO flop.
@@ -808,3 +815,105 @@ The TAP is an IEEE 1149.1 controller with a 4-bit instruction register and the
 IDCODE, BYPASS and MBIST instructions. It has no boundary register, so
 SAMPLE/PRELOAD and EXTEST are not implemented. The instructions and data
 registers are listed in the interface document.
+
+Release 1.1
+-----------
+
+Release 1.0 cannot run without a working dedupe index engine. Every sketch hit
+becomes an index request, no request leaves before the flush handshake after
+the last core reset has completed, and a descriptor waits for its reply. An
+engine that is absent, in bring-up or in recovery neither acknowledges the
+flush nor takes requests, so the reorder buffer fills with sketch hits and
+ingest stops within 64 chunks. Release 1.1 adds a register bit, INDEX_CTRL.OFF,
+that turns the index off. The addresses, bit positions and values are given in
+the interface document, section "Index off" and the marked rows of its tables.
+
+What changes
+~~~~~~~~~~~~
+
+* The register file gains INDEX_CTRL with its OFF bit (``u_regs.index_off_q``)
+  at an address that release 1.0 leaves unmapped. STATUS gains INDEX_OFF, the
+  value that the core uses.
+* The ID register and the TAP IDCODE carry a new revision, so that a station
+  that reads only JTAG can also tell the releases apart.
+* Descriptor bit 5, reserved in 1.0, marks a sketch hit that was passed over.
+* The reorder buffer passes sketch hits over while OFF is set.
+
+Ports, pins, the flush handshake and the sketch are unchanged, and with OFF
+clear the block behaves as release 1.0.
+
+Reorder buffer
+~~~~~~~~~~~~~~
+
+We decide each sketch hit at the request pointer, not at the sketch lookup.
+The pointer steps through the allocated entries in chunk order as in 1.0, and
+a hit is decided with the OFF value that the core has in that cycle. With OFF
+set the hit is passed over like a miss. It sends no request, waits neither for
+the flush handshake nor for a reply, and takes its route from the chunk's
+class. With OFF clear it is requested as in 1.0. Because the decision is made
+this late, hits held behind a flush handshake that an absent engine never
+completes leave as misses once OFF is set, without a core reset.
+
+A hit decided as a request is presented two cycles later whatever OFF does,
+and counts as sent once ``idx_req_valid`` rises for it. The port rules allow a
+presented request to be withdrawn only by a core reset, so OFF never cancels
+one. A sent request is awaited and its reply applied as in 1.0. Descriptors
+leave in chunk order, so a request stuck at an engine that has stopped still
+holds ingest until a core reset.
+
+Each entry has a flag in ``passed_q[64]``, set when the entry's hit is passed
+over and cleared at release. The descriptor register ``desc_index_off_q`` holds
+bit 5 of the descriptor being released.
+
+The flush handshake runs after every core reset whatever OFF is, and requests
+still wait for it. While OFF is set an engine that never answers leaves
+``idx_flush_req`` high, which does no harm. OFF can be cleared without a reset,
+and hits decided from then on are requested once the handshake has completed.
+
+Crossing of OFF
+~~~~~~~~~~~~~~~
+
+OFF travels to the core with the configuration set, over the held-data crossing
+of the thresholds and its synchronised load toggle. The register file holds it
+for the crossing in ``u_regs.cfg_held_index_off``, and the core keeps its copy
+in ``u_core_ctrl.cfg_index_off``. A write to INDEX_CTRL sends the whole set as
+a threshold write does, and every later send carries the current OFF. The core
+reset clears the core's copy and every load outside the core reset sets it, so
+the load at the end of a core reset starts the core with the current OFF. The
+copy returns to ``hclk`` through a ``dcr_sync`` as STATUS bit 6.
+
+An ``hresetn`` alone must not change the value that the core uses. If it
+did, a fabric reset with an absent engine would turn the index back on, the
+next sketch hit would wait behind the open flush handshake, and ingest would
+stop. While the register file is in reset, ``index_off_q`` and
+``cfg_held_index_off`` therefore follow the core's value as synchronised for
+STATUS. The load sent at the release of ``hresetn`` carries the default
+thresholds, as in 1.0, with the core's own OFF, and a later threshold write
+carries that OFF unchanged. The epoch is kept, as in 1.0.
+
+Counters
+~~~~~~~~
+
+No counter is added. The sketch is probed and updated as in 1.0, so
+SKETCH_HITS counts every sketch hit, passed-over hits included. INDEX_HITS and
+DEDUPE count only applied replies and dedupe descriptors, and with OFF set from
+power-up they stay at 0 while SKETCH_HITS counts. With OFF set the block keeps
+one beat a cycle at full load, also when every sketch lookup hits, because no
+hit waits for a reply.
+
+ECO
+~~~
+
+Release 1.1 is built as a functional ECO, ``index_off``, on the routed
+database of release 1.0, whose RTL, scripts and layout stay buildable as they
+are. The patch is in ``eco/index_off/``, and the sign-off configuration is
+``signoff/guymon_dcr_index_off.toml``. Every compare point that differs between
+the netlists of 1.0 and of the patched RTL is rebuilt in the routed database,
+which takes in register data and enable inputs, clock-gate enables and output
+ports. ``ahb_hrdata`` comes straight from the read multiplexer, and
+``desc_data[5]`` is a tie cell in 1.0 that becomes a driver with a port buffer,
+so neither is reached through the input cones of the changed registers. New
+flops join the scan chain of their clock domain. Ports, pins, the outline, the
+macro places and the clock tree, except the leaves of the new flops, stay as in
+1.0. The timing, area and power figures in this document are those of release
+1.0.
