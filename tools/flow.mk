@@ -23,3 +23,7 @@ layout-tool-check:
 # stock one, so the flow's own tree settings are repeated as options. The doubled dollars leave the
 # values to the flow's make, which reads them from flow/config.mk.
 LAYOUT_CTS_ARGS = -buf_list {$$(CTS_BUF_LIST)} -root_buf $$(CTS_ROOT_BUF) -max_skew $$(CTS_MAX_SKEW) -latency_as_skew
+
+# TIMING MODELS
+# Settings that flow/views.tcl sources before it writes each corner's Liberty model.
+LAYOUT_VIEWS_TCL := tools/views_model.tcl
