@@ -191,7 +191,7 @@ final: $(FINAL_DIR)/timing.txt $(FINAL_DIR)/report.txt $(FLOW_DIR)/pictures/fina
 VIEWS_DIR    := $(FLOW_DIR)/views
 CORNER_NAMES := slow typical fast
 
-$(VIEWS_DIR)/written: $(FINAL_DIR)/timing.txt flow/views.tcl flow/views_abstract.tcl
+$(VIEWS_DIR)/written: $(FINAL_DIR)/timing.txt flow/views.tcl flow/views_abstract.tcl tools/flow.mk $(LAYOUT_VIEWS_TCL)
 	@mkdir -p $(@D)
 	@rm -f $@
 	VIEWS_DIR=$(abspath $(@D)) VIEWS_TOP=$(TOP) \
@@ -199,7 +199,7 @@ $(VIEWS_DIR)/written: $(FINAL_DIR)/timing.txt flow/views.tcl flow/views_abstract
 	    || { tail -n 20 $(@D)/views_abstract.log; exit 1; }
 	@for corner in $(CORNER_NAMES); do \
 	  VIEWS_DIR=$(abspath $(@D)) VIEWS_CORNER=$$corner \
-	  VIEWS_CONSTRAINTS=$(abspath constraints) VIEWS_TOP=$(TOP) \
+	  VIEWS_CONSTRAINTS=$(abspath constraints) VIEWS_TOP=$(TOP) VIEWS_TOOL_SETTINGS=$(abspath $(LAYOUT_VIEWS_TCL)) \
 	  $(call flow_script,flow/views.tcl,views_$$corner) CORNERS=$$corner > $(@D)/views_$$corner.log 2>&1 \
 	    || { tail -n 20 $(@D)/views_$$corner.log; exit 1; }; \
 	done

@@ -34,4 +34,8 @@ source $copy_dir/${top}_func.sdc
 # The model counts from the clock pin, so the source latency is left out. Each corner's library
 # has a name of its own, so that a top can load all three side by side.
 set_clock_latency -source 0 [all_clocks]
+
+# The router's own timing settings for the model come from the tools' make include. Sign-off and
+# the top time the block one input at a time, and the model must do the same.
+source $::env(VIEWS_TOOL_SETTINGS)
 write_timing_model -corner $corner -library_name ${top}_$corner $out_dir/${top}_$corner.lib
