@@ -217,8 +217,9 @@ views: $(VIEWS_DIR)/written
 # VIEWS_CHECK_LEF points the check at another abstract.
 VIEWS_CHECK_DIR   := $(VIEWS_DIR)/check
 VIEWS_CHECK_LEF   ?= $(VIEWS_DIR)/$(TOP).lef
-VIEWS_CHECK_PORTS := ing_tvalid ing_tdata[0] fp_valid desc_ready idx_rsp_valid thru_in_data[0] ahb_hwrite \
-                     ing_tready fp_ready desc_valid idx_req_valid thru_out_data[0] ahb_hrdata[0]
+VIEWS_CHECK_PORTS := ing_tvalid ing_tdata[0] fp_valid desc_ready idx_rsp_valid thru_in_data[0] ahb_hwrite ahb_hready tms \
+                     ing_tready fp_ready desc_valid idx_req_valid thru_out_data[0] \
+                     ahb_hrdata[0] ahb_hrdata[2] ahb_hrdata[5] ahb_hrdata[10] ahb_hrdata[17] ahb_hrdata[31]
 VIEWS_TOLERANCE   := 5
 KLAYOUT_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 

@@ -40,3 +40,7 @@ set ahb_inputs [get_ports -filter "direction == input" {ahb_*}]
 set ahb_outputs [get_ports -filter "direction == output" {ahb_*}]
 set_input_delay 0 -clock hclk $ahb_inputs
 set_output_delay 0 -clock hclk $ahb_outputs
+
+# TEST CLOCK INTERFACE
+set_input_delay 0 -clock tck [get_ports {tms tdi}]
+set_output_delay 0 -clock tck [get_ports tdo]

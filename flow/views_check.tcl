@@ -164,7 +164,8 @@ if {$part eq "model"} {
 
 # TIMING
 # A path's slack against a zero port delay gives the port's setup and hold at the pin, and the
-# clock-to-output of the block.
+# clock-to-output of the block. Each edge at the port is timed on its own, as the model's rise and
+# fall tables are.
 read_sdc $::env(CHECK_SDC)
 report_checks -path_delay max -group_path_count 1 -digits 1
 report_checks -path_delay min -group_path_count 1 -digits 1
@@ -173,19 +174,22 @@ foreach name $::env(CHECK_PORTS) {
     set direction [get_property $port direction]
     puts $out "port/$name/direction $direction"
     foreach delay {max min} {
-        set path [lindex [find_timing_paths [expr {$direction eq "input" ? "-from" : "-to"}] $port -path_delay $delay -group_path_count 1] 0]
-        if {$path eq ""} {
-            puts $out "port/$name/$delay none"
-            continue
+        foreach edge {rise fall} {
+            set option [expr {$direction eq "input" ? "-${edge}_from" : "-${edge}_to"}]
+            set path [lindex [find_timing_paths $option $port -path_delay $delay -group_path_count 1] 0]
+            if {$path eq ""} {
+                puts $out "port/$name/$delay/$edge none"
+                continue
+            }
+            set slack [get_property $path slack]
+            set period [get_property [get_property $path endpoint_clock] period]
+            if {$delay eq "max"} {
+                set value [expr {$period - $slack}]
+            } else {
+                set value [expr {$direction eq "input" ? -$slack : $slack}]
+            }
+            puts $out [format "port/%s/%s/%s %.1f" $name $delay $edge $value]
         }
-        set slack [get_property $path slack]
-        set period [get_property [get_property $path endpoint_clock] period]
-        if {$direction eq "input"} {
-            set value [expr {$delay eq "max" ? $period - $slack : -$slack}]
-        } else {
-            set value [expr {$delay eq "max" ? $period - $slack : $slack}]
-        }
-        puts $out [format "port/%s/%s %.1f" $name $delay $value]
     }
 }
 close $out

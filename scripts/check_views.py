@@ -7,6 +7,7 @@ import sys
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_LAYERS = ["M8", "M9"]
 CORNER_NAMES = {"slow": "SS", "typical": "TT", "fast": "FF"}
+EDGES = ("rise", "fall")
 
 
 class Report:
@@ -38,6 +39,12 @@ def number(values, key):
         return float(values[key][0])
     except (KeyError, IndexError, ValueError):
         return None
+
+
+def latest(values, port):
+    """Later of the two late clock-to-output edges."""
+    edges = [number(values, f"port/{port}/max/{edge}") for edge in EDGES]
+    return None if None in edges else max(edges)
 
 
 def main():
@@ -116,7 +123,7 @@ def main():
         for port in arguments.ports:
             if first.get(f"port/{port}/direction") != ["output"]:
                 continue
-            slow, fast = number(models["slow"], f"port/{port}/max"), number(models["fast"], f"port/{port}/max")
+            slow, fast = (latest(models[corner], port) for corner in ("slow", "fast"))
             report.check(f"model clock-to-output of {port} shorter at fast than at slow",
                          slow is not None and fast is not None and fast < slow,
                          "not timed" if slow is None or fast is None else f"{slow:.1f} ps against {fast:.1f} ps")
@@ -127,25 +134,35 @@ def main():
         for port in arguments.ports:
             direction = (models[corner].get(f"port/{port}/direction") or blocks[corner].get(f"port/{port}/direction", ["?"]))[0]
             for delay in ("max", "min"):
-                key = f"port/{port}/{delay}"
-                model, block = number(models[corner], key), number(blocks[corner], key)
                 if direction == "input":
                     quantity = "setup" if delay == "max" else "hold"
                 else:
                     quantity = "clock to output, " + ("late" if delay == "max" else "early")
-                if model is None or block is None:
-                    report.check(f"{quantity} of {port} at {corner}", False, "not timed")
-                    continue
-                difference = model - block
-                rows.append((CORNER_NAMES.get(corner, corner), port, quantity, model, block, difference))
-                report.check(f"{quantity} of {port} at {corner} within {arguments.tolerance:g} ps", abs(difference) <= arguments.tolerance,
-                             f"model {model:.1f} ps, block {block:.1f} ps")
-    table = ["corner  port                  figure                     model (ps)  block (ps)  difference (ps)"]
-    table += [f"{corner:<7} {port:<21} {quantity:<26} {model:>10.1f}  {block:>10.1f}  {difference:>+15.1f}"
-              for corner, port, quantity, model, block, difference in rows]
-    print("\n".join(table))
+                for edge in EDGES:
+                    key = f"port/{port}/{delay}/{edge}"
+                    model, block = number(models[corner], key), number(blocks[corner], key)
+                    name = f"{quantity} of {port}, {edge}, at {corner}"
+                    if model is None or block is None:
+                        report.check(name, False, f"not timed (model {' '.join(models[corner].get(key, ['missing']))}, "
+                                                  f"block {' '.join(blocks[corner].get(key, ['missing']))})")
+                        continue
+                    difference = model - block
+                    rows.append((CORNER_NAMES.get(corner, corner), port, quantity, edge, model, block, difference))
+                    report.check(f"{name} within {arguments.tolerance:g} ps", abs(difference) <= arguments.tolerance,
+                                 f"model {model:.1f} ps, block {block:.1f} ps")
+    table = ["corner  port                  figure                     edge  model (ps)  block (ps)  difference (ps)"]
+    table += [f"{corner:<7} {port:<21} {quantity:<26} {edge:<4} {model:>10.1f}  {block:>10.1f}  {difference:>+15.1f}"
+              for corner, port, quantity, edge, model, block, difference in rows]
+    if rows:
+        worst = max(rows, key=lambda row: abs(row[-1]))
+        table.append(f"{len(rows)} figures compared, largest difference {worst[-1]:+.1f} ps "
+                     f"({worst[2]} of {worst[1]}, {worst[3]}, at {worst[0]})")
     if arguments.table:
         pathlib.Path(arguments.table).write_text("\n".join(table) + "\n")
+    else:
+        print("\n".join(table))
+    if rows:
+        print(table[-1])
 
     print(f"check_views: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
