@@ -10,7 +10,9 @@ views-check`` reads each one back in the tool that consumes it. Both were run
 on that layout at commit ``8382d04`` with four threads. ``make
 views-check`` failed on one of its 107 figures, the early clock-to-output of
 ``ahb_hrdata[0]`` at SS (see "Model against block"); the earlier views of
-run10 had passed all 107.
+run10 had passed all 107. The cause was found later and fixed in the view
+script (see "Joint inputs in the model writer"). With the fix, the views of
+the same layout pass every figure of a stricter check.
 
 The views
 ---------
@@ -267,10 +269,57 @@ earliest falling path takes 361.2 ps (from the core-run synchronizer through
 the read-data multiplexer, ``_4625_``, ``_4626_``, ``_4627_`` and the output
 buffer) and its earliest path of all, 359.0 ps, is a rising one. So the
 model's falling arc is 11.0 ps shorter than any falling path of the block.
-We have not found why the writer shortens that arc. The error lies on
-the safe side for the top, whose hold checks on that output read up to 8.8 ps
-pessimistic, and it does not touch setup. It stays a listed miss of
-``make views-check`` (``views_model_match`` in ``signoff/pending``).
+The error lies on the safe side for the top, whose hold checks on that
+output read up to 8.8 ps pessimistic, and it does not touch setup. Its cause
+is given in the next section.
+
+Joint inputs in the model writer
+--------------------------------
+
+The router's timer, by default, treats two inputs of one gate that sit on the
+same net as switching together, and the model writer inherits that setting.
+OpenSTA, which the check, the sign-off command and the top use, times each
+input alone. In the read multiplexer, the OA331 ``_4625_`` has B2 and B3 on
+one net (``_0063_``, the output of ``u_regs.u_sync_core_run.stage2_q``), and
+A2 and A3 on another. The router gave the B2 to Y rise 24.3 ps with the
+setting on and 35.2 ps with it off, and OpenSTA 35.2 ps. Before derates, the
+model's early fall of ``ahb_hrdata[0]`` at SS moved from 368.7 to 380.2 ps with
+the setting off, which is 361.2 ps after the 0.95 early derate, as the block
+gives. The earliest arc of that port is then the rise, 359.0 ps on both sides.
+Loads, clock slews, start points and unateness were checked and ruled out.
+
+The setting reached further than bit 0. With it on, 225 tables of the SS
+model differed by more than 0.05 ps, all on the pessimistic side: read-data
+bits 2, 5 and 31 by 8 to 16 ps, the ``ahb_hready`` hold by 8.4 ps and the
+``tms`` hold by 6.1 ps. The check had missed them, since it read only bit 0
+of the read data and only the earlier of the two edges of each figure.
+
+Fixes, at commits ``33a725b``, ``61ad49b`` and ``78d5580``:
+
+* The model writer runs with the setting off. The command sits in the tools
+  folder, and ``flow/views.tcl`` sources it before each corner's model.
+* The check compares the rise and the fall of every figure on its own, and
+  reads 20 ports, adding ``ahb_hready``, ``tms`` and read-data bits 2, 5, 10,
+  17 and 31.
+
+``make views`` and ``make views-check`` on the layout of run f13 (the same
+netlist and SPEF as above), at commit ``78d5580``:
+
+.. code-block:: text
+
+   240 figures compared, largest difference +1.2 ps (clock to output, late of ahb_hrdata[5], rise, at SS)
+   check_views: 274 passed, 0 failed
+
+The check was seen to fail on bad models, each a copy of the fixed SS model
+with one table edited. An early rise of ``ahb_hrdata[0]`` 10 ps later (which
+the old check passed) failed at 368.5 against 359.0 ps. An early fall 10 ps
+sooner failed at 351.7 against 361.2 ps, and a late rise 10 ps later at 678.6
+against 667.0 ps. An SS model rewritten with the setting on failed 10 figures,
+the largest ``ahb_hrdata[2]`` late rise by +16.3 ps.
+
+``views_model_match`` has left ``signoff/pending``. The reset inputs are still
+not compared: their arcs carry the constraints' delay bounds, which the
+check's zero-delay comparison does not reproduce.
 
 The router's ``write_timing_model`` keeps the constraints' 5% derates in the
 input checks and leaves them out of the clock-to-output arcs, which take them
@@ -350,6 +399,6 @@ What was not run or is open
   the top as constraints alone. The writer leaves out exceptions given with
   ``-through`` or ``-to``, so arcs over the ``hresetn`` clear may be tighter
   than the block.
-* Only 13 port paths are compared, none on ``tck``. The SRAMs rest on their
-  typical view at every corner.
+* 20 ports are compared, ``tms`` the only one on ``tck``, and neither reset.
+  The SRAMs rest on their typical view at every corner.
 * No top level has yet read these views.
