@@ -282,8 +282,8 @@ A reset of one domain alone does the following at the ports.
   thresholds are sent to the core. Traffic on the core ports continues. In 1.1
   an ``hresetn`` alone never changes the OFF value that the core uses. While
   the register file is held in reset, INDEX_CTRL.OFF follows the core's value
-  as synchronised for STATUS bit 6, so after the release INDEX_CTRL reads the
-  value that the core uses. The load sent at the release carries that value
+  as synchronised for STATUS bit 6, or 0 while the core is in reset too, so
+  after the release INDEX_CTRL reads the value that the core uses. The load sent at the release carries that value
   with the default thresholds, and a later threshold write carries it
   unchanged.
 * ``trst_n``: the TAP goes to Test-Logic-Reset with IDCODE selected. Nothing

@@ -847,10 +847,17 @@ Reorder buffer
 
 We decide each sketch hit at the request pointer, not at the sketch lookup.
 The pointer steps through the allocated entries in chunk order as in 1.0, and
-a hit is decided with the OFF value that the core has in that cycle. With OFF
-set the hit is passed over like a miss. It sends no request, waits neither for
-the flush handshake nor for a reply, and takes its route from the chunk's
-class. With OFF clear it is requested as in 1.0. Because the decision is made
+a hit is decided in the cycle in which the pointer steps over it, with the OFF
+value that the core has in that cycle. With OFF set the hit is passed over
+like a miss. It sends no request, waits neither for the flush handshake nor
+for a reply, and takes its route from the chunk's class. With OFF clear it is
+requested as in 1.0, and the pointer steps only once the handshake has
+completed and the request register is free. A hit that waits at the pointer
+is therefore not yet decided, and OFF is sampled again in every cycle of the
+wait. Deciding on arrival at the pointer would leave a hit that arrived with
+OFF clear waiting for a handshake that an absent engine never completes, and
+the buffer would fill (the variant ``decide_on_arrival`` of the protocol
+models ends in that deadlock). Because the decision is made
 this late, hits held behind a flush handshake that an absent engine never
 completes leave as misses once OFF is set, without a core reset.
 
@@ -885,11 +892,25 @@ copy returns to ``hclk`` through a ``dcr_sync`` as STATUS bit 6.
 An ``hresetn`` alone must not change the value that the core uses. If it
 did, a fabric reset with an absent engine would turn the index back on, the
 next sketch hit would wait behind the open flush handshake, and ingest would
-stop. While the register file is in reset, ``index_off_q`` and
-``cfg_held_index_off`` therefore follow the core's value as synchronised for
-STATUS. The load sent at the release of ``hresetn`` carries the default
-thresholds, as in 1.0, with the core's own OFF, and a later threshold write
-carries that OFF unchanged. The epoch is kept, as in 1.0.
+stop. While the register file is in reset, ``index_off_q`` therefore follows
+the core's value as synchronised for STATUS. The load sent at the release of
+``hresetn`` carries the default thresholds, as in 1.0, with the core's own OFF,
+and a later threshold write carries that OFF unchanged. The epoch is kept, as
+in 1.0.
+
+``cfg_held_index_off`` changes only with a send, never in the reset. The reset
+of the load toggle can make the core take a load while ``hresetn`` holds the
+register file, and that load must carry the value last sent, which the core
+already uses. A copy that followed the synchronised value in the reset would
+carry a value two ``hclk`` edges old and could undo a send made just before
+the reset.
+
+The core clears its copy only with ``clk`` running, so the register file also
+synchronises the output of the core's reset synchroniser
+(``u_core_ctrl.u_reset_sync``), which ``rst_n`` clears without a clock. While
+that shows the core in reset, ``index_off_q`` takes 0 in the fabric reset, and
+INDEX_CTRL is never unknown after a power-up, even one in which ``hresetn`` is
+released before ``clk`` starts.
 
 Counters
 ~~~~~~~~

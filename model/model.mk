@@ -13,7 +13,8 @@ MODEL_CFLAGS  := -O2 -mcx16
 MODEL_PASS := rob_protocol rob_pipeline
 
 # Each variant flips the named constants and must end in the given error.
-MODEL_FAIL := no_flush rst_n_twice no_restart epoch_on_any_load word1_race
+MODEL_FAIL := no_flush rst_n_twice no_restart epoch_on_any_load word1_race \
+              hresetn_clears_off decide_on_arrival decide_on_arrival_edge pass_sent withdraw_request
 
 no_flush_source   := rob_protocol
 no_flush_flip     := USE_FLUSH
@@ -34,6 +35,26 @@ epoch_on_any_load_error  := deadlock
 word1_race_source := rob_pipeline
 word1_race_flip   := WORD1_CHECK_AT_WRITE RESULT_FIRST
 word1_race_error  := dedupe descriptor without its reference
+
+hresetn_clears_off_source := rob_protocol
+hresetn_clears_off_flip   := OFF_FOLLOWS_CORE
+hresetn_clears_off_error  := deadlock
+
+decide_on_arrival_source := rob_protocol
+decide_on_arrival_flip   := DECIDE_ON_ARRIVAL
+decide_on_arrival_error  := deadlock
+
+decide_on_arrival_edge_source := rob_pipeline
+decide_on_arrival_edge_flip   := DECIDE_ON_ARRIVAL
+decide_on_arrival_edge_error  := deadlock
+
+pass_sent_source := rob_protocol
+pass_sent_flip   := PASS_PRESENTED
+pass_sent_error  := reply applied to a later chunk in its entry
+
+withdraw_request_source := rob_pipeline
+withdraw_request_flip   := PASS_PRESENTED
+withdraw_request_error  := index request withdrawn before it was taken
 
 .PHONY: model model-clean
 

@@ -3,12 +3,18 @@
 const
   ENTRIES: 3;             -- reorder entries (64 in the RTL)
   JOBS: 3;                -- requests and replies in flight at the index engine
-  RESETS: 2;              -- core resets along one path
+  RESETS: 2;              -- core resets and writes of OFF along one path
   LOST: ENTRIES * RESETS;
 
   -- With both switches false a hit reference is overwritten by the result counts.
   WORD1_CHECK_AT_WRITE: true;   -- index_hit is tested in the cycle word1 is written
   RESULT_FIRST: true;           -- result writes take the port before reply writes
+
+  -- Set to true to withdraw a presented request when OFF is set.
+  PASS_PRESENTED: false;
+  -- Set to true to decide a hit as soon as the request pointer reaches it, even
+  -- while the flush handshake or the request register holds the request back.
+  DECIDE_ON_ARRIVAL: false;
 
 type
   entry_t: 0..ENTRIES-1;
@@ -37,6 +43,7 @@ type
     result_done: boolean;
     word0_own: boolean;         -- metadata RAM word 2e
     word1: word1_t;             -- metadata RAM word 2e+1
+    index_off: boolean;         -- hit passed over (passed_q)
   end;
 
   job_rec: record
@@ -52,6 +59,8 @@ var
   register_epoch: boolean;
   resets: reset_count_t;
   restart_pending: boolean;
+  core_off: boolean;
+  register_off: boolean;
 
   -- TABLES AND POINTERS
   entries: array [entry_t] of entry_rec;
@@ -76,6 +85,7 @@ var
   -- REQUEST REGISTER
   request_valid: boolean;
   request_entry: entry_t;
+  request_decided: boolean;     -- hit under the request pointer decided as a request
 
   -- RELEASE
   release_step: release_step_t;
@@ -86,6 +96,12 @@ var
   jobs: array [job_t] of job_rec;
   job_count: job_count_t;
   flush_ack: boolean;
+  engine_absent: boolean;       -- never answers, acknowledges or takes anything
+
+  -- OFF HELD
+  -- Set once OFF is set in the core with an absent engine. From then on OFF is
+  -- never written and rst_n never asserted.
+  held: boolean;
 
   -- DESCRIPTOR RECEIVER
   awaited_lost: lost_count_t;
@@ -117,7 +133,8 @@ function release_possible(): boolean;
 begin
   return entries[release_ptr].busy & entries[release_ptr].result_done
          & entries[release_ptr].requested
-         & (entries[release_ptr].sketch = SKETCH_MISS | entries[release_ptr].reply_done);
+         & (entries[release_ptr].sketch = SKETCH_MISS | entries[release_ptr].reply_done
+            | entries[release_ptr].index_off);
 end;
 
 function chunk_event_possible(event: chunk_event_t): boolean;
@@ -188,41 +205,56 @@ begin
   undefine hold_owner_live;
   request_valid := false;
   undefine request_entry;
+  request_decided := false;
   release_step := RELEASE_IDLE;
   undefine read_word0_own;
   undefine read_word1;
   restart_pending := true;
   expected_order := false;
+  core_off := false;
 end;
 
-startstate "power up"
-begin
-  undefine entries;
-  undefine jobs;
-  job_count := 0;
-  clear_core();
-  phase := IN_RESET;
-  core_epoch := false;
-  register_epoch := false;
-  resets := 0;
-  job_count := 0;
-  flush_ack := false;
-  awaited_lost := 0;
+ruleset absent: boolean do
+  startstate "power up"
+  begin
+    undefine entries;
+    undefine jobs;
+    job_count := 0;
+    clear_core();
+    phase := IN_RESET;
+    core_epoch := false;
+    register_epoch := false;
+    resets := 0;
+    job_count := 0;
+    flush_ack := false;
+    awaited_lost := 0;
+    register_off := false;
+    engine_absent := absent;
+    held := false;
+  end;
 end;
 
 -- RESETS
 
+-- With an absent engine a core reset is always allowed.
 ruleset with_hresetn: boolean do
   rule "core reset"
-    phase != IN_RESET & resets < RESETS
+    phase != IN_RESET & (resets < RESETS | engine_absent) & !held
   ==>
   begin
-    awaited_lost := awaited_lost + in_use;
+    if awaited_lost + in_use > LOST then
+      awaited_lost := LOST;
+    else
+      awaited_lost := awaited_lost + in_use;
+    endif;
     clear_core();
     phase := IN_RESET;
-    resets := resets + 1;
+    if resets < RESETS then
+      resets := resets + 1;
+    endif;
     if with_hresetn then
       register_epoch := false;
+      register_off := false;
     endif;
   end;
 end;
@@ -233,14 +265,39 @@ rule "core leaves reset"
 begin
   register_epoch := !register_epoch;
   core_epoch := register_epoch;
+  core_off := register_off;
   phase := FLUSH_HIGH;
 end;
 
 rule "edge in reset, engine flush step"
-  phase = IN_RESET & flush_step_possible()
+  phase = IN_RESET & flush_step_possible() & !engine_absent
 ==>
 begin
   flush_step();
+end;
+
+-- INDEX_CTRL AND THE ENGINE
+
+-- The configuration crossing is taken as atomic, between two edges. In the core
+-- reset the write waits for the load at the end of the reset.
+ruleset off: boolean do
+  rule "write INDEX_CTRL.OFF"
+    register_off != off & resets < RESETS & !held
+  ==>
+  begin
+    register_off := off;
+    resets := resets + 1;
+    if phase != IN_RESET then
+      core_off := off;
+    endif;
+  end;
+end;
+
+rule "OFF held with the engine absent"
+  !held & engine_absent & core_off & register_off
+==>
+begin
+  held := true;
 end;
 
 -- CLOCK EDGE
@@ -250,10 +307,10 @@ ruleset event: chunk_event_t; reply: reply_choice_t; req_ready: boolean;
   rule "clock edge"
     phase != IN_RESET
     & chunk_event_possible(event)
-    & (reply = 0 | (rsp_ready() & (reply - 1) % JOBS < job_count))
-    & (req_ready -> request_valid & job_count < JOBS)
+    & (reply = 0 | (rsp_ready() & (reply - 1) % JOBS < job_count & !engine_absent))
+    & (req_ready -> request_valid & job_count < JOBS & !engine_absent)
     & (desc_ready -> release_step = DESCRIPTOR)
-    & (engine_flush -> flush_step_possible())
+    & (engine_flush -> flush_step_possible() & !engine_absent)
   ==>
   var
     job: job_t;
@@ -266,6 +323,8 @@ ruleset event: chunk_event_t; reply: reply_choice_t; req_ready: boolean;
     next_hold_valid: boolean;
     next_phase: phase_t;
     start_release: boolean;
+    presented: boolean;
+    presented_entry: entry_t;
   begin
     -- The body reads the flops as they were before the edge and writes their
     -- next values. Where a table bit is both read and written, the read comes first.
@@ -332,6 +391,12 @@ ruleset event: chunk_event_t; reply: reply_choice_t; req_ready: boolean;
       if !entries[e].index_hit & read_word1 != WORD1_COUNTS then
         error "descriptor carries another chunk's counts or a reference";
       endif;
+      if entries[e].index_off != (entries[e].sketch = SKETCH_HIT & !entries[e].reply_done) then
+        error "index off flag differs from the pass-over";
+      endif;
+      if entries[e].index_off & entries[e].index_hit then
+        error "passed-over chunk released with an index hit";
+      endif;
       if restart_pending then
         awaited_lost := 0;
       endif;
@@ -362,6 +427,9 @@ ruleset event: chunk_event_t; reply: reply_choice_t; req_ready: boolean;
         if !jobs[job].owner_live then
           error "reply applied to a later chunk in its entry";
         endif;
+        if entries[e].index_off then
+          error "reply applied to a passed-over chunk";
+        endif;
         entries[e].outstanding := false;
         if hit then
           hit_accepted := true;
@@ -382,7 +450,19 @@ ruleset event: chunk_event_t; reply: reply_choice_t; req_ready: boolean;
     hold_valid := next_hold_valid;
 
     -- INDEX REQUEST
+    -- A hit is decided when the request register can take it, with the OFF value
+    -- of that edge. A passed-over hit steps like a miss.
+    presented := request_valid & !req_ready;
+    if presented then
+      presented_entry := request_entry;
+    else
+      undefine presented_entry;
+    endif;
+    e := request_ptr;
     if request_valid & req_ready then
+      if entries[request_entry].index_off then
+        error "request presented for a passed-over chunk";
+      endif;
       jobs[job_count].epoch := core_epoch;
       jobs[job_count].entry := request_entry;
       jobs[job_count].owner_live := true;
@@ -390,21 +470,31 @@ ruleset event: chunk_event_t; reply: reply_choice_t; req_ready: boolean;
       entries[request_entry].outstanding := true;
       request_valid := false;
       undefine request_entry;
-    elsif !request_valid & phase = RUN
-          & entries[request_ptr].busy & !entries[request_ptr].requested then
-      if entries[request_ptr].sketch = SKETCH_HIT then
-        request_valid := true;
-        request_entry := request_ptr;
-        entries[request_ptr].requested := true;
-        request_ptr := next_entry(request_ptr);
-      elsif entries[request_ptr].sketch = SKETCH_MISS then
-        entries[request_ptr].requested := true;
-        request_ptr := next_entry(request_ptr);
+    elsif request_valid & PASS_PRESENTED & core_off then
+      entries[request_entry].index_off := true;
+      request_valid := false;
+      undefine request_entry;
+    elsif !request_valid & phase = RUN & entries[e].busy & !entries[e].requested
+          & entries[e].sketch = SKETCH_HIT & (request_decided | !core_off) then
+      request_valid := true;
+      request_entry := e;
+      request_decided := false;
+      entries[e].requested := true;
+      request_ptr := next_entry(e);
+    elsif (!request_valid | phase != RUN) & entries[e].busy & !entries[e].requested
+          & (entries[e].sketch = SKETCH_MISS
+             | (entries[e].sketch = SKETCH_HIT & core_off & !request_decided)) then
+      if entries[e].sketch = SKETCH_HIT then
+        entries[e].index_off := true;
       endif;
-    elsif phase != RUN & entries[request_ptr].busy & !entries[request_ptr].requested
-          & entries[request_ptr].sketch = SKETCH_MISS then
-      entries[request_ptr].requested := true;
-      request_ptr := next_entry(request_ptr);
+      entries[e].requested := true;
+      request_ptr := next_entry(e);
+    elsif DECIDE_ON_ARRIVAL & entries[e].busy & !entries[e].requested
+          & entries[e].sketch = SKETCH_HIT & !core_off then
+      request_decided := true;
+    endif;
+    if presented & (!request_valid | request_entry != presented_entry) then
+      error "index request withdrawn before it was taken";
     endif;
 
     -- CHUNK EVENTS
@@ -421,6 +511,7 @@ ruleset event: chunk_event_t; reply: reply_choice_t; req_ready: boolean;
         entries[e].result_done := false;
         entries[e].word0_own := false;
         entries[e].word1 := WORD1_OTHER;
+        entries[e].index_off := false;
         alloc_ptr := next_entry(alloc_ptr);
         alloc_order := !alloc_order;
         in_use := in_use + 1;
@@ -457,5 +548,10 @@ invariant "pointers meet when the buffer is empty"
 invariant "result buffer serves an allocated entry"
   result_step != RESULT_IDLE -> entries[result_entry].busy;
 
+-- With OFF set, draining is checked in the protocol model only. Checking it here
+-- as well brings this run to about five minutes.
 liveness "everything drains"
-  in_use = 0 & job_count = 0 & awaited_lost = 0;
+  engine_absent | register_off | (in_use = 0 & job_count = 0 & awaited_lost = 0);
+
+liveness "ingest goes on with OFF held and the engine absent"
+  !held | (in_use = 0 & awaited_lost = 0);
