@@ -10,6 +10,10 @@ change that the fix of SR-1 made, reviewed in the same way. AC-2 to AC-5 come
 from the review of the finer clock gating that followed the quarter-load power
 miss (stage gates in the near and far units, leaf-gated lane stages and
 reorder-buffer fields); the reviewer got only the specification and the change.
+IO-1 to IO-5 come from the review of the release 1.1 plan (the index-off
+control), and CR-1 to CR-3 from the review of its RTL patch against the
+specification, again by a reviewer who got only the specification and the
+change.
 
 Runs named ``+test=...`` are testbench runs. The flow runs are the trial
 synthesis, the floorplan IR run and the gating setup check after the clock
@@ -198,3 +202,97 @@ tree.
      - the gating setup check after the clock tree and after routing (every
        one of the 1,708 gates met, stage gates by 51 ps or more) and the
        sign-off slack check
+   * - IO-1
+     - The engine is absent, OFF is set and chunks flow. ``hresetn`` pulses
+       alone, INDEX_CTRL returns to 0 and the load at its release carries OFF
+       = 0 to the core. The next sketch hit waits behind the open flush
+       handshake and ``ing_tready`` falls at the 65th chunk.
+     - serious
+     - While the register file is in reset, INDEX_CTRL.OFF follows the core's
+       synchronised value, so the load at the release and any later threshold
+       write carry the value that the core uses.
+     - ``+test=off_power_up,off_behind_flush,off_resets`` (``hresetn`` alone
+       with a STATUS read and a threshold write right after it, 100 hits at
+       one beat a cycle); fault ``index_off_hresetn_clears_index_ctrl``;
+       model variant ``hresetn_clears_off`` (deadlock)
+   * - IO-2
+     - An ECO that copies only the changed registers' fan-in cones leaves ID,
+       INDEX_CTRL, STATUS bit 6 and descriptor bit 5 as in 1.0, because
+       ``ahb_hrdata`` is combinational from the read multiplexer and
+       ``desc_data[5]`` is a tie cell. The per-entry pass-over flag changes 64
+       leaf clock-gate enables, which are no register's data cone.
+     - serious
+     - The ECO rebuilds every compare point that differs between the two
+       netlists: register data and enables, clock-gate enables, macro inputs
+       and output ports. ``desc_data[5]`` gets a driver with a port buffer.
+     - sign-off ``equiv``, ``rtl``, ``electrical`` and ``gatesim`` on the ECO
+       netlist (every bench run, including ``+test=regs`` and the two index-off
+       runs)
+   * - IO-3
+     - The engine completes the flush and then holds ``idx_req_ready`` low;
+       chunk 3's request is presented when OFF is set. Passing it over would
+       withdraw a presented request.
+     - minor
+     - A hit counts as sent once ``idx_req_valid`` rises for it; only a core
+       reset clears a presented request.
+     - ``+test=off_stuck_request,off_replies,off_cleared`` (request held
+       unchanged, release stalls, core reset clears it); model variant
+       ``withdraw_request``
+   * - IO-4
+     - A hit can be released without a reply and OFF can change at any time,
+       which the reorder-buffer models did not cover; IO-1 is a deadlock that
+       their drain check finds only with an engine that may never answer.
+     - minor
+     - Both models take OFF, written at any time, and an engine that may stop
+       for good, before the RTL patch.
+     - ``make model`` (both models pass; variants ``hresetn_clears_off``,
+       ``decide_on_arrival``, ``decide_on_arrival_edge``, ``pass_sent`` and
+       ``withdraw_request`` end in their errors)
+   * - IO-5
+     - The AHB ID moves to revision 0x02 while the IDCODE keeps version 1, so
+       a station that reads only JTAG cannot tell the releases apart.
+     - minor
+     - IDCODE 0x2DC0_1001 (version 2).
+     - ``+test=tap,mbist`` and the index-off runs, on the RTL and in gate
+       simulation of the ECO netlist
+   * - IO-6
+     - Read literally, "decided when the request pointer reaches it" leaves a
+       hit that arrived with OFF clear waiting for a flush handshake that an
+       absent engine never completes; setting OFF then frees nothing and the
+       buffer fills. Found by the extended protocol model.
+     - serious
+     - A hit is decided in the cycle in which the pointer steps over it, and
+       OFF is sampled in every cycle that it waits.
+     - ``+test=off_power_up,off_behind_flush,off_resets`` (hits queued behind
+       the flush drain once OFF is set); model variants
+       ``decide_on_arrival`` and ``decide_on_arrival_edge``
+   * - CR-1
+     - After a core reset the load that ends it carries OFF = 1. ``hresetn``
+       alone asserts within two ``hclk`` edges of that send. The reset of the
+       load toggle makes the core take a load whose held OFF had followed the
+       synchronised value, still 0, and the core's OFF falls to 0.
+     - serious
+     - The held copy ``cfg_held_index_off`` changes only with a send, so a
+       load caused by the reset carries the value last sent.
+     - ``+test=off_power_up,off_behind_flush,off_resets`` (``hresetn`` while
+       an INDEX_CTRL write may still be crossing, at 0 to 3 cycles after it;
+       INDEX_CTRL equals STATUS bit 6 afterwards)
+   * - CR-2
+     - Power-up with ``clk`` not yet running, or ``hresetn`` released before
+       the core reset has acted. The core's OFF is cleared only with a clock,
+       so INDEX_CTRL loads an unknown value from it and the core may run with
+       OFF = 1.
+     - serious
+     - While the core's reset synchroniser, which ``rst_n`` clears without a
+       clock, shows the core in reset, INDEX_CTRL takes 0 in the fabric reset.
+     - the joint-reset cases of ``+test=off_power_up,off_behind_flush,off_resets``
+       (OFF comes back 0), ``make xcheck`` on the patched RTL and the ECO
+       netlist; no run holds ``clk`` stopped through the fabric reset
+   * - CR-3
+     - An INDEX_CTRL write sent just before a one-cycle ``hresetn``: the core's
+       OFF went 1, 0 and 1 again, for about 12 ``clk`` cycles at 0, and the held
+       bit changed one ``hclk`` after the toggle, 4 ps ahead of a possible
+       sample.
+     - minor
+     - As CR-1.
+     - as CR-1
