@@ -31,7 +31,7 @@ BUILD           := build
 THREADS         := 4
 SIGNOFF_CONFIG  := signoff/$(TOP).toml
 SIGNOFF_SDC_DIR := /opt/signoff
-CI_STEPS        := lint xcheck bench synth equivalence floorplan ir-early place place-report check-floorplan scan-shift slvt cts global-route route equivalence-layout early
+CI_STEPS        := lint xcheck bench eco-bench eco-compare-check synth equivalence floorplan ir-early place place-report check-floorplan scan-shift slvt cts global-route route equivalence-layout early
 PROOF_LAYOUT_NETLIST = $(BUILD)/flow/route/$(TOP).v
 EARLY_INPUT     = $(FLOW_DIR)/place/$(TOP).def
 
@@ -43,7 +43,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-.PHONY: all ci lint bench synth equivalence equivalence-layout early signoff power-ir clean FORCE
+.PHONY: all ci lint bench synth equivalence equivalence-layout early signoff eco-signoff eco-checks power-ir clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -51,7 +51,30 @@ all: synth
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco.mk
 -include model/model.mk
+
+# RELEASE 1.1 VIEWS
+# The same views and read-back as release 1.0's, from the ECO's final database.
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+$(eval $(call views_rules,$(ECO_VIEWS_DIR),$(ECO_FINAL),eco-views,$(ECO_VIEWS_DIR)/$(TOP).lef))
+$(ECO_VIEWS_DIR)/written eco-views-check: FLOW_DIR := $(ECO_FLOW_DIR)
+$(ECO_VIEWS_DIR)/written eco-views-check: export FLOW_VARIANT := $(ECO_NAME)
+
+# RELEASE 1.1 OWN CHECKS
+# Scan shift, four-state reset (the patched RTL and the ECO netlist), SLVT share, workload power with
+# the patched bench, and the floorplan and scan check, on the ECO layout, in a folder of their own.
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+
+eco-checks: eco-sources
+	@test -s $(ECO_FINAL)/$(TOP).def || { echo "eco-checks: FAIL no ECO layout in $(ECO_FINAL)"; exit 1; }
+	@status=0; \
+	$(MAKE) --no-print-directory -k checks CHECKS_DIR=$(ECO_CHECKS_DIR) XCHECK_PATCH=eco/$(ECO_NAME)/rtl.patch \
+	  SCAN_DESIGN=$(ECO_FINAL)/$(TOP).def SLVT_DESIGN=$(ECO_FINAL)/$(TOP).def BENCH_SOURCE=$(ECO_SRC)/ \
+	  POWER_NETLIST=$(ECO_FINAL)/$(TOP).v POWER_SPEF=$(ECO_FINAL)/$(TOP).spef || status=1; \
+	$(MAKE) --no-print-directory xcheck CHECKS_DIR=$(ECO_CHECKS_DIR)/netlist XCHECK_NETLIST=$(ECO_FINAL)/$(TOP).v || status=1; \
+	$(CHECK_FLOORPLAN) --floorplan $(FLOW_DIR)/floorplan/$(TOP).def --placed $(ECO_FINAL)/$(TOP).def || status=1; \
+	exit $$status
 
 # LINT
 lint:
@@ -72,8 +95,9 @@ early: $(EARLY_INPUT) macro-views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out $(BUILD)/signoff/$(TOP).early
 
 # SIGN-OFF
-# Rebuilds every stage from the sources, runs the whole sign-off and then the project's own checks, and
-# fails if either fails.
+# Rebuilds every stage of both releases from the sources, runs the whole sign-off of each and then the
+# project's own checks on each layout, and fails if any fails. Release 1.0 is built first, since the
+# ECO of release 1.1 starts from its final database.
 SIGNOFF_THREADS := 8
 
 signoff: final views eco macro-views
@@ -82,23 +106,34 @@ signoff: final views eco macro-views
 	$(MAKE) --no-print-directory power-ir || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+# Release 1.1 alone, on the ECO layout.
+eco-signoff: eco-layout eco-views macro-views
+	@status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(TOP)_$(ECO_NAME) || status=1; \
+	$(MAKE) --no-print-directory power-ir SIGNOFF_CONFIG=$(ECO_CONFIG) POWER_IR_NAME=$(TOP)_$(ECO_NAME) || status=1; \
+	$(MAKE) --no-print-directory -k eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-views-check || status=1; \
 	exit $$status
 
 # POWER AND DROP PER WORKLOAD
 # Power and drop on the final layout with each workload bench in turn, each run in its own folder.
 # Every workload runs even after one has failed.
 POWER_WORKLOADS := full quarter idle
+POWER_IR_NAME   ?= $(TOP)
 
 power-ir: macro-views
 	@status=0; \
 	for workload in $(POWER_WORKLOADS); do \
 	  start=$$(date +%s); \
 	  signoff run $(SIGNOFF_CONFIG) -D workload=$$workload -j $(THREADS) --only power,ir \
-	    --out $(BUILD)/signoff/$(TOP).power_$$workload || status=1; \
+	    --out $(BUILD)/signoff/$(POWER_IR_NAME).power_$$workload || status=1; \
 	  echo "power-ir: $$workload took $$(( $$(date +%s) - start )) s"; \
 	done; \
-	$(PYTHON) scripts/power_ir_table.py $(POWER_WORKLOADS:%=$(BUILD)/signoff/$(TOP).power_%) \
-	  | tee $(BUILD)/signoff/$(TOP).power_ir.txt || status=1; \
+	$(PYTHON) scripts/power_ir_table.py $(POWER_WORKLOADS:%=$(BUILD)/signoff/$(POWER_IR_NAME).power_%) \
+	  | tee $(BUILD)/signoff/$(POWER_IR_NAME).power_ir.txt || status=1; \
 	exit $$status
 
 # CI

@@ -188,62 +188,67 @@ final: $(FINAL_DIR)/timing.txt $(FINAL_DIR)/report.txt $(FLOW_DIR)/pictures/fina
 # Each corner's Liberty and SPEF come from a session that loads that corner alone, and the Liberty
 # from constraints without the driving cells, which would count the input driver into every arc.
 # With several corners loaded, the fast model would take the slow clock-to-output.
-VIEWS_DIR    := $(FLOW_DIR)/views
 CORNER_NAMES := slow typical fast
-
-$(VIEWS_DIR)/written: $(FINAL_DIR)/timing.txt flow/views.tcl flow/views_abstract.tcl tools/flow.mk $(LAYOUT_VIEWS_TCL)
-	@mkdir -p $(@D)
-	@rm -f $@
-	VIEWS_DIR=$(abspath $(@D)) VIEWS_TOP=$(TOP) \
-	  $(call flow_script,flow/views_abstract.tcl,views_abstract) > $(@D)/views_abstract.log 2>&1 \
-	    || { tail -n 20 $(@D)/views_abstract.log; exit 1; }
-	@for corner in $(CORNER_NAMES); do \
-	  VIEWS_DIR=$(abspath $(@D)) VIEWS_CORNER=$$corner \
-	  VIEWS_CONSTRAINTS=$(abspath constraints) VIEWS_TOP=$(TOP) VIEWS_TOOL_SETTINGS=$(abspath $(LAYOUT_VIEWS_TCL)) \
-	  $(call flow_script,flow/views.tcl,views_$$corner) CORNERS=$$corner > $(@D)/views_$$corner.log 2>&1 \
-	    || { tail -n 20 $(@D)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(FINAL_DIR)/$(TOP).gds $(FINAL_DIR)/$(TOP).v $(addprefix $(FINAL_DIR)/$(TOP)_,$(MODES:=.sdc)) $(@D)/
-	@ls -l $(@D)
-	@touch $@
-
-views: $(VIEWS_DIR)/written
 
 # HAND-OFF READ-BACK
 # Each view is read once, in a fresh session, by the tool that takes it in: the abstract and each
 # corner's model by OpenROAD around a one-instance wrapper, the netlist with each corner's SPEF by
 # OpenROAD, and the GDS by KLayout. The judge fails on a read that failed or left a figure out, and
-# compares each model with the block's own timing at its corner on the ports listed here.
-# VIEWS_CHECK_LEF points the check at another abstract.
-VIEWS_CHECK_DIR   := $(VIEWS_DIR)/check
-VIEWS_CHECK_LEF   ?= $(VIEWS_DIR)/$(TOP).lef
+# compares each model with the block's own timing at its corner, edge by edge, on the ports listed here.
 VIEWS_CHECK_PORTS := ing_tvalid ing_tdata[0] fp_valid desc_ready idx_rsp_valid thru_in_data[0] ahb_hwrite ahb_hready tms \
                      ing_tready fp_ready desc_valid idx_req_valid thru_out_data[0] \
                      ahb_hrdata[0] ahb_hrdata[2] ahb_hrdata[5] ahb_hrdata[10] ahb_hrdata[17] ahb_hrdata[31]
 VIEWS_TOLERANCE   := 5
 KLAYOUT_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 
-views-check: $(VIEWS_DIR)/written flow/views_check.tcl flow/views_check.sdc scripts/check_gds.py scripts/check_views.py
-	@rm -rf $(VIEWS_CHECK_DIR)
-	@mkdir -p $(VIEWS_CHECK_DIR)
+# $1 views folder, $2 final folder of the layout, $3 target name, $4 abstract that the check reads
+# (VIEWS_CHECK_LEF points the check of release 1.0 at another abstract). The layout sessions read the
+# final database of the flow folder that FLOW_DIR names for these targets.
+define views_rules
+$1/written: $2/timing.txt flow/views.tcl flow/views_abstract.tcl tools/flow.mk $$(LAYOUT_VIEWS_TCL)
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	VIEWS_DIR=$$(abspath $$(@D)) VIEWS_TOP=$$(TOP) \
+	  $$(call flow_script,flow/views_abstract.tcl,views_abstract) > $$(@D)/views_abstract.log 2>&1 \
+	    || { tail -n 20 $$(@D)/views_abstract.log; exit 1; }
+	@for corner in $$(CORNER_NAMES); do \
+	  VIEWS_DIR=$$(abspath $$(@D)) VIEWS_CORNER=$$$$corner \
+	  VIEWS_CONSTRAINTS=$$(abspath constraints) VIEWS_TOP=$$(TOP) VIEWS_TOOL_SETTINGS=$$(abspath $$(LAYOUT_VIEWS_TCL)) \
+	  $$(call flow_script,flow/views.tcl,views_$$$$corner) CORNERS=$$$$corner > $$(@D)/views_$$$$corner.log 2>&1 \
+	    || { tail -n 20 $$(@D)/views_$$$$corner.log; exit 1; }; \
+	done
+	cp $2/$$(TOP).gds $2/$$(TOP).v $$(addprefix $2/$$(TOP)_,$$(MODES:=.sdc)) $$(@D)/
+	@ls -l $$(@D)
+	@touch $$@
+
+$3: $1/written
+
+$3-check: $1/written flow/views_check.tcl flow/views_check.sdc scripts/check_gds.py scripts/check_views.py
+	@rm -rf $1/check
+	@mkdir -p $1/check
 	@status=0; \
-	for corner in $(CORNER_NAMES); do \
+	for corner in $$(CORNER_NAMES); do \
 	  for part in model block; do \
-	    CHECK_PART=$$part VIEWS_CORNER=$$corner VIEWS_TOP=$(TOP) VIEWS_DIR=$(abspath $(VIEWS_DIR)) \
-	    CHECK_LEF=$(abspath $(VIEWS_CHECK_LEF)) CHECK_DIR=$(abspath $(VIEWS_CHECK_DIR)) \
-	    CHECK_FILE=$(abspath $(VIEWS_CHECK_DIR))/$${part}_$$corner.txt CHECK_SDC=$(abspath flow/views_check.sdc) \
-	    CHECK_PORTS='$(VIEWS_CHECK_PORTS)' \
-	    $(FLOW_MAKE) run OPENROAD_EXE=openroad RUN_SCRIPT=$(abspath flow/views_check.tcl) \
-	      RUN_LOG_NAME_STEM=views_check_$${part}_$$corner CORNERS=$$corner > $(VIEWS_CHECK_DIR)/$${part}_$$corner.log 2>&1 \
-	      || { echo "views-check: the $$part read-back at $$corner failed"; tail -n 5 $(VIEWS_CHECK_DIR)/$${part}_$$corner.log; status=1; }; \
+	    CHECK_PART=$$$$part VIEWS_CORNER=$$$$corner VIEWS_TOP=$$(TOP) VIEWS_DIR=$$(abspath $1) \
+	    CHECK_LEF=$$(abspath $4) CHECK_DIR=$$(abspath $1/check) \
+	    CHECK_FILE=$$(abspath $1/check)/$$$${part}_$$$$corner.txt CHECK_SDC=$$(abspath flow/views_check.sdc) \
+	    CHECK_PORTS='$$(VIEWS_CHECK_PORTS)' \
+	    $$(FLOW_MAKE) run OPENROAD_EXE=openroad RUN_SCRIPT=$$(abspath flow/views_check.tcl) \
+	      RUN_LOG_NAME_STEM=views_check_$$$${part}_$$$$corner CORNERS=$$$$corner > $1/check/$$$${part}_$$$$corner.log 2>&1 \
+	      || { echo "$3-check: the $$$$part read-back at $$$$corner failed"; tail -n 5 $1/check/$$$${part}_$$$$corner.log; status=1; }; \
 	  done; \
 	done; \
-	$(KLAYOUT_PYTHON) scripts/check_gds.py $(VIEWS_DIR)/$(TOP).gds --out $(VIEWS_CHECK_DIR)/gds.txt > $(VIEWS_CHECK_DIR)/gds.log 2>&1 \
-	  || { echo "views-check: the GDS read-back failed"; tail -n 5 $(VIEWS_CHECK_DIR)/gds.log; status=1; }; \
-	$(PYTHON) scripts/check_views.py --top $(TOP) --dir $(VIEWS_CHECK_DIR) --corners $(CORNER_NAMES) \
-	  --ports $(foreach port,$(VIEWS_CHECK_PORTS),'$(port)') --tolerance $(VIEWS_TOLERANCE) \
-	  --table $(VIEWS_CHECK_DIR)/comparison.txt || status=1; \
-	exit $$status
+	$$(KLAYOUT_PYTHON) scripts/check_gds.py $1/$$(TOP).gds --out $1/check/gds.txt > $1/check/gds.log 2>&1 \
+	  || { echo "$3-check: the GDS read-back failed"; tail -n 5 $1/check/gds.log; status=1; }; \
+	$$(PYTHON) scripts/check_views.py --top $$(TOP) --dir $1/check --corners $$(CORNER_NAMES) \
+	  --ports $$(foreach port,$$(VIEWS_CHECK_PORTS),'$$(port)') --tolerance $$(VIEWS_TOLERANCE) \
+	  --table $1/check/comparison.txt || status=1; \
+	exit $$$$status
+endef
+
+VIEWS_DIR       := $(FLOW_DIR)/views
+VIEWS_CHECK_LEF ?= $(VIEWS_DIR)/$(TOP).lef
+$(eval $(call views_rules,$(VIEWS_DIR),$(FINAL_DIR),views,$(VIEWS_CHECK_LEF)))
 
 # ECO
 # The ECO round is part of the route stage.

@@ -63,15 +63,16 @@ POWER_DIR     := $(CHECKS_DIR)/power
 POWER_RUNS    := workload quarter idle
 POWER_LIBS    := $(foreach vt,$(VTS),$(foreach group,SEQ AO INVBUF OA SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_2*.lib*))) \
                  $(MACROS:%=$(LIB_DIR)/%.lib)
-BENCH_FILES   := tb/dcr_ref_model.sv tb/dcr_tb_pkg.sv tb/dcr_ahb_master.sv tb/dcr_index_engine.sv \
-                 tb/dcr_tap_driver.sv tb/guymon_dcr_tb.sv tb/dcr_power_tb.sv
+BENCH_SOURCE  ?=
+BENCH_FILES   := $(addprefix $(BENCH_SOURCE),tb/dcr_ref_model.sv tb/dcr_tb_pkg.sv tb/dcr_ahb_master.sv tb/dcr_index_engine.sv \
+                 tb/dcr_tap_driver.sv tb/guymon_dcr_tb.sv tb/dcr_power_tb.sv)
 
 power-workloads: $(CELL_MODELS)/models.stamp
 	@test -s $(POWER_NETLIST) || { echo "power: FAIL netlist $(POWER_NETLIST) not found"; exit 1; }
 	@rm -rf $(POWER_DIR)
 	@mkdir -p $(POWER_DIR)
 	@cp $(POWER_NETLIST) $(POWER_DIR)/netlist.v
-	@{ echo $(POWER_DIR)/netlist.v; ls $(CELL_MODELS)/*.v; ls tb/models/*.sv | grep -v /ICG; printf '%s\n' $(BENCH_FILES); } > $(POWER_DIR)/files.f
+	@{ echo $(POWER_DIR)/netlist.v; ls $(CELL_MODELS)/*.v; ls $(BENCH_SOURCE)tb/models/*.sv | grep -v /ICG; printf '%s\n' $(BENCH_FILES); } > $(POWER_DIR)/files.f
 	@for run in $(POWER_RUNS); do \
 	  $(SIMULATE) --gates dcr_power_tb $(POWER_DIR)/files.f +test=$$run +vcd=$(POWER_DIR)/$$run.vcd \
 	    > $(POWER_DIR)/$$run.log 2>&1 || { echo "power: FAIL the $$run run (log $(POWER_DIR)/$$run.log)"; exit 1; }; \

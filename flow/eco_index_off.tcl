@@ -1,0 +1,666 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] scan_common.tcl]
+load_design $::env(ECO_START_ODB) $::env(ECO_START_SDC)
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set eco_dir $::env(ECO_DIR)
+
+# TIMING ON EXTRACTED WIRES
+# ASAP7 has one set of extraction rules, which serves both corners.
+define_process_corner -ext_model_index 0 X
+
+proc extract_for_timing {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(ECO_DIR)/$name.spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(ECO_DIR)/$name.spef
+    }
+}
+
+proc slack_line {label} {
+    set figures {}
+    foreach corner $::env(CORNERS) {
+        foreach {check delay} {setup max hold min} {
+            set path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+            lappend figures [format "%s %s %.1f ps" $check $corner [get_property [lindex $path 0] slack]]
+        }
+    }
+    puts "eco: $label: [join $figures {, }]"
+}
+
+extract_for_timing before_eco
+slack_line before
+
+# CELLS BEFORE
+set before {}
+set fillers {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[[$inst getMaster] isFiller]} {
+        dict set fillers [$inst getName] 1
+    }
+}
+
+remove_fillers
+global_route -start_incremental
+
+# PATCH
+source $::env(ECO_PATCH)
+
+set ::touched {}
+proc touch {net} {
+    if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set ::touched [$net getName] 1
+    }
+}
+
+proc existing_net {name} {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: net $name of the patch is not in the database"
+    }
+    return $net
+}
+
+proc new_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+    }
+    return $net
+}
+
+# Each constant input gets a tie cell of its own, as the flow gives them.
+set tie_count 0
+proc tie_net {value} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster [expr {$value ? "TIEHIx1_ASAP7_75t_L" : "TIELOx1_ASAP7_75t_L"}]]
+    set name "eco_tie_$::tie_count"
+    incr ::tie_count
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block "${name}_net"]
+    [$inst findITerm [expr {$value ? "H" : "L"}]] connect $net
+    lappend ::new_insts $inst
+    return $net
+}
+
+proc patch_net {reference} {
+    lassign $reference kind value
+    switch $kind {
+        net { return [existing_net $value] }
+        new { return [new_net $value] }
+        tie { return [tie_net $value] }
+    }
+    error "eco: unknown reference $reference"
+}
+
+# NEW CELLS
+# New registers become scan flops at once. Their clock, scan enable and scan input are joined once
+# they have a place.
+set new_insts {}
+set new_registers {}
+foreach entry $eco_cells {
+    lassign $entry name master_name kind pins
+    set master [$db findMaster $master_name]
+    if {$master eq "NULL"} {
+        error "eco: no master $master_name"
+    }
+    if {$kind eq "register"} {
+        set twin [scan_twin $master]
+        if {$twin ne "NULL"} {
+            set master $twin
+        }
+    }
+    if {[$block findInst $name] ne "NULL"} {
+        error "eco: $name is already in the database"
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    lappend new_insts $inst
+    dict for {pin reference} $pins {
+        if {[lindex $reference 0] eq "clock"} {
+            dict set new_registers $name [lindex $reference 1]
+            continue
+        }
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            error "eco: $master_name has no pin $pin"
+        }
+        set net [patch_net $reference]
+        $iterm connect $net
+        touch $net
+    }
+}
+
+# REWIRED PINS
+set swept_from {}
+set port_buffers 0
+foreach entry $eco_rewires {
+    lassign $entry kind first second reference point
+    set net [patch_net $reference]
+    touch $net
+    if {$kind eq "pin"} {
+        set inst [$block findInst $first]
+        if {$inst eq "NULL"} {
+            error "eco: $first ($point) is not in the database"
+        }
+        set iterm [$inst findITerm $second]
+        set old_net [$iterm getNet]
+        if {$old_net ne "NULL"} {
+            touch $old_net
+            set driver [$old_net getFirstOutput]
+            if {$driver ne "NULL"} {
+                lappend swept_from [[$driver getInst] getName]
+            }
+        }
+        $iterm disconnect
+        $iterm connect $net
+        continue
+    }
+
+    # An output held by a tie cell gets a port buffer like every other output, beside its pin.
+    set port [$block findBTerm $first]
+    set port_net [$port getNet]
+    set tie [$block findInst $second]
+    if {$tie ne "NULL"} {
+        odb::dbInst_destroy $tie
+    }
+    set buffer_master NULL
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        set driver [[$bterm getNet] getFirstOutput]
+        if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+            set buffer_master [[$driver getInst] getMaster]
+            break
+        }
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "eco_output_[regsub -all {[^A-Za-z0-9]} $first _]"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    $buffer setLocation [$pin_box xMin] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    touch $port_net
+    incr port_buffers
+}
+puts "eco: [llength $new_insts] cells created, [llength $eco_rewires] pins rewired, $port_buffers port buffers"
+
+# SWEEP
+# A cell goes once none of its outputs has a load, and the cells that fed it are looked at next.
+proc is_dead {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst findITerm CLK] ne "NULL" || [$inst isDoNotTouch]} {
+        return 0
+    }
+    set outputs 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        incr outputs
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} {
+            return 0
+        }
+    }
+    return [expr {$outputs > 0}]
+}
+
+set removed {}
+while {[llength $swept_from]} {
+    set inst [$block findInst [lindex $swept_from 0]]
+    set swept_from [lrange $swept_from 1 end]
+    if {$inst eq "NULL" || ![is_dead $inst]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        touch $net
+        if {[$iterm isInputSignal]} {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [$driver getInst] ne $inst} {
+                lappend swept_from [[$driver getInst] getName]
+            }
+        }
+    }
+    lappend removed [$inst getName]
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend outputs [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+            dict unset ::touched [$net getName]
+            odb::dbNet_destroy $net
+        }
+    }
+}
+puts "eco: [llength $removed] dead cells removed"
+
+# FIRST PLACES
+# Each new cell starts at the mean of the cells and pins that it connects to, repeated so that
+# chains of new cells settle between their ends.
+proc connected_points {inst} {
+    set points {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+            continue
+        }
+        if {[llength [$net getITerms]] > 64} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst ne $inst && [$other_inst isPlaced]} {
+                lassign [$other_inst getLocation] x y
+                lappend points $x $y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [[lindex [$bterm getBPins] 0] getBBox]
+            lappend points [$box xMin] [$box yMin]
+        }
+    }
+    return $points
+}
+
+set core [$block getCoreArea]
+foreach pass {1 2 3 4} {
+    foreach inst $new_insts {
+        if {[$inst getPlacementStatus] eq "PLACED" && [string match eco_output_* [$inst getName]]} {
+            continue
+        }
+        set points [connected_points $inst]
+        if {![llength $points]} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach {x y} $points {
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set count [expr {[llength $points] / 2}]
+        set x [expr {min(max($sum_x / $count, [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+        set y [expr {min(max($sum_y / $count, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# CLOCKS, SCAN ENABLE AND CHAINS
+# A new register takes the leaf of its nearest sibling, the register on the same gated clock.
+# It joins the chain of its clock just ahead of the nearest scan flop of that clock, so no chain
+# gets a new end.
+proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
+proc nearest {inst candidates} {
+    set best NULL
+    set best_distance 0
+    foreach candidate $candidates {
+        set d [distance $inst $candidate]
+        if {$best eq "NULL" || $d < $best_distance} {
+            set best $candidate
+            set best_distance $d
+        }
+    }
+    return $best
+}
+
+set scan_by_clock {}
+foreach flop [scan_flops $block] {
+    if {[dict exists $new_registers [$flop getName]]} {
+        continue
+    }
+    dict lappend scan_by_clock [clock_source [$flop findITerm CLK]] $flop
+}
+
+set scan_delay_cell HB4xp67_ASAP7_75t_R
+set stitched {}
+dict for {name siblings} $new_registers {
+    set inst [$block findInst $name]
+    set candidates {}
+    foreach sibling $siblings {
+        set other [$block findInst $sibling]
+        if {$other eq "NULL"} {
+            error "eco: sibling $sibling of $name is not in the database"
+        }
+        lappend candidates $other
+    }
+    set sibling [nearest $inst $candidates]
+    set clock_net [[$sibling findITerm CLK] getNet]
+    [$inst findITerm CLK] connect $clock_net
+    touch $clock_net
+
+    if {[$inst findITerm SI] eq "NULL"} {
+        continue
+    }
+    set clock [clock_source [$inst findITerm CLK]]
+    if {![dict exists $scan_by_clock $clock]} {
+        error "eco: $name is clocked from '$clock', which has no chain"
+    }
+    set next [nearest $inst [dict get $scan_by_clock $clock]]
+    set enable [[$next findITerm SE] getNet]
+    [$inst findITerm SE] connect $enable
+    set shift_net [[$next findITerm SI] getNet]
+    [$inst findITerm SI] connect $shift_net
+    set output [[$inst findITerm QN] getNet]
+    if {$output eq "NULL"} {
+        set output [odb::dbNet_create $block "${name}_scan_qn"]
+        [$inst findITerm QN] connect $output
+    }
+    # The shift path to the next flop gets a delay cell at once, because the two flops may sit on
+    # leaves that differ by the skew of the tree.
+    set delay [odb::dbInst_create $block [$db findMaster $scan_delay_cell] "eco_scan_delay_[llength $stitched]"]
+    set delayed [odb::dbNet_create $block "eco_scan_delay_net_[llength $stitched]"]
+    [$delay findITerm A] connect $output
+    [$delay findITerm Y] connect $delayed
+    lassign [$next getLocation] x y
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    lappend new_insts $delay
+    [$next findITerm SI] disconnect
+    [$next findITerm SI] connect $delayed
+    foreach net [list $enable $shift_net $output $delayed] {
+        touch $net
+    }
+    lappend stitched "$name $clock [$next getName]"
+}
+set report [open $eco_dir/scan_insertions.txt w]
+puts $report "flop clock ahead_of"
+puts $report [join $stitched \n]
+close $report
+puts "eco: [llength $stitched] new flops stitched into chains of their own clock"
+
+# LEGALISATION
+# Only new and resized cells may move: every other cell is LOCKED around the placer and gets its
+# own status back afterwards.
+proc legalise {movable} {
+    set block [ord::get_db_block]
+    set held {}
+    set free {}
+    foreach inst $movable {
+        dict set free [$inst getName] 1
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $free [$inst getName]]} {
+            continue
+        }
+        set status [$inst getPlacementStatus]
+        if {$status in {PLACED UNPLACED}} {
+            lappend held $inst $status
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach {inst status} $held {
+        $inst setPlacementStatus $status
+    }
+}
+# Every net on a new, resized or moved cell loses its wires, and so does every net that the
+# patch changed.
+proc destroy_wires {before} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            touch [$iterm getNet]
+        }
+    }
+    set count 0
+    foreach name [dict keys $::touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr count
+    }
+    return $count
+}
+
+proc route_round {name before} {
+    set count [destroy_wires $before]
+    global_route -end_incremental
+    set report $::env(ECO_DIR)/${name}_router_violations.rpt
+    # The router stops a call once its count no longer falls. A further call goes on from its wires,
+    # so it is called again while the count still falls.
+    # Where the count stops falling, the nets that the violations name lose their wires and are
+    # routed again from a new global route.
+    set violations -1
+    for {set call 1} {$call <= 5} {incr call} {
+        detailed_route -output_drc $report -verbose 1
+        set last $violations
+        set violations [count_violations $report]
+        puts "eco: $name: router call $call left $violations violations"
+        if {$violations == 0} {
+            break
+        }
+        if {$last >= 0 && $violations * 10 > $last * 8} {
+            set ripped [violation_nets $report]
+            global_route -start_incremental
+            foreach net $ripped {
+                set wire [$net getWire]
+                if {$wire ne "NULL"} {
+                    odb::dbWire_destroy $wire
+                }
+            }
+            global_route -end_incremental
+            puts "eco: $name: [llength $ripped] nets at the violations routed again"
+            incr count [llength $ripped]
+        }
+    }
+    file copy -force $report $::env(ECO_DIR)/router_violations.rpt
+    puts "eco: $name: $count nets routed again, $violations router violations"
+    return $count
+}
+
+proc violation_nets {report} {
+    set block [ord::get_db_block]
+    set nets {}
+    set file [open $report r]
+    foreach line [split [read $file] \n] {
+        foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets $name $net
+            }
+        }
+    }
+    close $file
+    return [dict values $nets]
+}
+
+proc count_violations {report} {
+    set violations 0
+    set file [open $report r]
+    foreach line [split [read $file] \n] {
+        if {[string match violation* [string trim $line]]} {
+            incr violations
+        }
+    }
+    close $file
+    return $violations
+}
+
+# TIMING REPAIR
+# The repair works on the new logic alone: every cell and net of release 1.0 is dont_touch, so the
+# clock tree and the other paths keep their state. New paths are given the setup slack that release
+# 1.0 signed off with, and the hold margin is the route stage's. Each round runs on the extraction
+# of the routed patch. A round before the first route, on estimated wires, crowded the reorder
+# buffer so that the router no longer closed there.
+set setup_margin 30
+set hold_margin 12
+proc repair_round {} {
+    set block [ord::get_db_block]
+    set new_nets {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $::before [$inst getName]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set new_nets [$net getName] 1
+            }
+        }
+    }
+    # Old gates that share a net with the new logic may be sized too, though not moved. Registers,
+    # clock gates and the tree's buffers stay as they are.
+    set old_cells {}
+    foreach inst [$block getInsts] {
+        if {![dict exists $::before [$inst getName]] || [[$inst getMaster] isFiller]} {
+            continue
+        }
+        set sizable [expr {[$inst findITerm CLK] eq "NULL" && ![string match clk* [$inst getName]]
+                           && ![[$inst getMaster] isBlock]}]
+        if {$sizable} {
+            set sizable 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [dict exists $new_nets [$net getName]]} {
+                    set sizable 1
+                    break
+                }
+            }
+        }
+        if {!$sizable} {
+            lappend old_cells [$inst getName]
+        }
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $::before [$inst getName]] && [$inst getPlacementStatus] in {PLACED UNPLACED}} {
+            lappend held $inst [$inst getPlacementStatus]
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    set old_nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && ![dict exists $new_nets [$net getName]]} {
+            lappend old_nets [$net getName]
+        }
+    }
+    set_dont_touch [get_cells $old_cells]
+    set_dont_touch [get_nets $old_nets]
+
+    set state {}
+    foreach inst [$block getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    # dont_touch alone left the repair free to move old cells along late paths, so every old cell
+    # is LOCKED while it runs.
+    repair_timing -setup -setup_margin $::setup_margin
+    repair_timing -hold -hold_margin $::hold_margin
+    repair_timing -setup -setup_margin $::setup_margin
+    foreach {inst status} $held {
+        $inst setPlacementStatus $status
+    }
+    unset_dont_touch [get_cells $old_cells]
+    unset_dont_touch [get_nets $old_nets]
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {![dict exists $state [$inst getName]] || [dict get $state [$inst getName]] ne $now} {
+            lappend changed $inst
+        }
+    }
+    legalise $changed
+    return $state
+}
+
+proc worst_slacks {} {
+    set worst {}
+    foreach corner $::env(CORNERS) {
+        foreach delay {max min} {
+            set path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+            lappend worst [get_property [lindex $path 0] slack]
+        }
+    }
+    return $worst
+}
+
+legalise $new_insts
+set rerouted [route_round patch_route $before]
+extract_for_timing patch
+slack_line "after the patch"
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+
+for {set round 1} {$round <= 3} {incr round} {
+    lassign [worst_slacks] setup_slow hold_slow setup_fast hold_fast
+    if {min($setup_slow, $setup_fast) >= $setup_margin - 5 && min($hold_slow, $hold_fast) >= 8.5} {
+        break
+    }
+    set ::touched {}
+    global_route -start_incremental
+    set state [repair_round]
+    incr rerouted [route_round repair_route_$round $state]
+    extract_for_timing repair_$round
+    slack_line "after repair round $round"
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# FIGURES
+set added 0
+set resized 0
+set moved 0
+set list [open $eco_dir/eco_cells.txt w]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isFiller]} {
+        continue
+    }
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr added
+        puts $list $name
+    } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized
+    } elseif {[lrange [dict get $before $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
+        incr moved
+    }
+}
+set gone 0
+dict for {name state} $before {
+    if {[$block findInst $name] eq "NULL" && ![dict exists $fillers $name]} {
+        incr gone
+    }
+}
+close $list
+puts "eco: cells added $added, removed $gone, resized $resized, moved $moved, nets routed again $rerouted"
+
+write_db $::env(ECO_ODB)
+extract_for_timing after_eco
+slack_line after
+report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -format end
