@@ -30,8 +30,26 @@ proc slack_line {label} {
     puts "eco: $label: [join $figures {, }]"
 }
 
+proc worst_slacks {} {
+    set worst {}
+    foreach corner $::env(CORNERS) {
+        foreach delay {max min} {
+            set path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
+            lappend worst [get_property [lindex $path 0] slack]
+        }
+    }
+    return $worst
+}
+
 extract_for_timing before_eco
 slack_line before
+
+# Old gates may be sized only on paths that end under release 1.0's worst setup slack, and old nets
+# take hold buffers only at ends under its worst hold slack.
+lassign [worst_slacks] setup_slow hold_slow setup_fast hold_fast
+set setup_floor [expr {min($setup_slow, $setup_fast) - 1}]
+set hold_floor [expr {min($hold_slow, $hold_fast) - 0.2}]
+puts [format "eco: floors: setup %.1f ps, hold %.1f ps" $setup_floor $hold_floor]
 
 # CELLS BEFORE
 set before {}
@@ -41,6 +59,10 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isFiller]} {
         dict set fillers [$inst getName] 1
     }
+}
+set old_nets {}
+foreach net [$block getNets] {
+    dict set old_nets [$net getName] 1
 }
 
 remove_fillers
@@ -136,6 +158,7 @@ foreach entry $eco_cells {
 
 # REWIRED PINS
 set swept_from {}
+set rewired_loads {}
 set port_buffers 0
 foreach entry $eco_rewires {
     lassign $entry kind first second reference point
@@ -157,6 +180,9 @@ foreach entry $eco_rewires {
         }
         $iterm disconnect
         $iterm connect $net
+        if {[lindex $reference 0] eq "net"} {
+            lappend rewired_loads $iterm
+        }
         continue
     }
 
@@ -279,6 +305,27 @@ proc connected_points {inst} {
     return $points
 }
 
+proc distance {first second} {
+    lassign [$first getLocation] x1 y1
+    lassign [$second getLocation] x2 y2
+    expr {abs($x1 - $x2) + abs($y1 - $y2)}
+}
+
+proc nearest {inst candidates} {
+    set best NULL
+    set best_distance 0
+    foreach candidate $candidates {
+        set d [distance $inst $candidate]
+        if {$best eq "NULL" || $d < $best_distance} {
+            set best $candidate
+            set best_distance $d
+        }
+    }
+    return $best
+}
+
+# A new register is placed on the nearest register of its gated clock, so that the leaf gains no
+# long wire and its old registers keep their clock arrival.
 set core [$block getCoreArea]
 foreach pass {1 2 3 4} {
     foreach inst $new_insts {
@@ -300,6 +347,17 @@ foreach pass {1 2 3 4} {
         set y [expr {min(max($sum_y / $count, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
+        if {[dict exists $new_registers [$inst getName]]} {
+            set siblings {}
+            foreach name [dict get $new_registers [$inst getName]] {
+                if {[$block findInst $name] ne "NULL"} {
+                    lappend siblings [$block findInst $name]
+                }
+            }
+            if {[llength $siblings]} {
+                $inst setLocation {*}[[nearest $inst $siblings] getLocation]
+            }
+        }
     }
 }
 
@@ -307,25 +365,6 @@ foreach pass {1 2 3 4} {
 # A new register takes the leaf of its nearest sibling, the register on the same gated clock.
 # It joins the chain of its clock just ahead of the nearest scan flop of that clock, so no chain
 # gets a new end.
-proc distance {first second} {
-    lassign [$first getLocation] x1 y1
-    lassign [$second getLocation] x2 y2
-    expr {abs($x1 - $x2) + abs($y1 - $y2)}
-}
-
-proc nearest {inst candidates} {
-    set best NULL
-    set best_distance 0
-    foreach candidate $candidates {
-        set d [distance $inst $candidate]
-        if {$best eq "NULL" || $d < $best_distance} {
-            set best $candidate
-            set best_distance $d
-        }
-    }
-    return $best
-}
-
 set scan_by_clock {}
 foreach flop [scan_flops $block] {
     if {[dict exists $new_registers [$flop getName]]} {
@@ -509,113 +548,268 @@ proc count_violations {report} {
 }
 
 # TIMING REPAIR
-# The repair works on the new logic alone: every cell and net of release 1.0 is dont_touch, so the
-# clock tree and the other paths keep their state. New paths are given the setup slack that release
-# 1.0 signed off with, and the hold margin is the route stage's. Each round runs on the extraction
-# of the routed patch. A round before the first route, on estimated wires, crowded the reorder
-# buffer so that the router no longer closed there.
+# Every net of release 1.0 is dont_touch, so repair buffers only the new logic and the isolation
+# buffers' nets, and every old cell is LOCKED while it runs. New paths are given the setup slack that
+# release 1.0 signed off with, and the hold margin is the route stage's. Each round runs on the
+# extraction of the routed patch. A round before the first route, on estimated wires, crowded the
+# reorder buffer so that the router no longer closed there.
 set setup_margin 30
 set hold_margin 12
-proc repair_round {} {
-    set block [ord::get_db_block]
-    set new_nets {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $::before [$inst getName]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set new_nets [$net getName] 1
-            }
-        }
-    }
-    # Old gates that share a net with the new logic may be sized too, though not moved. Registers,
-    # clock gates and the tree's buffers stay as they are.
-    set old_cells {}
-    foreach inst [$block getInsts] {
-        if {![dict exists $::before [$inst getName]] || [[$inst getMaster] isFiller]} {
-            continue
-        }
-        set sizable [expr {[$inst findITerm CLK] eq "NULL" && ![string match clk* [$inst getName]]
-                           && ![[$inst getMaster] isBlock]}]
-        if {$sizable} {
-            set sizable 0
-            foreach iterm [$inst getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [dict exists $new_nets [$net getName]]} {
-                    set sizable 1
-                    break
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc is_sizable_old {inst} {
+    set master [$inst getMaster]
+    expr {[dict exists $::before [$inst getName]] && ![$master isFiller] && ![$master isBlock]
+          && [$inst findITerm CLK] eq "NULL" && ![string match clk* [$inst getName]]
+          && ![regexp {^(TIE|ICG)} [$master getName]]}
+}
+
+# A cell that a former round legalised keeps its size, so that no old cell ends up moved at its
+# first size.
+proc late_old_cells {} {
+    set cells {}
+    foreach corner $::env(CORNERS) {
+        foreach path [find_timing_paths -path_delay max -corner $corner -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max $::setup_floor] {
+            foreach point [get_property $path points] {
+                if {[catch {sta::sta_to_db_pin [get_property $point pin]} iterm]} {
+                    continue
+                }
+                if {$iterm eq "" || $iterm eq "NULL"} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                if {[is_sizable_old $inst] && [$inst getLocation] eq [lindex [dict get $::before [$inst getName]] 1]} {
+                    dict set cells [$inst getName] 1
                 }
             }
         }
-        if {!$sizable} {
-            lappend old_cells [$inst getName]
+    }
+    dict keys $cells
+}
+
+proc early_old_nets {} {
+    set nets {}
+    foreach corner $::env(CORNERS) {
+        foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 \
+                          -endpoint_path_count 1 -slack_max $::hold_floor] {
+            if {[catch {sta::sta_to_db_pin [get_property $path endpoint]} iterm]} {
+                continue
+            }
+            if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set net [[$iterm getNet] getName]
+            if {[dict exists $::old_nets $net]} {
+                dict set nets $net 1
+            }
         }
     }
+    dict keys $nets
+}
+
+proc repair_round {} {
+    set block [ord::get_db_block]
+    set state {}
+    set old_cells {}
     set held {}
     foreach inst [$block getInsts] {
-        if {[dict exists $::before [$inst getName]] && [$inst getPlacementStatus] in {PLACED UNPLACED}} {
-            lappend held $inst [$inst getPlacementStatus]
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    set old_nets {}
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && ![dict exists $new_nets [$net getName]]} {
-            lappend old_nets [$net getName]
-        }
-    }
-    set_dont_touch [get_cells $old_cells]
-    set_dont_touch [get_nets $old_nets]
-
-    set state {}
-    foreach inst [$block getInsts] {
         dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $::before [$inst getName]] && ![[$inst getMaster] isFiller]} {
+            lappend old_cells [$inst getName]
+            if {[$inst getPlacementStatus] in {PLACED UNPLACED}} {
+                lappend held $inst [$inst getPlacementStatus]
+                $inst setPlacementStatus LOCKED
+            }
+        }
     }
+    set hold_nets [early_old_nets]
+    set frozen_nets {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial] && [dict exists $::old_nets [$net getName]] && [$net getName] ni $hold_nets} {
+            lappend frozen_nets [$net getName]
+        }
+    }
+    puts "eco: repair: [llength $hold_nets] old nets open to hold repair"
+    set_dont_touch [get_cells $old_cells]
+    set_dont_touch [get_nets $frozen_nets]
+
     # dont_touch alone left the repair free to move old cells along late paths, so every old cell
     # is LOCKED while it runs.
     repair_timing -setup -setup_margin $::setup_margin
     repair_timing -hold -hold_margin $::hold_margin
     repair_timing -setup -setup_margin $::setup_margin
+
+    # Old gates on the paths that still miss may change size, never place or connection. Those
+    # that no longer fit are legalised with the new cells and listed as resized.
+    set late [late_old_cells]
+    if {[llength $late]} {
+        puts "eco: repair: [llength $late] old cells on late paths may be sized"
+        unset_dont_touch [get_cells $late]
+        foreach name $late {
+            [$block findInst $name] setPlacementStatus PLACED
+        }
+        repair_timing -setup -setup_margin $::setup_margin -sequence {size vt_swap}
+        repair_timing -hold -hold_margin $::hold_margin
+        foreach name $late {
+            [$block findInst $name] setPlacementStatus LOCKED
+        }
+        set_dont_touch [get_cells $late]
+    }
+
     foreach {inst status} $held {
         $inst setPlacementStatus $status
     }
     unset_dont_touch [get_cells $old_cells]
-    unset_dont_touch [get_nets $old_nets]
+    unset_dont_touch [get_nets $frozen_nets]
 
+    # An old cell that kept its width stands where it stood.
     set changed {}
     foreach inst [$block getInsts] {
+        set name [$inst getName]
         set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        if {![dict exists $state [$inst getName]] || [dict get $state [$inst getName]] ne $now} {
-            lappend changed $inst
+        if {[dict exists $state $name] && [dict get $state $name] eq $now} {
+            continue
         }
+        if {[dict exists $::before $name]} {
+            set first [[ord::get_db] findMaster [lindex [dict get $::before $name] 0]]
+            if {[$first getWidth] == [[$inst getMaster] getWidth]} {
+                continue
+            }
+        }
+        lappend changed $inst
     }
     legalise $changed
     return $state
 }
 
-proc worst_slacks {} {
-    set worst {}
-    foreach corner $::env(CORNERS) {
-        foreach delay {max min} {
-            set path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -sort_by_slack]
-            lappend worst [get_property [lindex $path 0] slack]
-        }
+legalise $new_insts
+
+# ISOLATION BUFFERS
+# A net of release 1.0 that the patch loads again drives its new loads through a buffer of its own
+# beside the driver, so that its old paths see one more pin. Without it the new loads hung up to
+# 30 um of wire on the request counter's nets, and repair could only buffer those old nets again.
+# Over 12 loads, a second level of buffers is placed at the centres of groups of loads. The buffers
+# are made once the new cells stand on legal sites, so that each group's buffer sits among its loads.
+proc load_groups {iterms size} {
+    if {[llength $iterms] <= $size} {
+        return [list $iterms]
     }
-    return $worst
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$span_x >= $span_y ? 0 : 1}]
+    set sorted [lsort -integer -index 1 [lmap iterm $iterms {
+        list $iterm [lindex [[$iterm getInst] getLocation] $axis]
+    }]]
+    set half [expr {[llength $sorted] / 2}]
+    set first [lmap pair [lrange $sorted 0 [expr {$half - 1}]] {lindex $pair 0}]
+    set second [lmap pair [lrange $sorted $half end] {lindex $pair 0}]
+    concat [load_groups $first $size] [load_groups $second $size]
 }
 
-legalise $new_insts
+proc centre {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+}
+
+proc isolation_buffer {master location input loads} {
+    set block [ord::get_db_block]
+    set name "eco_isolation_$::isolation_count"
+    incr ::isolation_count
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block "${name}_net"]
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $output
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    lappend ::new_insts $inst
+    lappend ::isolation_insts $inst
+    touch $input
+    touch $output
+    return $output
+}
+
+set new_loads {}
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SE SI}} {
+            lappend rewired_loads $iterm
+        }
+    }
+}
+foreach iterm $rewired_loads {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"
+        || ![dict exists $old_nets [$net getName]]} {
+        continue
+    }
+    dict lappend new_loads [$net getName] $iterm
+}
+
+set isolation_count 0
+set isolation_insts {}
+set isolated_nets 0
+dict for {name loads} $new_loads {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        set driver_location [[$driver getInst] getLocation]
+    } elseif {[llength [$net getBTerms]]} {
+        set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+        set driver_location [list [$box xMin] [$box yMin]]
+    } else {
+        continue
+    }
+    # One load beside the driver costs the old net no more than a buffer would.
+    if {[llength $loads] == 1} {
+        lassign $driver_location x1 y1
+        lassign [[[lindex $loads 0] getInst] getLocation] x2 y2
+        if {abs($x1 - $x2) + abs($y1 - $y2) < 15 * $dbu} {
+            continue
+        }
+    }
+    incr isolated_nets
+    if {[llength $loads] <= 12} {
+        set master [expr {[llength $loads] <= 4 ? "BUFx2_ASAP7_75t_SL" : "BUFx4f_ASAP7_75t_SL"}]
+        isolation_buffer $master $driver_location $net $loads
+        continue
+    }
+    set trunk [isolation_buffer BUFx6f_ASAP7_75t_SL $driver_location $net {}]
+    foreach group [load_groups $loads 12] {
+        isolation_buffer BUFx4f_ASAP7_75t_SL [centre $group] $trunk $group
+    }
+}
+puts "eco: $isolated_nets nets of release 1.0 drive their new loads through $isolation_count isolation buffers"
+
+legalise $isolation_insts
+
+# FIRST ROUTE
 set rerouted [route_round patch_route $before]
 extract_for_timing patch
 slack_line "after the patch"
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 5} {incr round} {
     lassign [worst_slacks] setup_slow hold_slow setup_fast hold_fast
-    if {min($setup_slow, $setup_fast) >= $setup_margin - 5 && min($hold_slow, $hold_fast) >= 8.5} {
+    if {min($setup_slow, $setup_fast) >= $setup_margin - 5 && min($hold_slow, $hold_fast) >= $hold_floor} {
         break
     }
     set ::touched {}
@@ -636,6 +830,7 @@ set added 0
 set resized 0
 set moved 0
 set list [open $eco_dir/eco_cells.txt w]
+set resized_list [open $eco_dir/resized_cells.txt w]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isFiller]} {
         continue
@@ -646,17 +841,22 @@ foreach inst [$block getInsts] {
         puts $list $name
     } elseif {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
         incr resized
+        puts $resized_list $name
     } elseif {[lrange [dict get $before $name] 1 2] ne [list [$inst getLocation] [$inst getOrient]]} {
         incr moved
     }
 }
 set gone 0
+set removed_list [open $eco_dir/removed_cells.txt w]
 dict for {name state} $before {
     if {[$block findInst $name] eq "NULL" && ![dict exists $fillers $name]} {
         incr gone
+        puts $removed_list $name
     }
 }
 close $list
+close $resized_list
+close $removed_list
 puts "eco: cells added $added, removed $gone, resized $resized, moved $moved, nets routed again $rerouted"
 
 write_db $::env(ECO_ODB)
