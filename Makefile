@@ -61,6 +61,18 @@ $(eval $(call views_rules,$(ECO_VIEWS_DIR),$(ECO_FINAL),eco-views,$(ECO_VIEWS_DI
 $(ECO_VIEWS_DIR)/written eco-views-check: FLOW_DIR := $(ECO_FLOW_DIR)
 $(ECO_VIEWS_DIR)/written eco-views-check: export FLOW_VARIANT := $(ECO_NAME)
 
+# RELEASE 1.1 FROZEN EXCEPTIONS
+# The sign-off configuration includes this file, generated from the ECO's lists and the two DEFs, and
+# committed with its generator. A cell resized in place is no change of placement. Run it after a new
+# ECO layout and commit the file when it changes.
+ECO_FROZEN := signoff/$(TOP)_$(ECO_NAME)_frozen.toml
+
+eco-frozen: $(ECO_FINAL)/timing.txt scripts/eco_frozen.py
+	$(PYTHON) scripts/eco_frozen.py --compare $(ECO_WORK)/compare_report.txt --removed $(ECO_WORK)/removed_cells.txt \
+	  --resized $(ECO_WORK)/resized_cells.txt --start-def $(FINAL_DIR)/$(TOP).def --final-def $(ECO_FINAL)/$(TOP).def \
+	  --out $(ECO_FROZEN)
+	@git diff --quiet -- $(ECO_FROZEN) 2>/dev/null || echo "eco-frozen: $(ECO_FROZEN) changed; commit it with the ECO"
+
 # RELEASE 1.1 OWN CHECKS
 # Scan shift, four-state reset (the patched RTL and the ECO netlist), SLVT share, workload power with
 # the patched bench, and the floorplan and scan check, on the ECO layout, in a folder of their own.

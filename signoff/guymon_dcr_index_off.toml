@@ -1,7 +1,7 @@
 # RELEASE 1.1: INDEX OFF
 # The functional ECO on the routed database of release 1.0. The patched RTL and bench are the copy
 # that make eco-sources writes, and the layout is the ECO stage's output.
-include = ["signoff/guymon_dcr.limits.toml", "signoff/guymon_dcr_bumps.toml", "signoff/guymon_dcr_power_$workload.toml"]
+include = ["signoff/guymon_dcr.limits.toml", "signoff/guymon_dcr_bumps.toml", "signoff/guymon_dcr_power_$workload.toml", "signoff/guymon_dcr_index_off_frozen.toml"]
 design = "eco/index_off/design.json"
 patience = 3
 
@@ -102,10 +102,23 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # FROZEN
 # The ECO starts from release 1.0's routed database and keeps its ports, pins, outline, placement and
 # clock tree.
+# The start is release 1.0's final DEF, which the checker can read; its database is of a newer schema.
 [frozen]
-start = "build/flow/final/guymon_dcr.odb"
+start = "build/flow/final/guymon_dcr.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.1 is a functional ECO on the routed database of release 1.0"
+
+# ECO TARGETS
+# From the size of the change as the netlist compare gives it: 755 new cells and 72 new flops. Twice
+# that leaves room for the scan delay cells and the timing repair, and each added cell may have about
+# four nets routed again.
+[[goal]]
+figure = "cells_added"
+max = 1500
+
+[[goal]]
+figure = "nets_rerouted"
+max = 6000
 
 # POWER
 # Power and drop run the bench that the variable workload names, with the [power] settings of
