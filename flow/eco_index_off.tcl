@@ -78,10 +78,30 @@ proc touch {net} {
     }
 }
 
+# An input port drives only its port buffer (a buffer, or a delay cell after hold repair), so new loads
+# of a port take the buffer's output.
 proc existing_net {name} {
     set net [[ord::get_db_block] findNet $name]
     if {$net eq "NULL"} {
         error "eco: net $name of the patch is not in the database"
+    }
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set buffer [$iterm getInst]
+            set master_name [[$buffer getMaster] getName]
+            if {![$iterm isInputSignal] || !([string match BUF* $master_name] || [string match HB* $master_name])} {
+                continue
+            }
+            foreach output [$buffer getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    return [$output getNet]
+                }
+            }
+        }
+        puts "eco: input port $name has no port buffer, new loads join the port net"
     }
     return $net
 }
@@ -126,6 +146,12 @@ set new_insts {}
 set new_registers {}
 foreach entry $eco_cells {
     lassign $entry name master_name kind pins
+
+    # Register names keep the escaped brackets of the database's own, so that DEF and SPEF read
+    # them as one name and not as a bus bit.
+    if {$kind eq "register"} {
+        set name [string map {[ \\[ ] \\]} $name]
+    }
     set master [$db findMaster $master_name]
     if {$master eq "NULL"} {
         error "eco: no master $master_name"
