@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the frozen exceptions of an ECO: its new registers, its removed cells and the resized cells that legalisation moved."""
+"""Writes the frozen exceptions of an ECO: its new registers, its removed cells and the old cells that legalisation moved."""
 import argparse
 import re
 import sys
@@ -9,7 +9,8 @@ HEADER = """\
 # cells and resized cells, and the start and final DEFs. New registers: their clock pins are new
 # leaves of the tree. Removed cells: gates of release 1.0 that the change leaves without a load, and
 # the tie cell of desc_data[5]. Moved cells: gates of release 1.0 on paths that the new logic made
-# late, sized by the ECO's timing repair and then legalised, which shifted them.
+# late, which the ECO's timing repair was allowed to size and then legalised, which shifted them. A
+# cell that a later round sized back stands here at its first size.
 """
 
 PLACED = re.compile(r"^\s*-\s+(\S+)\s+\S+\s+.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
@@ -28,7 +29,7 @@ def places(path, names):
             if not in_components:
                 continue
             match = PLACED.match(line)
-            if match and match.group(1).replace("\\", "") in names:
+            if match and (names is None or match.group(1).replace("\\", "") in names):
                 found[match.group(1).replace("\\", "")] = match.group(2, 3, 4)
     return found
 
@@ -59,12 +60,12 @@ def main():
 
     removed = lines(args.removed)
     resized = set(lines(args.resized))
-    start = places(args.start_def, resized)
-    final = places(args.final_def, resized)
+    start = places(args.start_def, None)
+    final = places(args.final_def, None)
     missing = sorted(resized - set(start) - set(final))
     if missing:
         sys.exit("eco frozen: ERROR resized cells not placed in both DEFs: %s" % ", ".join(missing[:5]))
-    moved = sorted(name for name in resized if start.get(name) != final.get(name))
+    moved = sorted(name for name in start if name in final and start[name] != final[name])
 
     with open(args.out, "w") as out:
         out.write(HEADER)
@@ -72,8 +73,8 @@ def main():
         for name in registers + removed + moved:
             out.write('  "%s",\n' % name.replace("\\", ""))
         out.write("]\n")
-    print("eco frozen: %d new registers, %d removed cells, %d of %d resized cells moved"
-          % (len(registers), len(removed), len(moved), len(resized)))
+    print("eco frozen: %d new registers, %d removed cells, %d old cells moved, %d of them resized"
+          % (len(registers), len(removed), len(moved), len(resized & set(moved))))
 
 
 if __name__ == "__main__":
