@@ -18,7 +18,9 @@ can run without a working index engine. It changes no port or pin (see Release
 Layout figures are from the routed layout of run f13 (flow of commit
 ``a9b6624``), and run figures from the whole sign-off run on that layout, which
 ended SIGNOFF PASS. The project's own checks ran on the same layout. A figure
-from another run names that run. All of these are release 1.0 figures.
+from another run names that run. All of these are release 1.0 figures. Release
+1.1 keeps the ports, pins, outline, macros and clock tree, and its own figures
+are in the run record "Index-off ECO".
 
 Pins
 ----

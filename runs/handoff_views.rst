@@ -334,6 +334,20 @@ to the one-corner model on all 26 figures at FF, so the mixed clock-to-output
 that other writers give could not be shown here. The judge still requires
 each output's clock-to-output at FF to be below the one at SS.
 
+Views of release 1.1
+--------------------
+
+``make eco-views`` writes the same set from the index-off ECO's final
+database (run eco4, record "Index-off ECO") into
+``build/eco/index_off/views/``, with the same scripts, and ``make
+eco-views-check`` reads them back. Ports, pins and budgets are those of
+release 1.0. Run at commit ``ff6b246``:
+
+.. code-block:: text
+
+   240 figures compared, largest difference +1.3 ps (clock to output, late of ahb_hrdata[0], fall, at SS)
+   check_views: 274 passed, 0 failed
+
 Interface budgets
 -----------------
 

@@ -7,7 +7,9 @@ layout of f13 came out the same at two, four and eight threads (equal DEF). Slac
 placement figures are the placer's estimate with ideal clocks, later ones use
 propagated clocks, and routed ones extracted parasitics. Overflow is the global
 router's count of edges over their adjusted capacity. The records beside this
-table give the cause and the fix of each run that decided something.
+table give the cause and the fix of each run that decided something. Runs
+eco1 to eco4 are the index-off ECO of release 1.1 on the layout of f13, at
+eight threads; their incremental global routes report no overflow count.
 
 .. list-table::
    :header-rows: 1
@@ -193,3 +195,39 @@ table give the cause and the fix of each run that decided something.
      - 0
      - 80,254, 11,968
      - Closing sign-off run
+   * - eco1
+     - ECO, detailed route
+     - -55.1
+     - -440.6
+     - +17.8 / +4.5
+     - not counted
+     - 0
+     - 1,198 added, 286 removed
+     - Index-off ECO
+   * - eco2
+     - ECO, detailed route
+     - +22.6
+     - 0
+     - +27.4 / +8.5
+     - not counted
+     - 0
+     - 1,315 added, 286 removed
+     - Index-off ECO
+   * - eco3
+     - ECO, GDS, sign-off failed
+     - +24.6
+     - 0
+     - +27.4 / +9.2
+     - not counted
+     - 0
+     - 1,295 added, 286 removed
+     - Index-off ECO
+   * - eco4
+     - ECO, GDS, sign-off
+     - +24.2
+     - 0
+     - +27.4 / +9.2
+     - not counted
+     - 0
+     - 81,276 cells, 12,082 (1,302 added, 280 removed)
+     - Index-off ECO
