@@ -19,3 +19,23 @@ guymon_dcr,setup_slack_ns,0.030751
 guymon_dcr,synth_cells,65323
 guymon_dcr,timed_endpoints,88455
 guymon_dcr,wire_length_um,825298
+guymon_dcr_index_off,bench_cycles,8704
+guymon_dcr_index_off,bench_descriptor_latency_max,9
+guymon_dcr_index_off,bench_ingest_beats,6144
+guymon_dcr_index_off,bench_ingest_cycles,6144
+guymon_dcr_index_off,bench_window_end_ns,5846.3
+guymon_dcr_index_off,bench_window_start_ns,1669.06
+guymon_dcr_index_off,cell_area_um2,12082.1
+guymon_dcr_index_off,core_area_um2,29509.9
+guymon_dcr_index_off,die_area_um2,31056.1
+guymon_dcr_index_off,excepted_endpoints,4189
+guymon_dcr_index_off,exceptions,22
+guymon_dcr_index_off,hold_slack_ns,0.008954
+guymon_dcr_index_off,ingest_beats_per_cycle,1
+guymon_dcr_index_off,max_delays_ns,27.404
+guymon_dcr_index_off,period_ns,0.68
+guymon_dcr_index_off,power_mw,103.622
+guymon_dcr_index_off,setup_slack_ns,0.030749
+guymon_dcr_index_off,synth_cells,65678
+guymon_dcr_index_off,timed_endpoints,88889
+guymon_dcr_index_off,wire_length_um,850825

@@ -1,0 +1,332 @@
+Index-off ECO
+=============
+
+Release 1.1 adds the index-off control (INDEX_CTRL.OFF, STATUS bit 6,
+descriptor bit 5, new ID and IDCODE revisions) as a functional ECO on the
+routed database of release 1.0, the layout of run f13. Release 1.0's RTL,
+scripts and layout are unchanged and still rebuilt by ``make``. The RTL and
+bench changes are patches in ``eco/index_off/``, which ``make eco-sources``
+applies to a copy; ``make eco-layout`` runs the ECO stage
+(``flow/eco_index_off.tcl``) on a copy of release 1.0's final database, and
+``make eco-signoff`` signs the result off with
+``signoff/guymon_dcr_index_off.toml``. Every figure below is from runs on
+commit ``0cc45fb`` or later at eight threads, unless a line says otherwise.
+
+.. image:: images/index_off_eco_cells.png
+   :width: 100%
+
+The ECO's cells and the macros, drawn by ``make eco-layout``
+(``flow/eco_index_off_picture.tcl``). Most of the new logic sits by the
+reorder buffer in the north-east; the small groups in the south-west are the
+register file's read multiplexer and address decode.
+
+The change
+----------
+
+The patched RTL was synthesised with release 1.0's script and settings:
+65,698 cells against 65,343, and 12,968 registers against 12,896. Synthesis
+also re-factored logic that the change does not touch, so a structural
+compare alone found 4,223 changed points. ``scripts/eco_compare.py`` matches
+nets by a signature of their cone and 8,192 random patterns (with a small
+decision diagram for nets that are almost constant), and binds the patch to
+the netlist of the routed database.
+
+.. code-block:: text
+
+   compare points: 18294 in the new netlist, 143 changed, 72 new
+   changed by kind: gate 67, macro 1, port 4, register 71
+   new registers: 72
+   new gates against the target: 755
+   inputs matched by function, not structure: 380
+
+The changed points are the 64 leaf clock-gate enables of the reorder buffer's
+entry flags and three other gate enables, the 64 ``reply_done_q`` inputs, the
+request pointer, the address decode and pending flag of the register file, two
+bits of the TAP's IDCODE load, the fingerprint memory's enable, and the ports
+``ahb_hrdata[0]``, ``[1]``, ``[6]`` and ``desc_data[5]`` (a tie cell in 1.0,
+now a flop with a port buffer). The compare stops with no patch when a
+register of the old netlist is missing (``make eco-compare-check``, in CI).
+
+The ECO stage
+-------------
+
+The stage creates the patch cells, rewires the changed points, sweeps the
+gates left without a load, swaps the new flops to scan flops on the leaf of a
+sibling on the same gated clock, and stitches each ahead of the nearest scan
+flop of its clock with a delay cell, so no chain gets a new end. It legalises
+with every old cell LOCKED, routes incrementally, and then runs up to five
+repair rounds on extracted wires, routing the touched nets after each.
+
+Four layout runs decided the method:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Cells added, removed, resized
+     - What changed
+   * - release 1.0 (f13)
+     - +25.8
+     - +8.7
+     -
+     -
+   * - eco1
+     - -55.1 (20 endpoints)
+     - +4.5
+     - 1,198, 286, 0
+     - patch as synthesised, old cells locked and dont_touch
+   * - eco2
+     - +22.6
+     - +8.5
+     - 1,315, 286, 26
+     - isolation buffers, old nets frozen but for hold endpoints, bounded
+       sizing of old cells on late paths
+   * - eco3
+     - +24.6
+     - +9.2
+     - 1,295, 286, 21
+     - new registers placed at their clock leaf, isolation buffers made after
+       legalisation, five rounds
+   * - eco4
+     - +24.2
+     - +9.2
+     - 1,302, 280, 28
+     - escaped register names, new port loads behind the port buffers
+
+In eco1 the path ``u_rob.request_count_q[2]`` to ``request_view_hit_q``
+missed by 55 ps. The logic of that path is unchanged, but the patch hung 64
+new decoders of the request pointer (the pass-over term of each entry's clock
+gate) and other loads on its nets, and the repair buffered them with buffers
+that the full reorder-buffer area pushed up to 25 um from their loads (about
+130 ps). The patch also hung 251 loads on the core-reset net, and the new
+register ``cfg_index_off`` landed 35 um from its clock gate, which put a long
+wire on that leaf. The fix drives the new loads of each old net through one
+isolation buffer next to its driver (207 nets, 267 buffers), keeps every old
+net dont_touch in repair except old hold endpoints below release 1.0's floor,
+lets the repair size only old cells on paths below release 1.0's worst setup,
+and places each new register on its leaf.
+
+The sign-off run on eco3 failed three checks, which led to eco4:
+
+.. code-block:: text
+
+   FAIL  parasitics   0 of 3 items passed
+           fail SS: 277 of 84801 loaded nets have no or partial parasitics (unrouted or open?): eco_net_u_rob__05874_Y, ...
+   FAIL  electrical   18 of 19 items passed
+           fail port_buffers: 6 ports meet logic with no buffer or pad between: ahb_haddr[0], ahb_haddr[1], ahb_haddr[6], ahb_haddr[7], ahb_hsize[0] and 1 more
+   FAIL  crossings    9 of 11 items passed
+           fail unlisted/func: 1 crossings with no [[crossing]] entry: u_core_ctrl.u_reset_sync.stage2_q (clk) to u_regs.u_sync_core_reset.stage1_q (hclk)
+
+The new flops had been created as ``u_rob.passed_q[54]$_DFFE_PP_`` while the
+database holds its registers with escaped brackets, so DEF and SPEF read the
+name as a bus bit and the timer could not find them (``STA-1650 net ... not
+found``). The patch bound new loads of the register file's inputs to the port
+nets, ahead of the port buffers (delay cells after release 1.0's hold repair).
+The crossing is the core reset status that CR-2 of the design review added.
+eco4 creates the registers with escaped names and takes the buffered net of
+an input port; the crossing is listed as a synchroniser.
+
+Figures of eco4:
+
+.. code-block:: text
+
+   eco: 828 cells created, 143 pins rewired, 1 port buffers
+   eco: 279 dead cells removed
+   eco: 72 new flops stitched into chains of their own clock
+   eco: 207 nets of release 1.0 drive their new loads through 267 isolation buffers
+   eco: cells added 1302, removed 280, resized 28, moved 1, nets routed again 4604
+   setup/func/slow 24.2    hold/func/slow 27.4    setup/func/fast 150.6   hold/func/fast 9.2
+   setup/shift/slow 1741.9 hold/shift/slow 27.9   hold/shift/fast 9.2
+   unrouted_nets 0  router_violations 0  unconstrained 0 in every mode
+
+The worst setup path at SS is ``fp_valid`` to a reorder-buffer clock gate, a
+path of release 1.0, and the worst hold at FF a scan-in pin in the near-match
+array. ``u_rob.request_count_q`` to ``request_view_hit_q`` now has +26.7 ps.
+
+Frozen figures
+--------------
+
+``[frozen]`` starts from release 1.0's final DEF and keeps ports, pins, pin
+order, outline, placement and the clock tree. Its exceptions
+(``signoff/guymon_dcr_index_off_frozen.toml``, written by ``make eco-frozen``)
+are the 72 new registers, whose clock pins are new leaves, the 280 removed
+cells, and seven old cells that legalisation moved after the repair sized
+them. One of the seven, ``u_rob._5687_``, moved 0.216 um at its first size:
+a later round sized it back, which the stage's rule against that did not
+prevent. The goals on the frozen figures were set from the compare's size
+after eco1 (1,500 cells added and 6,000 nets routed again at most).
+A first sign-off run on eco4 failed frozen on that cell, whose exception was
+then missing, and record, which had no rows yet; every other check passed.
+
+Sign-off
+--------
+
+``signoff run signoff/guymon_dcr_index_off.toml -j 8 --record`` on eco4 at
+commit ``ff6b246`` took 31 minutes and wrote the configuration's rows of
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  design       14 of 14 items passed
+   PASS  frozen       7 of 7 items passed
+   PASS  crossings    11 of 11 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        63 of 63 items passed
+   PASS  corners      14 of 14 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  bench        17 of 17 items passed
+   PASS  macros       23 of 23 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  power        5 of 5 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       33 of 33 items passed
+   PASS  constrained  26 of 26 items passed
+   PASS  sdc          31 of 31 items passed
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed
+   PASS  faults       4 of 4 items passed
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS guymon_dcr_index_off: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+The worst paths and the frozen figures:
+
+.. code-block:: text
+
+   setup/func/SS  0.030749 ns  u_entropy.u_scan.g_bin[2].u_log2.log2_value[6] to u_entropy.u_scan.g_bin[2].u_mult.partial_q[37]
+   hold/func/FF   0.008954 ns  u_rob.request_fp_q[182]/QN to u_rob.request_fp_q[166]/SI
+   cells_added 1302  cells_removed 280  cells_resized 28  cells_moved 7  nets_rerouted 3918
+
+The worst setup path is release 1.0's, in the scan's multiplier, at the same
+slack. The worst hold path at FF is a scan-in pin in the reorder buffer, 0.5
+ps above release 1.0's worst. The goals on the frozen figures (1,500 cells
+added and 6,000 nets routed again at most) pass. The four faults planted in
+the changed RTL (pass-over ignoring OFF, descriptor bit 5 stuck at 0,
+``hresetn`` clearing INDEX_CTRL, OFF missing from the load at the end of a
+core reset) each fail the bench run
+``test=off_power_up,off_behind_flush,off_resets``.
+
+Power and drop per workload
+---------------------------
+
+``make power-ir`` with the release 1.1 configuration, on eco4 (the full-load
+run was repeated alone after a second start had emptied its folder):
+
+.. code-block:: text
+
+   run                                  window_ns  cells_mw macros_mw  total_mw  drop per rail
+   guymon_dcr_index_off.power_full         4177.2     82.15     21.47    103.62  VDD 1.66% (11.6 mV, limit 2.4%), VSS 2.07% (14.5 mV, limit 2.4%)
+   guymon_dcr_index_off.power_quarter      4175.2     28.91      5.32     34.23  VDD 0.76% (5.3 mV, limit 2.4%), VSS 0.98% (6.9 mV, limit 2.4%)
+   guymon_dcr_index_off.power_idle         1360.0      5.53      0.00      5.53  VDD 0.53% (3.7 mV, limit 2.4%), VSS 0.58% (4.0 mV, limit 2.4%)
+
+The macro figures and drops rest on typical-only SRAM views and the
+specification's macro figures, so they are estimates.
+
+Own checks
+----------
+
+``make eco-checks`` on eco4:
+
+.. code-block:: text
+
+   xcheck: PASS RTL (LANES=5) with eco/index_off/rtl.patch, 10 control outputs known after the resets and the init sequence
+   scan-shift: PASS 16 chains of 302 to 864 flops (12883 in all) in build/eco/index_off/final/guymon_dcr.def shift 992 bits with the traced length and inversion
+   slvt: PASS SLVT share 12.24% of 81276 standard cells (LVT 13784, RVT 57543, SLVT 9949), limit 25%, in build/eco/index_off/final/guymon_dcr.def
+   power: PASS idle 6.5% (limit 15%) and quarter 35.0% (limit 40%) of full-load standard-cell power 84.40 mW at TT, no macro enabled at idle
+   xcheck: PASS netlist build/eco/index_off/final/guymon_dcr.v, 10 control outputs known after the resets and the init sequence
+   check_floorplan: 23 passed, 1 failed
+   FAIL chains of a clock balanced: clk 834..864
+
+Before and after
+----------------
+
+From the sign-off runs of ``signoff/guymon_dcr.toml`` on run f13 (closing
+run, ``runs/signoff.csv``) and of ``signoff/guymon_dcr_index_off.toml`` on
+eco4, and the project's own checks on each layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (f13)
+     - Release 1.1 (eco4)
+   * - setup slack, every mode and corner
+     - +30.8 ps
+     - +30.7 ps
+   * - hold slack, every mode and corner
+     - +8.5 ps
+     - +9.0 ps
+   * - cell area
+     - 11,968 um2
+     - 12,082 um2 (+0.95%)
+   * - die area
+     - 31,056 um2
+     - 31,056 um2
+   * - synthesised cells
+     - 65,323
+     - 65,678
+   * - wire length
+     - 825,298 um
+     - 850,820 um (+3.1%)
+   * - timed endpoints
+     - 88,455
+     - 88,889
+   * - power at full load
+     - 103.56 mW
+     - 103.62 mW
+   * - throughput, ``+test=workload``
+     - 6,144 beats in 6,144 cycles
+     - 6,144 beats in 6,144 cycles; with OFF set and every lookup hitting
+       also 1.00 beat a cycle (bench note)
+   * - scan chains
+     - 16, 296 to 835 flops, 12,811 in all
+     - 16, 302 to 864 flops, 12,883 in all
+   * - SLVT share
+     - 11.4%
+     - 12.24% of 81,276 cells
+   * - idle and quarter load, of full-load cell power at TT
+     - 6.5% and 35.0% of 84.30 mW
+     - 6.5% and 35.0% of 84.40 mW
+   * - hand-off views, figures within 5 ps
+     - 274 of 274 (with the fixed model writer)
+     - 274 of 274
+
+What was not run or is open
+---------------------------
+
+* The floorplan and scan check fails on the release 1.1 layout on one item:
+  the core-clock chains are 834 to 864 flops long, against the check's
+  balance of one flop. The ECO stitches each new flop ahead of its nearest
+  scan flop, and the 66 new core-clock flops sit in the reorder buffer, so the
+  chains that pass there grew. Scan shift passes through every chain with the
+  new lengths, and the longest chain sets a shift 3.5% longer than in 1.0.
+  Balancing needs the stitch to choose the shortest chain near each flop. The
+  item stands in ``signoff/pending`` as ``eco_scan_chain_balance``.
+* The incremental global routes report no overflow count, so the ECO's
+  overflow against release 1.0's six edges is not known; the detailed router
+  finished with no violation.
+* The repair rule that a cell legalised once keeps its size did not stop one
+  cell (``u_rob._5687_``) from ending at its first size in a new place; it is
+  listed in the frozen exceptions.
+* ``make signoff`` from a clean checkout, which rebuilds both releases and
+  runs both sign-offs and both sets of own checks, was not run on the release
+  commit in this round. The figures above come from the build of the working
+  checkout.
+* The model checks and the bench reason about OFF changing at any time; no
+  run holds ``clk`` stopped through a fabric reset (review finding CR-2).

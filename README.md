@@ -98,11 +98,15 @@ Open (each stands in `signoff/pending`):
   router finishes with no violation. Three different attempts (209 to 31,
   11 and 6) are recorded, and what limits it is the horizontal demand of the
   history bytes across the array.
-- The Liberty model's earliest clock-to-output of `ahb_hrdata[0]` at SS is
-  8.8 ps shorter than the block's own timing, over the 5 ps that
-  `make views-check` allows (record "Hand-off views"). The cause is not found.
 - The block has no metal fill, as the platform gives no fill rules; SRAM
   power and timing rest on typical-only views.
+
+The view mismatch that release 1.0 listed (the early clock-to-output of
+`ahb_hrdata[0]` at SS, 8.8 ps short) is closed: the router's model writer
+timed two inputs of a gate on one net as switching together, and now runs
+with that off. `make views-check`, now comparing rise and fall of 20 ports,
+passes 274 of 274 figures on the layout of run f13 (record "Hand-off
+views").
 
 Release 1.0 is the layout of run f13. `signoff run --release` on commit
 `8382d04`, whose flow and RTL are those of `a9b6624`, ended SIGNOFF PASS
@@ -115,6 +119,28 @@ on the listed hand-off comparison. Records:
 drop per workload" and "Hand-off views" in `runs/`, and the run table in
 `runs/index.rst`.
 
+## Releases
+
+| Release | Commit | Layout | Verdict | Setup, hold | Cells, area | Power (full load) | Open |
+|---|---|---|---|---|---|---|---|
+| 1.0 | `8382d04` (flow of `a9b6624`) | run f13 | SIGNOFF PASS, `--release` PASS | +30.8 ps, +8.5 ps | 80,254 cells, 11,968 um2 | 103.56 mW | global-route overflow |
+| 1.1, index off | `ff6b246` (ECO stage of `0cc45fb`) | index-off ECO, run eco4, on run f13 | SIGNOFF PASS (30 checks, frozen and faults included) | +30.7 ps, +9.0 ps | 12,082 um2 | 103.62 mW | global-route overflow (as 1.0), scan chain balance |
+
+Release 1.1 adds the index-off control (INDEX_CTRL at 0x038, STATUS bit 6,
+descriptor bit 5, ID 0x4443_5202 and IDCODE version 2), so that a copy runs
+without a working dedupe index engine. It is a functional ECO on the routed
+database of release 1.0: the RTL and bench changes are patches in
+`eco/index_off/`, `make eco-layout` applies the change to a copy of release
+1.0's final database, and `signoff/guymon_dcr_index_off.toml` signs it off
+with the same locked limits and a `[frozen]` table (ports, pins, outline,
+placement and clock tree kept; 1,302 cells added, 280 removed). Ports and
+pins are those of release 1.0. The record "Index-off ECO" in `runs/` has the
+method, the runs and the figures. Open in release 1.1: the ECO stitched its
+66 new core-clock flops into the nearest chains, so the core-clock chains
+are 834 to 864 flops long, and the floorplan and scan check, which wants
+them within one flop, fails on the 1.1 layout (`eco_scan_chain_balance` in
+`signoff/pending`); scan shift passes through every chain.
+
 ## Building
 
 The flow needs the installed tools named in `tools/README.rst` (synthesis,
@@ -126,7 +152,7 @@ changes. Build results go under `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 21 minutes on four threads): lint, four-state reset check, the sign-off groups lock, design, bench, coverage and mutants, synthesis, equivalence, floorplan, early IR, placement, the floorplan and scan check, scan shift, SLVT share, clock tree, routing with its checks, and the early constraint check on the placed layout |
+| `make ci` | the test command (about 25 minutes on four threads): lint, four-state reset check, the sign-off groups lock, design, bench, coverage and mutants, the same groups but coverage and mutants on the patched design of release 1.1, the ECO compare's own check, synthesis, equivalence, floorplan, early IR, placement, the floorplan and scan check, scan shift, SLVT share, clock tree, routing with its checks, and the early constraint check on the placed layout |
 | `make synth` | synthesis at SS, 0.68 ns |
 | `make floorplan place cts route final` | the layout stages, each saved as a database and a DEF |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
@@ -134,13 +160,16 @@ changes. Build results go under `build/`.
 | `make checks` | the project's own checks (four-state reset, scan shift, SLVT share, power at the three workloads) |
 | `make model` | the Murphi models of the reorder buffer (outside CI; needs the rumur package) |
 | `make power-ir` | sign-off power and drop at full load, quarter load and idle on the final layout (about 22 minutes on four threads) |
-| `make signoff` | rebuilds every stage, runs the whole sign-off, then `make power-ir`, the project's own checks and `make views-check` |
+| `make eco-layout` | release 1.1: patched sources, synthesis, netlist compare and the ECO stage on release 1.0's final database |
+| `make eco-views eco-views-check` | the hand-off views of release 1.1 from the ECO database, read back |
+| `make signoff` | rebuilds every stage of both releases, runs the whole sign-off of each, then `make power-ir`, the project's own checks and the view read-back on each layout |
 
 ## Repository
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
+| `eco/` | release 1.1: RTL and bench patches, fault patches, and the ECO's make rules |
 | `tb/` | testbench, reference model, drivers, macro models and the harnesses of the own checks |
 | `constraints/` | SDC per mode (`func`, `shift`, `bist`) |
 | `flow/` | floorplan, pins, macros, power grid, scan, clock tree, routing, ECO and view scripts |
