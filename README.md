@@ -139,7 +139,9 @@ method, the runs and the figures. Open in release 1.1: the ECO stitched its
 66 new core-clock flops into the nearest chains, so the core-clock chains
 are 834 to 864 flops long, and the floorplan and scan check, which wants
 them within one flop, fails on the 1.1 layout (`eco_scan_chain_balance` in
-`signoff/pending`); scan shift passes through every chain.
+`signoff/pending`); scan shift passes through every chain. Release 1.1 has
+no `signoff run --release` verdict yet, and no `make signoff` from a clean
+checkout has rebuilt both releases; its figures come from the working build.
 
 ## Building
 
