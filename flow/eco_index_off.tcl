@@ -389,18 +389,7 @@ foreach pass {1 2 3 4} {
 
 # CLOCKS, SCAN ENABLE AND CHAINS
 # A new register takes the leaf of its nearest sibling, the register on the same gated clock.
-# It joins the chain of its clock just ahead of the nearest scan flop of that clock, so no chain
-# gets a new end.
-set scan_by_clock {}
-foreach flop [scan_flops $block] {
-    if {[dict exists $new_registers [$flop getName]]} {
-        continue
-    }
-    dict lappend scan_by_clock [clock_source [$flop findITerm CLK]] $flop
-}
-
-set scan_delay_cell HB4xp67_ASAP7_75t_R
-set stitched {}
+set to_stitch {}
 dict for {name siblings} $new_registers {
     set inst [$block findInst $name]
     set candidates {}
@@ -415,46 +404,266 @@ dict for {name siblings} $new_registers {
     set clock_net [[$sibling findITerm CLK] getNet]
     [$inst findITerm CLK] connect $clock_net
     touch $clock_net
-
-    if {[$inst findITerm SI] eq "NULL"} {
-        continue
+    if {[$inst findITerm SI] ne "NULL"} {
+        lappend to_stitch $inst
     }
+}
+
+# Scan inputs reached from a net through buffers and inverters, and scan output ports.
+proc scan_sinks {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach bterm [$current getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getName] eq "SI"} {
+                lappend found [list flop $inst]
+            } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend pending $output
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# Scan flops of one chain in shift order, from its scan input port to its scan output port.
+proc chain_flops {block index} {
+    set port [$block findBTerm "scan_in\[$index\]"]
+    if {$port eq "NULL"} {
+        error "eco: no port scan_in\[$index\]"
+    }
+    set net [$port getNet]
+    set flops {}
+    while 1 {
+        set sinks [scan_sinks $net]
+        if {[llength $sinks] != 1} {
+            error "eco: chain $index forks or stops after [llength $flops] flops"
+        }
+        lassign [lindex $sinks 0] kind object
+        if {$kind eq "port"} {
+            if {$object ne "scan_out\[$index\]"} {
+                error "eco: chain $index ends at $object"
+            }
+            return $flops
+        }
+        lappend flops $object
+        set net [[$object findITerm QN] getNet]
+    }
+}
+
+# Chains are traced before any new flop joins them.
+set chains_of_clock {}
+set chain_members {}
+set chain_of_flop {}
+for {set index 0} {[$block findBTerm "scan_in\[$index\]"] ne "NULL"} {incr index} {
+    set flops [chain_flops $block $index]
+    dict set chain_members $index $flops
+    foreach flop $flops {
+        dict set chain_of_flop [$flop getName] $index
+    }
+    dict lappend chains_of_clock [clock_source [[lindex $flops 0] findITerm CLK]] $index
+}
+
+set scan_by_clock {}
+dict for {clock chains} $chains_of_clock {
+    foreach index $chains {
+        dict lappend scan_by_clock $clock {*}[dict get $chain_members $index]
+    }
+}
+
+# The shift path into a flop gets a delay cell beside it, because the flop ahead of it may sit on a
+# leaf that differs by the skew of the tree.
+set scan_delay_cell HB4xp67_ASAP7_75t_R
+set scan_delays 0
+proc delayed_scan_input {flop net} {
+    global block db scan_delay_cell scan_delays new_insts
+    set delay [odb::dbInst_create $block [$db findMaster $scan_delay_cell] "eco_scan_delay_$scan_delays"]
+    set delayed [odb::dbNet_create $block "eco_scan_delay_net_$scan_delays"]
+    incr scan_delays
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delayed
+    $delay setLocation {*}[$flop getLocation]
+    $delay setPlacementStatus PLACED
+    lappend new_insts $delay
+    [$flop findITerm SI] disconnect
+    [$flop findITerm SI] connect $delayed
+    foreach touched_net [list $net $delayed] {
+        touch $touched_net
+    }
+}
+
+proc output_net {flop} {
+    global block
+    set net [[$flop findITerm QN] getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$flop getName]_scan_qn"]
+        [$flop findITerm QN] connect $net
+    }
+    return $net
+}
+
+# Each new flop joins the chain of its clock just ahead of the nearest scan flop, so its shift wire
+# stays short and no chain gets a new end.
+set stitched {}
+foreach inst $to_stitch {
+    set name [$inst getName]
     set clock [clock_source [$inst findITerm CLK]]
     if {![dict exists $scan_by_clock $clock]} {
         error "eco: $name is clocked from '$clock', which has no chain"
     }
     set next [nearest $inst [dict get $scan_by_clock $clock]]
+    set index [dict get $chain_of_flop [$next getName]]
     set enable [[$next findITerm SE] getNet]
     [$inst findITerm SE] connect $enable
     set shift_net [[$next findITerm SI] getNet]
     [$inst findITerm SI] connect $shift_net
-    set output [[$inst findITerm QN] getNet]
-    if {$output eq "NULL"} {
-        set output [odb::dbNet_create $block "${name}_scan_qn"]
-        [$inst findITerm QN] connect $output
-    }
-    # The shift path to the next flop gets a delay cell at once, because the two flops may sit on
-    # leaves that differ by the skew of the tree.
-    set delay [odb::dbInst_create $block [$db findMaster $scan_delay_cell] "eco_scan_delay_[llength $stitched]"]
-    set delayed [odb::dbNet_create $block "eco_scan_delay_net_[llength $stitched]"]
-    [$delay findITerm A] connect $output
-    [$delay findITerm Y] connect $delayed
-    lassign [$next getLocation] x y
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
-    lappend new_insts $delay
-    [$next findITerm SI] disconnect
-    [$next findITerm SI] connect $delayed
-    foreach net [list $enable $shift_net $output $delayed] {
+    foreach net [list $enable $shift_net] {
         touch $net
     }
-    lappend stitched "$name $clock [$next getName]"
+    delayed_scan_input $next [output_net $inst]
+    set members [dict get $chain_members $index]
+    set position [lsearch -exact $members $next]
+    dict set chain_members $index [linsert $members $position $inst]
+    dict set chain_of_flop $name $index
+    lappend stitched "$name $clock $index [$next getName] [expr {[distance $inst $next] / $dbu}]"
 }
+
+# CHAIN BALANCE
+# The chains of a clock are consecutive strips of one location order, so moving the boundary
+# between two neighbouring chains rewires only flops that sit next to each other. Each boundary
+# moves by the flops that the chain before it lacks against the balanced length.
+
+# The pin on a chain's last net that leads to its scan output port.
+proc port_entry {net port} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+            return $bterm
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [port_entry $output $port] ne "NULL"} {
+                return $iterm
+            }
+        }
+    }
+    return NULL
+}
+
+proc move_pin {pin net} {
+    if {[$pin getNet] ne "NULL"} {
+        touch [$pin getNet]
+        $pin disconnect
+    }
+    $pin connect $net
+    touch $net
+}
+
+set boundaries {}
+dict for {clock chains} $chains_of_clock {
+    set total 0
+    set order {}
+    foreach index $chains {
+        set length [llength [dict get $chain_members $index]]
+        incr total $length
+        lappend order [list $index $length]
+    }
+    set base [expr {$total / [llength $chains]}]
+    set longer [expr {$total % [llength $chains]}]
+    set target {}
+    set rank 0
+    foreach entry [lsort -integer -decreasing -index 1 $order] {
+        dict set target [lindex $entry 0] [expr {$rank < $longer ? $base + 1 : $base}]
+        incr rank
+    }
+
+    foreach index [lrange $chains 0 end-1] following [lrange $chains 1 end] {
+        if {$following != $index + 1} {
+            error "eco: chains $index and $following of $clock are not neighbours"
+        }
+        set shift [expr {[dict get $target $index] - [llength [dict get $chain_members $index]]}]
+        if {$shift == 0} {
+            continue
+        }
+        set members [dict get $chain_members $index]
+        set next_members [dict get $chain_members $following]
+        set port "scan_out\[$index\]"
+        set entry [port_entry [output_net [lindex $members end]] $port]
+        if {$entry eq "NULL"} {
+            error "eco: no path from the end of chain $index to $port"
+        }
+        if {$shift < 0} {
+            # The last flops of this chain go ahead of the next chain's first.
+            set count [expr {-$shift}]
+            set moved [lrange $members end-[expr {$count - 1}] end]
+            set kept [lrange $members 0 end-$count]
+            set first_moved [lindex $moved 0]
+            set head [lindex $next_members 0]
+            set from_port [[$head findITerm SI] getNet]
+            set from_kept [[$first_moved findITerm SI] getNet]
+            set from_moved [output_net [lindex $moved end]]
+            move_pin [$first_moved findITerm SI] $from_port
+            move_pin $entry $from_kept
+            delayed_scan_input $head $from_moved
+            dict set chain_members $index $kept
+            dict set chain_members $following [concat $moved $next_members]
+        } else {
+            # The next chain's first flops go behind this chain's last.
+            set count $shift
+            set moved [lrange $next_members 0 [expr {$count - 1}]]
+            set rest [lrange $next_members $count end]
+            set first_rest [lindex $rest 0]
+            set from_port [[[lindex $moved 0] findITerm SI] getNet]
+            set from_moved [[$first_rest findITerm SI] getNet]
+            set from_tail [output_net [lindex $members end]]
+            move_pin [$first_rest findITerm SI] $from_port
+            move_pin $entry $from_moved
+            delayed_scan_input [lindex $moved 0] $from_tail
+            dict set chain_members $index [concat $members $moved]
+            dict set chain_members $following $rest
+        }
+        set tail [lindex [dict get $chain_members $index] end]
+        if {[is_first_sync_stage $tail]} {
+            error "eco: chain $index would end on the synchroniser stage [$tail getName]"
+        }
+        lappend boundaries "$index $following $shift"
+    }
+    foreach index $chains {
+        if {[llength [dict get $chain_members $index]] != [dict get $target $index]} {
+            error "eco: chain $index holds [llength [dict get $chain_members $index]] flops, not [dict get $target $index]"
+        }
+    }
+}
+
 set report [open $eco_dir/scan_insertions.txt w]
-puts $report "flop clock ahead_of"
+puts $report "flop clock chain ahead_of distance_um"
 puts $report [join $stitched \n]
+puts $report "\nchain next_chain flops_moved_back"
+puts $report [join $boundaries \n]
+puts $report "\nchain flops"
+dict for {index members} $chain_members {
+    puts $report "$index [llength $members]"
+}
 close $report
 puts "eco: [llength $stitched] new flops stitched into chains of their own clock"
+puts "eco: [llength $boundaries] chain boundaries moved to balance the chains"
 
 # LEGALISATION
 # Only new and resized cells may move: every other cell is LOCKED around the placer and gets its
@@ -516,17 +725,26 @@ proc route_round {name before} {
     # The router stops a call once its count no longer falls. A further call goes on from its wires,
     # so it is called again while the count still falls.
     # Where the count stops falling, the nets that the violations name lose their wires and are
-    # routed again from a new global route.
+    # routed again from a new global route. The call after that starts from more violations, so it
+    # never leads to a second rip-up, and the last call is never followed by one.
     set violations -1
-    for {set call 1} {$call <= 5} {incr call} {
+    set ripped_last 0
+    set calls 8
+    for {set call 1} {$call <= $calls} {incr call} {
         detailed_route -output_drc $report -verbose 1
         set last $violations
         set violations [count_violations $report]
+        file copy -force $report $::env(ECO_DIR)/${name}_call${call}_router_violations.rpt
         puts "eco: $name: router call $call left $violations violations"
         if {$violations == 0} {
             break
         }
+        if {$ripped_last || $call == $calls} {
+            set ripped_last 0
+            continue
+        }
         if {$last >= 0 && $violations * 10 > $last * 8} {
+            set ripped_last 1
             set ripped [violation_nets $report]
             global_route -start_incremental
             foreach net $ripped {
