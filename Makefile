@@ -81,10 +81,11 @@ ECO_CHECKS_DIR := $(ECO_DIR)/checks
 eco-checks: eco-sources
 	@test -s $(ECO_FINAL)/$(TOP).def || { echo "eco-checks: FAIL no ECO layout in $(ECO_FINAL)"; exit 1; }
 	@status=0; \
-	$(MAKE) --no-print-directory -k checks CHECKS_DIR=$(ECO_CHECKS_DIR) XCHECK_PATCH=eco/$(ECO_NAME)/rtl.patch \
+	$(MAKE) --no-print-directory -k checks CHECKS_DIR=$(ECO_CHECKS_DIR) XCHECK_PATCH="$(ECO_PATCHES)" \
 	  SCAN_DESIGN=$(ECO_FINAL)/$(TOP).def SLVT_DESIGN=$(ECO_FINAL)/$(TOP).def BENCH_SOURCE=$(ECO_SRC)/ \
 	  POWER_NETLIST=$(ECO_FINAL)/$(TOP).v POWER_SPEF=$(ECO_FINAL)/$(TOP).spef || status=1; \
-	$(MAKE) --no-print-directory xcheck CHECKS_DIR=$(ECO_CHECKS_DIR)/netlist XCHECK_NETLIST=$(ECO_FINAL)/$(TOP).v || status=1; \
+	$(MAKE) --no-print-directory xcheck CHECKS_DIR=$(ECO_CHECKS_DIR)/netlist XCHECK_NETLIST=$(ECO_FINAL)/$(TOP).v \
+	  XCHECK_PATCH="$(ECO_PATCHES)" || status=1; \
 	$(CHECK_FLOORPLAN) --floorplan $(FLOW_DIR)/floorplan/$(TOP).def --placed $(ECO_FINAL)/$(TOP).def || status=1; \
 	exit $$status
 

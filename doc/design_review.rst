@@ -286,8 +286,9 @@ tree.
      - While the core's reset synchroniser, which ``rst_n`` clears without a
        clock, shows the core in reset, INDEX_CTRL takes 0 in the fabric reset.
      - the joint-reset cases of ``+test=off_power_up,off_behind_flush,off_resets``
-       (OFF comes back 0), ``make xcheck`` on the patched RTL and the ECO
-       netlist; no run holds ``clk`` stopped through the fabric reset
+       (OFF comes back 0), and the four-state reset check of ``make eco-checks``
+       on the patched RTL and the ECO netlist, which holds ``clk`` stopped
+       until INDEX_CTRL has been read after ``hresetn`` and fails if it is not 0
    * - CR-3
      - An INDEX_CTRL write sent just before a one-cycle ``hresetn``: the core's
        OFF went 1, 0 and 1 again, for about 12 ``clk`` cycles at 0, and the held

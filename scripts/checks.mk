@@ -24,14 +24,14 @@ $(CELL_MODELS)/models.stamp:
 	@touch $@
 
 # FOUR-STATE RESET CHECK
-# RTL by default. XCHECK_NETLIST runs a netlist instead, and XCHECK_PATCH applies a patch to a copy of the RTL.
+# RTL by default. XCHECK_NETLIST runs a netlist instead, and XCHECK_PATCH lists patches to a copy of the RTL and bench.
 XCHECK_NETLIST ?=
 XCHECK_PATCH   ?=
 
 xcheck: $(if $(XCHECK_NETLIST),$(CELL_MODELS)/models.stamp)
 	@SIMULATE=$(SIMULATE) scripts/xcheck.sh --out $(CHECKS_DIR)/xcheck \
 	  $(if $(XCHECK_NETLIST),--netlist $(XCHECK_NETLIST) --cells $(CELL_MODELS),$(PARAMETERS:%=--parameter %)) \
-	  $(if $(XCHECK_PATCH),--patch $(XCHECK_PATCH))
+	  $(XCHECK_PATCH:%=--patch %)
 
 # SCAN SHIFT
 # The final DEF once it exists, else the placed one.
