@@ -545,26 +545,32 @@ foreach inst $to_stitch {
 # between two neighbouring chains rewires only flops that sit next to each other. Each boundary
 # moves by the flops that the chain before it lacks against the balanced length.
 
-# The pin on a chain's last net that leads to its scan output port.
-proc port_entry {net port} {
-    foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq $port} {
-            return $bterm
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-            set output [[$inst findITerm Y] getNet]
-            if {$output ne "NULL" && [port_entry $output $port] ne "NULL"} {
-                return $iterm
+# The pin at which a chain's path to its scan output port leaves the logic. Buffers on that path may
+# also drive functional loads (slew repair of release 1.0), so the walk back from the port stops at
+# the first net with another load, and only what lies behind the returned pin serves the port alone.
+proc port_entry {port} {
+    set pin $port
+    set net [$port getNet]
+    while 1 {
+        set driver NULL
+        set loads [llength [$net getBTerms]]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                incr loads
             }
         }
+        if {$driver eq "NULL" || $loads != 1} {
+            return $pin
+        }
+        set inst [$driver getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            return $pin
+        }
+        set pin [$inst findITerm A]
+        set net [$pin getNet]
     }
-    return NULL
 }
 
 proc move_pin {pin net} {
@@ -604,11 +610,7 @@ dict for {clock chains} $chains_of_clock {
         }
         set members [dict get $chain_members $index]
         set next_members [dict get $chain_members $following]
-        set port "scan_out\[$index\]"
-        set entry [port_entry [output_net [lindex $members end]] $port]
-        if {$entry eq "NULL"} {
-            error "eco: no path from the end of chain $index to $port"
-        }
+        set entry [port_entry [$block findBTerm "scan_out\[$index\]"]]
         if {$shift < 0} {
             # The last flops of this chain go ahead of the next chain's first.
             set count [expr {-$shift}]
