@@ -796,6 +796,35 @@ What changed
   of release 1.0. With OFF clear a copy behaves as release 1.0.
 * The hand-off views of release 1.1 come from the ECO database, which is the
   routed release 1.0 database with the functional ECO applied.
+* The 72 new flops are on the scan chains of their clock, and the chain
+  lengths change (table below). Test programs written for release 1.0 must
+  take the new lengths and inversions.
+
+The scan chains of release 1.1, from the scan shift check on the ECO layout
+(run eco8), which shifted 967 bits through every chain with these lengths and
+inversions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops
+     - Inversions
+   * - 0 to 5, 8, 10 to 12, 14
+     - ``clk``
+     - 839
+     - 1
+   * - 6, 7, 9, 13
+     - ``clk``
+     - 838
+     - 0
+   * - 15
+     - ``hclk``
+     - 302
+     - 0
+
+The longest chain, 839 flops, loads in 3.36 us at 250 MHz.
 
 Running with the index off from power-up
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,7 +8,7 @@ placement figures are the placer's estimate with ideal clocks, later ones use
 propagated clocks, and routed ones extracted parasitics. Overflow is the global
 router's count of edges over their adjusted capacity. The records beside this
 table give the cause and the fix of each run that decided something. Runs
-eco1 to eco4 are the index-off ECO of release 1.1 on the layout of f13, at
+eco1 to eco8 are the index-off ECO of release 1.1 on the layout of f13, at
 eight threads; their incremental global routes report no overflow count.
 
 .. list-table::
@@ -230,4 +230,40 @@ eight threads; their incremental global routes report no overflow count.
      - not counted
      - 0
      - 81,276 cells, 12,082 (1,302 added, 280 removed)
+     - Index-off ECO
+   * - eco5
+     - ECO, first repair route, extraction failed
+     - -298.4 before repair
+     -
+     - +16.5 / +5.5 before repair
+     - not counted
+     - 1,308 (607 nets unrouted)
+     -
+     - Index-off ECO
+   * - eco6
+     - ECO, first repair route, stopped
+     - -298.4 before repair
+     -
+     - +16.5 / +5.5 before repair
+     - not counted
+     - 1,047 after six calls
+     -
+     - Index-off ECO
+   * - eco7
+     - ECO, GDS, gate simulation failed
+     - +23.5
+     - 0
+     - +27.4 / +8.7
+     - not counted
+     - 0
+     - 1,313 added, 280 removed
+     - Index-off ECO
+   * - eco8
+     - ECO, GDS, sign-off
+     - +24.0
+     - 0
+     - +27.4 / +9.2
+     - not counted
+     - 0
+     - 81,289 cells (1,315 added, 280 removed)
      - Index-off ECO

@@ -53,11 +53,16 @@ The ECO stage
 The stage creates the patch cells, rewires the changed points, sweeps the
 gates left without a load, swaps the new flops to scan flops on the leaf of a
 sibling on the same gated clock, and stitches each ahead of the nearest scan
-flop of its clock with a delay cell, so no chain gets a new end. It legalises
-with every old cell LOCKED, routes incrementally, and then runs up to five
-repair rounds on extracted wires, routing the touched nets after each.
+flop of its clock with a delay cell, so no chain gets a new end. Release 1.0
+cut each clock's flops into chains along one location order (row bands, west
+to east and back), so neighbouring chains meet at neighbouring flops. The
+stage then moves the boundary between each pair of neighbouring chains by the
+flops that the first of them lacks against the balanced length, which rewires
+three pins and adds a delay cell at each moved boundary. It legalises with
+every old cell LOCKED, routes incrementally, and then runs up to five repair
+rounds on extracted wires, routing the touched nets after each.
 
-Four layout runs decided the method:
+Eight layout runs decided the method:
 
 .. list-table::
    :header-rows: 1
@@ -94,6 +99,27 @@ Four layout runs decided the method:
      - +9.2
      - 1,302, 280, 28
      - escaped register names, new port loads behind the port buffers
+   * - eco5
+     - failed
+     -
+     -
+     - each new flop to the nearest chain with room below the balanced length
+   * - eco6
+     - stopped
+     -
+     -
+     - as eco5, router calls go on after a rip-up
+   * - eco7
+     - +23.5
+     - +8.7
+     - 1,313, 280, 33
+     - new flops on their nearest chain, then chain boundaries moved; wrong
+       descriptors in gate simulation
+   * - eco8
+     - +24.0
+     - +9.2
+     - 1,315, 280, 30
+     - boundary moves keep buffers with functional loads in place
 
 In eco1 the path ``u_rob.request_count_q[2]`` to ``request_view_hit_q``
 missed by 55 ps. The logic of that path is unchanged, but the patch hung 64
@@ -145,6 +171,80 @@ The worst setup path at SS is ``fp_valid`` to a reorder-buffer clock gate, a
 path of release 1.0, and the worst hold at FF a scan-in pin in the near-match
 array. ``u_rob.request_count_q`` to ``request_view_hit_q`` now has +26.7 ps.
 
+Chain balance
+-------------
+
+On eco4 the floorplan and scan check failed one item:
+
+.. code-block:: text
+
+   FAIL chains of a clock balanced: clk 834..864
+
+All 66 new core-clock flops but two sit in the reorder buffer, and the
+nearest scan flops there belong to chains 10, 11 and 12, which grew by 30, 28
+and 7 flops. Release 1.0 had 834 or 835 flops on every core-clock chain, and
+the balanced lengths with the new flops are 838 and 839.
+
+eco5 sent each new flop to the nearest chain that still had room below its
+balanced length, shortest distance first. The chains came out balanced, but
+30 of the flops went to chains whose nearest flop was 25 to 71 um away, and
+those shift wires left the reorder buffer through its most crowded gcells.
+The first repair route stalled at 98 violations around (192, 80) um, 17 of
+them on the new flops' output nets. The rip-up that followed raised the count
+to 1,308 on the fifth and last router call, which then ripped up 607 nets and
+ended, so extraction stopped on 607 unrouted nets:
+
+.. code-block:: text
+
+   eco: repair_route_1: router call 4 left 98 violations
+   eco: repair_route_1: 79 nets at the violations routed again
+   eco: repair_route_1: router call 5 left 1308 violations
+   eco: repair_route_1: 607 nets at the violations routed again
+   [ERROR RCX-0577] 607 faults of the layout; no parasitics are kept.
+
+The router loop had two faults, both fixed for eco6: a rip-up could follow the
+last call, and the call after a rip-up, which always starts from more
+violations, could trigger a second one. It now makes up to eight calls,
+never rips up twice in a row and never after the last call. eco6 kept eco5's
+stitch and repeated its first four calls exactly. It was stopped after the
+sixth call, which left 1,047 violations, because the long shift wires were the
+cause and more calls would not remove them.
+
+eco7 kept the short stitch of eco4 and balanced afterwards by moving chain
+boundaries, which rewires only flops next to each other in release 1.0's
+location order. Fourteen boundaries moved, by 4 to 42 flops, and the layout
+routed clean with +23.5 ps at SS in 8.5 minutes. The workload bench on its
+netlist then failed:
+
+.. code-block:: text
+
+   ERROR 2295.340 ns: descriptor 43 (chunk length 2048) mismatch
+     seen     route 1 restart 0 sketch 1 index 0 off 0 ... N 16704 E 278707
+     expected route 0 restart 0 sketch 1 index 0 off 0 ... N 320 E 148915
+   BENCH FAIL 5 errors
+
+The stage had moved the first buffer on each chain's way from its last flop
+to its scan output port. Release 1.0's slew repair had put buffers there that
+also drive functional loads (on chain 1, ``load_slew11871`` drives six
+loads besides the port's path), so those loads took a neighbouring flop's
+value. The sign-off run on eco7 failed its activity bench the same way and was
+stopped. For eco8 the stage walks back from the port and moves only the pin
+behind the last net with another load, so what it moves serves the port alone:
+
+.. code-block:: text
+
+   eco: 72 new flops stitched into chains of their own clock
+   eco: 14 chain boundaries moved to balance the chains
+   eco: patch_route: 2809 nets routed again, 0 router violations
+   eco: cells added 1315, removed 280, resized 30, moved 0, nets routed again 4212
+   setup/func/slow 24.0    hold/func/slow 27.4    setup/func/fast 150.2   hold/func/fast 9.2
+   setup/shift/slow 1742.0 hold/shift/slow 28.2   hold/shift/fast 9.2
+   unrouted_nets 0  router_violations 0  unconstrained 0 in every mode
+   PASS chains of a clock balanced: clk 15 x 838, hclk 1 x 302
+
+The stage took 13.4 minutes at eight threads (eco4: about 25). Release 1.1
+from here on is the layout of eco8.
+
 Frozen figures
 --------------
 
@@ -152,13 +252,15 @@ Frozen figures
 order, outline, placement and the clock tree. Its exceptions
 (``signoff/guymon_dcr_index_off_frozen.toml``, written by ``make eco-frozen``)
 are the 72 new registers, whose clock pins are new leaves, the 280 removed
-cells, and seven old cells that legalisation moved after the repair sized
-them. One of the seven, ``u_rob._5687_``, moved 0.216 um at its first size:
-a later round sized it back, which the stage's rule against that did not
-prevent. The goals on the frozen figures were set from the compare's size
-after eco1 (1,500 cells added and 6,000 nets routed again at most).
-A first sign-off run on eco4 failed frozen on that cell, whose exception was
-then missing, and record, which had no rows yet; every other check passed.
+cells, and the old cells that legalisation moved after the repair sized them:
+seven on eco4 and five on eco8. On eco4 one of the seven,
+``u_rob._5687_``, moved 0.216 um and ended at its first size, because a later
+round sized it back, which the stage's rule against that did not prevent. A
+first sign-off run on eco4 failed frozen on that cell, whose exception was
+then missing, and record, which had no rows yet; every other check passed. On
+eco8 every moved cell ends at a new size. The goals on the frozen figures were
+set from the compare's size after eco1 (1,500 cells added and 6,000 nets
+routed again at most).
 
 Sign-off
 --------
