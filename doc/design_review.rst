@@ -288,7 +288,10 @@ tree.
      - the joint-reset cases of ``+test=off_power_up,off_behind_flush,off_resets``
        (OFF comes back 0), and the four-state reset check of ``make eco-checks``
        on the patched RTL and the ECO netlist, which holds ``clk`` stopped
-       until INDEX_CTRL has been read after ``hresetn`` and fails if it is not 0
+       until INDEX_CTRL has been read after ``hresetn`` and fails if it is not 0.
+       INDEX_CTRL reads 0 on both; the netlist run then fails on the
+       configuration handshake, which stays unknown (``eco_xcheck_netlist``
+       in ``signoff/pending``)
    * - CR-3
      - An INDEX_CTRL write sent just before a one-cycle ``hresetn``: the core's
        OFF went 1, 0 and 1 again, for about 12 ``clk`` cycles at 0, and the held

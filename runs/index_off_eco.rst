@@ -265,9 +265,10 @@ routed again at most).
 Sign-off
 --------
 
-``signoff run signoff/guymon_dcr_index_off.toml -j 8 --record`` on eco4 at
-commit ``ff6b246`` took 31 minutes and wrote the configuration's rows of
-``runs/signoff.csv``:
+``signoff run signoff/guymon_dcr_index_off.toml -j 8 --record`` on eco8, from
+commit ``82ec67b`` on a new machine (release 1.0 and the ECO rebuilt by
+``make final eco-layout``, which repeated eco8's figures exactly), took 47
+minutes and wrote the configuration's rows of ``runs/signoff.csv``:
 
 .. code-block:: text
 
@@ -279,27 +280,27 @@ commit ``ff6b246`` took 31 minutes and wrote the configuration's rows of
    PASS  size         2 of 2 items passed
    PASS  structure    7 of 7 items passed
    PASS  design       14 of 14 items passed
-   PASS  frozen       7 of 7 items passed
-   PASS  crossings    11 of 11 items passed
    PASS  equiv        6 of 6 items passed
+   PASS  frozen       7 of 7 items passed
    PASS  lvs          7 of 7 items passed
+   PASS  crossings    11 of 11 items passed
    PASS  parasitics   3 of 3 items passed
    PASS  electrical   19 of 19 items passed
    PASS  slack        63 of 63 items passed
    PASS  corners      14 of 14 items passed
    PASS  coverage     3 of 3 items passed
-   PASS  bench        17 of 17 items passed
-   PASS  macros       23 of 23 items passed
    PASS  rtl          6 of 6 items passed
+   PASS  bench        17 of 17 items passed
    PASS  power        5 of 5 items passed
-   PASS  ir           2 of 2 items passed
    PASS  routing      6 of 6 items passed
-   PASS  gatesim      24 of 24 items passed
+   PASS  macros       23 of 23 items passed
    PASS  drc          3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  ir           2 of 2 items passed
    PASS  mutants      2 of 2 items passed
    PASS  exceptions   3 of 3 items passed
-   PASS  clocks       33 of 33 items passed
    PASS  constrained  26 of 26 items passed
+   PASS  clocks       33 of 33 items passed
    PASS  sdc          31 of 31 items passed
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        4 of 4 items passed
@@ -311,12 +312,12 @@ The worst paths and the frozen figures:
 
 .. code-block:: text
 
-   setup/func/SS  0.030749 ns  u_entropy.u_scan.g_bin[2].u_log2.log2_value[6] to u_entropy.u_scan.g_bin[2].u_mult.partial_q[37]
-   hold/func/FF   0.008954 ns  u_rob.request_fp_q[182]/QN to u_rob.request_fp_q[166]/SI
-   cells_added 1302  cells_removed 280  cells_resized 28  cells_moved 7  nets_rerouted 3918
+   setup/func/SS  0.030748 ns  u_entropy.u_scan.g_bin[2].u_log2.log2_value[6] to u_entropy.u_scan.g_bin[2].u_mult.partial_q[37]
+   hold/func/FF   0.008802 ns  u_rob.request_fp_q[182]/QN to u_rob.request_fp_q[166]/SI
+   cells_added 1315  cells_removed 280  cells_resized 30  cells_moved 5  nets_rerouted 4025
 
 The worst setup path is release 1.0's, in the scan's multiplier, at the same
-slack. The worst hold path at FF is a scan-in pin in the reorder buffer, 0.5
+slack. The worst hold path at FF is a scan-in pin in the reorder buffer, 0.3
 ps above release 1.0's worst. The goals on the frozen figures (1,500 cells
 added and 6,000 nets routed again at most) pass. The four faults planted in
 the changed RTL (pass-over ignoring OFF, descriptor bit 5 stuck at 0,
@@ -324,16 +325,20 @@ the changed RTL (pass-over ignoring OFF, descriptor bit 5 stuck at 0,
 core reset) each fail the bench run
 ``test=off_power_up,off_behind_flush,off_resets``.
 
+The same configuration had passed on eco4 with 30 checks (setup +30.7 ps,
+hold +9.0 ps, 1,302 cells added, 3,918 nets routed again), before the chain
+balance.
+
 Power and drop per workload
 ---------------------------
 
-``make power-ir`` with the release 1.1 configuration, on eco4 (the full-load
-run was repeated alone after a second start had emptied its folder):
+``make power-ir`` with the release 1.1 configuration, on eco8 (12 to 13
+minutes a workload on four threads):
 
 .. code-block:: text
 
    run                                  window_ns  cells_mw macros_mw  total_mw  drop per rail
-   guymon_dcr_index_off.power_full         4177.2     82.15     21.47    103.62  VDD 1.66% (11.6 mV, limit 2.4%), VSS 2.07% (14.5 mV, limit 2.4%)
+   guymon_dcr_index_off.power_full         4177.2     82.16     21.47    103.63  VDD 1.66% (11.6 mV, limit 2.4%), VSS 2.07% (14.5 mV, limit 2.4%)
    guymon_dcr_index_off.power_quarter      4175.2     28.91      5.32     34.23  VDD 0.76% (5.3 mV, limit 2.4%), VSS 0.98% (6.9 mV, limit 2.4%)
    guymon_dcr_index_off.power_idle         1360.0      5.53      0.00      5.53  VDD 0.53% (3.7 mV, limit 2.4%), VSS 0.58% (4.0 mV, limit 2.4%)
 
@@ -343,37 +348,79 @@ specification's macro figures, so they are estimates.
 Own checks
 ----------
 
-``make eco-checks`` on eco4:
+``make -k eco-checks`` on eco8:
 
 .. code-block:: text
 
-   xcheck: PASS RTL (LANES=5) with eco/index_off/rtl.patch, 10 control outputs known after the resets and the init sequence
-   scan-shift: PASS 16 chains of 302 to 864 flops (12883 in all) in build/eco/index_off/final/guymon_dcr.def shift 992 bits with the traced length and inversion
-   slvt: PASS SLVT share 12.24% of 81276 standard cells (LVT 13784, RVT 57543, SLVT 9949), limit 25%, in build/eco/index_off/final/guymon_dcr.def
+   xcheck: PASS RTL (LANES=5) with eco/index_off/rtl.patch eco/index_off/tb.patch, 10 control outputs known after the resets and the init sequence, INDEX_CTRL 0 before clk has run
+   scan-shift: PASS 16 chains of 302 to 839 flops (12883 in all) in build/eco/index_off/final/guymon_dcr.def shift 967 bits with the traced length and inversion
+   slvt: PASS SLVT share 12.23% of 81289 standard cells (LVT 13796, RVT 57554, SLVT 9939), limit 25%, in build/eco/index_off/final/guymon_dcr.def
    power: PASS idle 6.5% (limit 15%) and quarter 35.0% (limit 40%) of full-load standard-cell power 84.40 mW at TT, no macro enabled at idle
-   xcheck: PASS netlist build/eco/index_off/final/guymon_dcr.v, 10 control outputs known after the resets and the init sequence
-   check_floorplan: 23 passed, 1 failed
-   FAIL chains of a clock balanced: clk 834..864
+   xcheck: FAIL netlist build/eco/index_off/final/guymon_dcr.v with eco/index_off/rtl.patch eco/index_off/tb.patch, unknown: ing_tready,idx_rsp_ready
+   check_floorplan: 24 passed, 0 failed
+   PASS chains of a clock balanced: clk 15 x 838, hclk 1 x 302
+
+``make eco-views eco-views-check`` on eco8:
+
+.. code-block:: text
+
+   240 figures compared, largest difference +1.3 ps (clock to output, late of ahb_hrdata[5], rise, at SS)
+   check_views: 274 passed, 0 failed
+
+Four-state check with clk stopped
+---------------------------------
+
+The four-state check of release 1.1 holds ``clk`` stopped until INDEX_CTRL
+has been read after ``hresetn`` (review finding CR-2). On the ECO netlist
+INDEX_CTRL reads 0 as required, but the core then never leaves its init:
+
+.. code-block:: text
+
+   xcheck: INDEX_CTRL reads 0 before clk has run
+   ERROR: xcheck: core not running 1000 cycles after rst_n rose
+   ERROR: xcheck: ing_tready is x after the resets and the init sequence (828.240 ns)
+   ERROR: xcheck: idx_rsp_ready is x after the resets and the init sequence (828.240 ns)
+   XCHECK FAIL 3 errors
+
+A dump of the configuration handshake shows the cause. Its acknowledge flop
+``u_core_ctrl.cfg_ack_q`` is not reset, because it must follow the toggle
+through a core reset, and it is unknown until ``clk`` has run. The register
+file leaves its reset with a send pending, so at the first ``hclk`` edge
+after ``hresetn`` (31.5 ns) the send condition compares the toggle with the
+unknown acknowledge, and ``u_regs.cfg_toggle_q`` becomes unknown. ``clk``
+starts at 56 ns, the acknowledge copies the unknown toggle, and the loop
+never resolves. The same bench on release 1.0's routed netlist (INDEX_CTRL
+unmapped there) stops the same way, so the behaviour is release 1.0's and
+only this power-up order shows it. The patched RTL passes because the
+simulator takes an unknown condition as false.
+
+By reasoning, not by a run, the handshake converges in silicon from either
+power-up value of the acknowledge: with 0 the register file sends at once
+and the core takes the load during its reset, where the reset values win;
+with 1 it waits until the acknowledge has followed the toggle. The request
+after the core reset then sends the configuration again in both cases. No
+two-state run with the acknowledge set each way was made. The check stays
+failing and listed in ``signoff/pending`` as ``eco_xcheck_netlist``.
 
 Before and after
 ----------------
 
 From the sign-off runs of ``signoff/guymon_dcr.toml`` on run f13 (closing
 run, ``runs/signoff.csv``) and of ``signoff/guymon_dcr_index_off.toml`` on
-eco4, and the project's own checks on each layout.
+eco8, and the project's own checks on each layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (f13)
-     - Release 1.1 (eco4)
+     - Release 1.1 (eco8)
    * - setup slack, every mode and corner
      - +30.8 ps
      - +30.7 ps
    * - hold slack, every mode and corner
      - +8.5 ps
-     - +9.0 ps
+     - +8.8 ps
    * - cell area
      - 11,968 um2
      - 12,082 um2 (+0.95%)
@@ -385,50 +432,44 @@ eco4, and the project's own checks on each layout.
      - 65,678
    * - wire length
      - 825,298 um
-     - 850,820 um (+3.1%)
+     - 850,102 um (+3.0%)
    * - timed endpoints
      - 88,455
      - 88,889
    * - power at full load
      - 103.56 mW
-     - 103.62 mW
+     - 103.63 mW
    * - throughput, ``+test=workload``
      - 6,144 beats in 6,144 cycles
      - 6,144 beats in 6,144 cycles; with OFF set and every lookup hitting
        also 1.00 beat a cycle (bench note)
    * - scan chains
      - 16, 296 to 835 flops, 12,811 in all
-     - 16, 302 to 864 flops, 12,883 in all
+     - 16, 302 to 839 flops, 12,883 in all
    * - SLVT share
      - 11.4%
-     - 12.24% of 81,276 cells
+     - 12.23% of 81,289 cells
    * - idle and quarter load, of full-load cell power at TT
      - 6.5% and 35.0% of 84.30 mW
      - 6.5% and 35.0% of 84.40 mW
    * - hand-off views, figures within 5 ps
      - 274 of 274 (with the fixed model writer)
      - 274 of 274
+   * - four-state reset check, netlist
+     - pass (clk running through the resets)
+     - fails with clk stopped through ``hresetn`` (above)
 
 What was not run or is open
 ---------------------------
 
-* The floorplan and scan check fails on the release 1.1 layout on one item:
-  the core-clock chains are 834 to 864 flops long, against the check's
-  balance of one flop. The ECO stitches each new flop ahead of its nearest
-  scan flop, and the 66 new core-clock flops sit in the reorder buffer, so the
-  chains that pass there grew. Scan shift passes through every chain with the
-  new lengths, and the longest chain sets a shift 3.5% longer than in 1.0.
-  Balancing needs the stitch to choose the shortest chain near each flop. The
-  item stands in ``signoff/pending`` as ``eco_scan_chain_balance``.
+* The four-state check fails on the ECO netlist when ``clk`` is held stopped
+  through the fabric reset (``eco_xcheck_netlist`` in ``signoff/pending``,
+  section "Four-state check with clk stopped").
 * The incremental global routes report no overflow count, so the ECO's
   overflow against release 1.0's six edges is not known; the detailed router
   finished with no violation.
-* The repair rule that a cell legalised once keeps its size did not stop one
-  cell (``u_rob._5687_``) from ending at its first size in a new place; it is
-  listed in the frozen exceptions.
 * ``make signoff`` from a clean checkout, which rebuilds both releases and
   runs both sign-offs and both sets of own checks, was not run on the release
-  commit in this round. The figures above come from the build of the working
-  checkout.
-* The model checks and the bench reason about OFF changing at any time; no
-  run holds ``clk`` stopped through a fabric reset (review finding CR-2).
+  commit. Its steps take about four hours on this machine, more than was left
+  in the round. The figures above come from the build of the working
+  checkout, rebuilt on a new machine from committed files.

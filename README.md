@@ -124,7 +124,7 @@ drop per workload" and "Hand-off views" in `runs/`, and the run table in
 | Release | Commit | Layout | Verdict | Setup, hold | Cells, area | Power (full load) | Open |
 |---|---|---|---|---|---|---|---|
 | 1.0 | `8382d04` (flow of `a9b6624`) | run f13 | SIGNOFF PASS, `--release` PASS | +30.8 ps, +8.5 ps | 80,254 cells, 11,968 um2 | 103.56 mW | global-route overflow |
-| 1.1, index off | `ff6b246` (ECO stage of `0cc45fb`) | index-off ECO, run eco4, on run f13 | SIGNOFF PASS (30 checks, frozen and faults included) | +30.7 ps, +9.0 ps | 12,082 um2 | 103.62 mW | global-route overflow (as 1.0), scan chain balance |
+| 1.1, index off | `82ec67b` (ECO stage of `fa491f6`) | index-off ECO, run eco8, on run f13 | SIGNOFF PASS (30 checks, frozen and faults included); `--release` below | +30.7 ps, +8.8 ps | 81,289 cells, 12,082 um2 | 103.63 mW | global-route overflow (as 1.0), four-state check with clk stopped |
 
 Release 1.1 adds the index-off control (INDEX_CTRL at 0x038, STATUS bit 6,
 descriptor bit 5, ID 0x4443_5202 and IDCODE version 2), so that a copy runs
@@ -133,15 +133,24 @@ database of release 1.0: the RTL and bench changes are patches in
 `eco/index_off/`, `make eco-layout` applies the change to a copy of release
 1.0's final database, and `signoff/guymon_dcr_index_off.toml` signs it off
 with the same locked limits and a `[frozen]` table (ports, pins, outline,
-placement and clock tree kept; 1,302 cells added, 280 removed). Ports and
-pins are those of release 1.0. The record "Index-off ECO" in `runs/` has the
-method, the runs and the figures. Open in release 1.1: the ECO stitched its
-66 new core-clock flops into the nearest chains, so the core-clock chains
-are 834 to 864 flops long, and the floorplan and scan check, which wants
-them within one flop, fails on the 1.1 layout (`eco_scan_chain_balance` in
-`signoff/pending`); scan shift passes through every chain. Release 1.1 has
-no `signoff run --release` verdict yet, and no `make signoff` from a clean
-checkout has rebuilt both releases; its figures come from the working build.
+placement and clock tree kept; 1,315 cells added, 280 removed). Ports and
+pins are those of release 1.0, and the 72 new flops join the scan chains of
+their clock, which stay balanced (15 core-clock chains of 838 or 839 flops).
+The record "Index-off ECO" in `runs/` has the method, the runs and the
+figures, from a build of commit `82ec67b` on a new machine.
+
+Open in release 1.1:
+
+- The four-state reset check fails on the ECO netlist when `clk` is held
+  stopped until INDEX_CTRL has been read after `hresetn`. INDEX_CTRL reads 0
+  as required, but the configuration handshake, whose acknowledge flop is not
+  reset by design, stays unknown in four-state simulation and the core never
+  leaves its init. Release 1.0's netlist does the same under that order; the
+  record explains why the handshake converges in silicon, which no run has
+  shown (`eco_xcheck_netlist` in `signoff/pending`). `make eco-checks`, and
+  so `make signoff`, fail on it.
+- No `make signoff` from a clean checkout has rebuilt both releases and run
+  both sign-offs on the release commit.
 
 ## Building
 
