@@ -54,6 +54,7 @@ ECO_PICTURE   := $(ECO_DIR)/pictures/eco_cells.png
 .PHONY: eco-compare eco-compare-check eco-layout
 
 $(ECO_WORK)/compare.sha256: FORCE
+	@test -s $(ECO_START).v -a -s $(SYNTH_NETLIST) || { echo "eco: release 1.0 is not built in $(FINAL_DIR); run make final first"; exit 1; }
 	$(call content_stamp,$(SYNTH_NETLIST) $(ECO_START).v scripts/eco_compare.py $(LIBS),$(ECO_NAME))
 
 $(ECO_PATCH): $(ECO_NETLIST) $(ECO_WORK)/compare.sha256

@@ -171,7 +171,7 @@ changes. Build results go under `build/`.
 | `make checks` | the project's own checks (four-state reset, scan shift, SLVT share, power at the three workloads) |
 | `make model` | the Murphi models of the reorder buffer (outside CI; needs the rumur package) |
 | `make power-ir` | sign-off power and drop at full load, quarter load and idle on the final layout (about 22 minutes on four threads) |
-| `make eco-layout` | release 1.1: patched sources, synthesis, netlist compare and the ECO stage on release 1.0's final database |
+| `make final eco-layout` | release 1.1: patched sources, synthesis, netlist compare and the ECO stage on release 1.0's final database, which `make final` builds first |
 | `make eco-views eco-views-check` | the hand-off views of release 1.1 from the ECO database, read back |
 | `make signoff` | rebuilds every stage of both releases, runs the whole sign-off of each, then `make power-ir`, the project's own checks and the view read-back on each layout |
 
