@@ -394,13 +394,30 @@ unmapped there) stops the same way, so the behaviour is release 1.0's and
 only this power-up order shows it. The patched RTL passes because the
 simulator takes an unknown condition as false.
 
-By reasoning, not by a run, the handshake converges in silicon from either
-power-up value of the acknowledge: with 0 the register file sends at once
-and the core takes the load during its reset, where the reset values win;
-with 1 it waits until the acknowledge has followed the toggle. The request
-after the core reset then sends the configuration again in both cases. No
-two-state run with the acknowledge set each way was made. The check stays
-failing and listed in ``signoff/pending`` as ``eco_xcheck_netlist``.
+With either power-up value of the acknowledge the handshake converges: with 0
+the register file sends at once and the core takes the load during its
+reset, where the reset values win, and with 1 it waits until the
+acknowledge has followed the toggle. The request after the core reset then
+sends the configuration again in both cases. Two diagnosis runs emulate the
+two values by holding the acknowledge's synchroniser output on ``hclk`` at 0
+or at 1 until ``clk`` has run (``tests/cases/xcheck_eco_cfg_ack_0.patch``
+and ``_1.patch``, which force the inverted output net ``u_regs._0004_`` of
+eco8's netlist and release it at 80 ns):
+
+.. code-block:: text
+
+   make xcheck CHECKS_DIR=... XCHECK_NETLIST=build/eco/index_off/final/guymon_dcr.v \
+     XCHECK_PATCH="eco/index_off/rtl.patch eco/index_off/tb.patch tests/cases/xcheck_eco_cfg_ack_0.patch"
+   xcheck: core running 263 clk cycles after rst_n rose
+   xcheck: PASS netlist build/eco/index_off/final/guymon_dcr.v with ... xcheck_eco_cfg_ack_0.patch, 10 control outputs known after the resets and the init sequence, INDEX_CTRL 0 before clk has run
+   xcheck: PASS netlist build/eco/index_off/final/guymon_dcr.v with ... xcheck_eco_cfg_ack_1.patch, 10 control outputs known after the resets and the init sequence, INDEX_CTRL 0 before clk has run
+
+The runs show the two-state outcome for these two starting values only, and
+the force acts on the ``hclk`` side of the crossing, not on the flop itself.
+They do not replace the four-state check, which stays failing and listed in
+``signoff/pending`` as ``eco_xcheck_netlist``. A design fix (for example,
+holding the send while the core reset synchroniser shows the core in reset)
+would be a change of release 1.0's handshake and was not made in this ECO.
 
 Before and after
 ----------------

@@ -145,9 +145,10 @@ Open in release 1.1:
   stopped until INDEX_CTRL has been read after `hresetn`. INDEX_CTRL reads 0
   as required, but the configuration handshake, whose acknowledge flop is not
   reset by design, stays unknown in four-state simulation and the core never
-  leaves its init. Release 1.0's netlist does the same under that order; the
-  record explains why the handshake converges in silicon, which no run has
-  shown (`eco_xcheck_netlist` in `signoff/pending`). `make eco-checks`, and
+  leaves its init. Release 1.0's netlist does the same under that order. Two
+  diagnosis runs that hold the acknowledge at 0 and at 1 until `clk` has run
+  pass, so the handshake converges from either value, but the four-state
+  check itself fails (`eco_xcheck_netlist` in `signoff/pending`). `make eco-checks`, and
   so `make signoff`, fail on it.
 - No `make signoff` from a clean checkout has rebuilt both releases and run
   both sign-offs on the release commit.
@@ -190,4 +191,4 @@ changes. Build results go under `build/`.
 | `signoff/` | sign-off configuration, the specification's locked limits, pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records |
-| `tests/cases/` | inputs that show each own check failing |
+| `tests/cases/` | inputs that show each own check failing, and two diagnosis patches of the four-state check |
