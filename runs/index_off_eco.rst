@@ -325,6 +325,18 @@ the changed RTL (pass-over ignoring OFF, descriptor bit 5 stuck at 0,
 core reset) each fail the bench run
 ``test=off_power_up,off_behind_flush,off_resets``.
 
+``signoff run signoff/guymon_dcr_index_off.toml --release -j 8`` on eco8 at
+commit ``59f3568`` took about 50 minutes:
+
+.. code-block:: text
+
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS guymon_dcr_index_off: 31 passed; not applicable: antenna, rebuilt, levels
+
+A clean clone of commit ``ecf671f`` rebuilt release 1.0 and the ECO with
+``make final eco-layout`` in 44 minutes, and its ECO timing report and final
+DEF were byte for byte those of the working build.
+
 The same configuration had passed on eco4 with 30 checks (setup +30.7 ps,
 hold +9.0 ps, 1,302 cells added, 3,918 nets routed again), before the chain
 balance.
@@ -488,5 +500,6 @@ What was not run or is open
 * ``make signoff`` from a clean checkout, which rebuilds both releases and
   runs both sign-offs and both sets of own checks, was not run on the release
   commit. Its steps take about four hours on this machine, more than was left
-  in the round. The figures above come from the build of the working
-  checkout, rebuilt on a new machine from committed files.
+  in the round. The clean clone above covers the rebuild of both layouts, not
+  the sign-off runs and own checks after it, and ``make signoff`` would fail
+  on ``eco_xcheck_netlist``.

@@ -124,7 +124,7 @@ drop per workload" and "Hand-off views" in `runs/`, and the run table in
 | Release | Commit | Layout | Verdict | Setup, hold | Cells, area | Power (full load) | Open |
 |---|---|---|---|---|---|---|---|
 | 1.0 | `8382d04` (flow of `a9b6624`) | run f13 | SIGNOFF PASS, `--release` PASS | +30.8 ps, +8.5 ps | 80,254 cells, 11,968 um2 | 103.56 mW | global-route overflow |
-| 1.1, index off | `82ec67b` (ECO stage of `fa491f6`) | index-off ECO, run eco8, on run f13 | SIGNOFF PASS (30 checks, frozen and faults included); `--release` below | +30.7 ps, +8.8 ps | 81,289 cells, 12,082 um2 | 103.63 mW | global-route overflow (as 1.0), four-state check with clk stopped |
+| 1.1, index off | `82ec67b` (ECO stage of `fa491f6`) | index-off ECO, run eco8, on run f13 | SIGNOFF PASS (30 checks, frozen and faults included), `--release` PASS (31 checks) | +30.7 ps, +8.8 ps | 81,289 cells, 12,082 um2 | 103.63 mW | global-route overflow (as 1.0), four-state check with clk stopped |
 
 Release 1.1 adds the index-off control (INDEX_CTRL at 0x038, STATUS bit 6,
 descriptor bit 5, ID 0x4443_5202 and IDCODE version 2), so that a copy runs
@@ -150,8 +150,10 @@ Open in release 1.1:
   pass, so the handshake converges from either value, but the four-state
   check itself fails (`eco_xcheck_netlist` in `signoff/pending`). `make eco-checks`, and
   so `make signoff`, fail on it.
-- No `make signoff` from a clean checkout has rebuilt both releases and run
-  both sign-offs on the release commit.
+- No `make signoff` from a clean checkout has run on the release commit. A
+  clean clone rebuilt both layouts (`make final eco-layout`) to the same
+  DEF, and `signoff run --release` on the ECO configuration ended SIGNOFF
+  PASS with 31 checks, the record check among them.
 
 ## Building
 
