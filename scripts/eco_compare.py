@@ -770,6 +770,11 @@ def is_buffer(master):
         and function_table(master, next(iter(master.outputs))) == 0b10
 
 
+def is_inverter(master):
+    return master.kind == "comb" and len(master.inputs) == 1 and len(master.outputs) == 1 \
+        and function_table(master, next(iter(master.outputs))) == 0b01
+
+
 def point_text(point):
     kind, name, pin = point
     if kind == "port":
@@ -794,6 +799,7 @@ class Patch:
         self.inverted = {}
         self.buffers_skipped = 0
         self.matched_by_value = 0
+        self.depth = {}
 
     def inverse(self, net):
         if net not in self.inverted:
@@ -811,12 +817,28 @@ class Patch:
         return min(nets, key=lambda net: self.rank(net))
 
     def rank(self, net):
-        # the net nearest its source: a source or logic output before any buffered copy of it
-        driver = self.reference.driver.get(net)
-        buffered = 0
-        if driver and driver[0] != "port":
-            buffered = int(is_buffer(self.reference.masters[self.reference.netlist.cells[driver[0]][0]]))
-        return (buffered, len(net), net)
+        # The net nearest its source comes first. Counting buffers alone, a copy two inverters down a
+        # repair chain tied with the logic output ahead of it, and the shorter name won.
+        return (self.repeater_depth(net), len(net), net)
+
+    def repeater_depth(self, net):
+        start = net
+        if start in self.depth:
+            return self.depth[start]
+        depth = 0
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            driver = self.reference.driver.get(net)
+            if not driver or driver[0] == "port":
+                break
+            master = self.reference.masters[self.reference.netlist.cells[driver[0]][0]]
+            if not (is_buffer(master) or is_inverter(master)):
+                break
+            depth += 1
+            net = self.reference.pin_net(driver[0], master.inputs[0])
+        self.depth[start] = depth
+        return depth
 
     def resolve(self, net):
         """Returns a reference to the logic of a net of the new netlist in the reference design."""
