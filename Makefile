@@ -43,7 +43,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-.PHONY: all ci lint bench synth equivalence equivalence-layout early signoff eco-signoff eco-checks power-ir clean FORCE
+.PHONY: all ci lint bench synth equivalence equivalence-layout early signoff base-signoff eco-signoff eco-checks power-ir clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -110,16 +110,29 @@ early: $(EARLY_INPUT) macro-views
 # SIGN-OFF
 # Rebuilds every stage of both releases from the sources, runs the whole sign-off of each and then the
 # project's own checks on each layout, and fails if any fails. Release 1.0 is built first, since the
-# ECO of release 1.1 starts from its final database.
+# ECO of release 1.1 starts from its final database. The ECO then only reads that database, so its
+# layout and sign-off run beside release 1.0's sign-off, each with a log of its own.
 SIGNOFF_THREADS := 8
+SIGNOFF_LOGS    := $(BUILD)/signoff/logs
 
 signoff: final views eco macro-views
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "signoff: release 1.0 in $(SIGNOFF_LOGS)/release_1.0.log, release 1.1 in $(SIGNOFF_LOGS)/release_1.1.log"
+	@$(MAKE) --no-print-directory base-signoff > $(SIGNOFF_LOGS)/release_1.0.log 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory eco-signoff > $(SIGNOFF_LOGS)/release_1.1.log 2>&1 & eco=$$!; \
+	status=0; \
+	wait $$base || { status=1; echo "signoff: release 1.0 failed"; }; \
+	wait $$eco || { status=1; echo "signoff: release 1.1 failed"; }; \
+	grep -hE '^SIGNOFF |^[a-z-]+: (PASS|FAIL)|^XCHECK|^power-ir:' $(SIGNOFF_LOGS)/release_1.0.log $(SIGNOFF_LOGS)/release_1.1.log; \
+	exit $$status
+
+# Release 1.0 alone, on its final layout.
+base-signoff: final views macro-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory power-ir || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Release 1.1 alone, on the ECO layout.
