@@ -59,7 +59,8 @@ def main():
         registers.append(line)
 
     removed = lines(args.removed)
-    resized = set(lines(args.resized))
+    # The DEF escapes brackets in instance names and the lists may too, so both are compared bare.
+    resized = {name.replace("\\", "") for name in lines(args.resized)}
     start = places(args.start_def, None)
     final = places(args.final_def, None)
     missing = sorted(resized - set(start) - set(final))
