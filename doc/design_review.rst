@@ -13,7 +13,7 @@ reorder-buffer fields); the reviewer got only the specification and the change.
 IO-1 to IO-5 come from the review of the release 1.1 plan (the index-off
 control), and CR-1 to CR-3 from the review of its RTL patch against the
 specification, again by a reviewer who got only the specification and the
-change.
+change. CR-4 was found later by the four-state reset check on the ECO netlist.
 
 Runs named ``+test=...`` are testbench runs. The flow runs are the trial
 synthesis, the floorplan IR run and the gating setup check after the clock
@@ -289,9 +289,7 @@ tree.
        (OFF comes back 0), and the four-state reset check of ``make eco-checks``
        on the patched RTL and the ECO netlist, which holds ``clk`` stopped
        until INDEX_CTRL has been read after ``hresetn`` and fails if it is not 0.
-       INDEX_CTRL reads 0 on both; the netlist run then fails on the
-       configuration handshake, which stays unknown (``eco_xcheck_netlist``
-       in ``signoff/pending``)
+       INDEX_CTRL reads 0 on both; for what followed on the netlist see CR-4
    * - CR-3
      - An INDEX_CTRL write sent just before a one-cycle ``hresetn``: the core's
        OFF went 1, 0 and 1 again, for about 12 ``clk`` cycles at 0, and the held
@@ -300,3 +298,22 @@ tree.
      - minor
      - As CR-1.
      - as CR-1
+   * - CR-4
+     - Power-up with ``clk`` stopped until INDEX_CTRL has been read after
+       ``hresetn``. The core's acknowledge flop ``cfg_ack_q`` has no reset, so
+       that it follows the toggle through a core reset, and it holds no known
+       value until ``clk`` runs. The send pending after ``hresetn`` compares
+       the toggle with it, the toggle becomes unknown in four-state
+       simulation of the netlist, and the core never leaves its init. In
+       silicon the flop holds 0 or 1 and the handshake converges from either
+       (two diagnosis runs that hold it at each value pass).
+     - minor
+     - No configuration set is sent while the core reset synchroniser's
+       output, synchronised to ``hclk``, shows the core in reset. With
+       ``clk`` running in the core reset the acknowledge follows the toggle,
+       so it is known before the first send, and a write or an ``hresetn``
+       release in the reset is sent when the core leaves it.
+     - the four-state reset check of ``make eco-checks`` on the patched RTL
+       and the ECO netlist (run eco11), with ``clk`` stopped until INDEX_CTRL
+       has been read; ``+test=off_power_up,off_behind_flush,off_resets`` and
+       every release 1.0 run on the patched RTL

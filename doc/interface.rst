@@ -958,6 +958,10 @@ the same edge as its thresholds. After a power-up with both resets the core
 therefore runs with OFF at 0, unless INDEX_CTRL was written before the core
 reset ended.
 
+In 1.1 no set is sent while the core is in reset. A write, or the release of
+``hresetn``, during a core reset is sent once ``rst_n`` has risen and its
+release has crossed to ``hclk``.
+
 TAP
 ---
 

@@ -912,6 +912,16 @@ that shows the core in reset, ``index_off_q`` takes 0 in the fabric reset, and
 INDEX_CTRL is never unknown after a power-up, even one in which ``hresetn`` is
 released before ``clk`` starts.
 
+The same synchronised output holds every configuration send. No set is sent
+while it shows the core in reset, so a write, or the release of ``hresetn``,
+in that time is sent once the core has left the reset. The core's
+acknowledge flop ``u_core_ctrl.cfg_ack_q`` has no reset, because it follows
+the toggle through a core reset, and before ``clk`` first runs it holds no
+known value. A send compared against it could leave the toggle unknown in a
+four-state simulation of a power-up in which ``hresetn`` is released first.
+With ``clk`` running in the core reset the acknowledge has followed the
+toggle before the first send.
+
 Counters
 ~~~~~~~~
 

@@ -156,7 +156,18 @@
  
    // CORE RESET RELEASE AND EPOCH
    logic request_sync;
-@@ -226,6 +258,14 @@
+@@ -194,7 +226,9 @@
+     .q   (ack_sync)
+   );
+ 
+-  assign cfg_send = cfg_pending_q && ack_sync == cfg_toggle_q;
++  // A set is sent only while the core is out of reset as seen on hclk. Until clk has run after power-up the
++  // core's acknowledge flop holds no known value, and a send against it would leave the toggle unknown.
++  assign cfg_send = cfg_pending_q && core_reset_n_sync && ack_sync == cfg_toggle_q;
+ 
+   always_ff @(posedge hclk) begin
+     if (fabric_rst) begin
+@@ -226,6 +260,14 @@
      end
    end
  
@@ -171,7 +182,7 @@
    assign cfg_toggle = cfg_toggle_q;
  
    // COUNTER SNAPSHOT
-@@ -324,8 +364,8 @@
+@@ -324,8 +366,8 @@
    always_comb begin
      case (dp_index_q)
        REG_ID[5:2]:          read_word = ID_VALUE;
@@ -182,7 +193,7 @@
        REG_THR_RAW[5:2]:     read_word = {22'd0, thr_raw_q};
        REG_THR_FAST[5:2]:    read_word = {22'd0, thr_fast_q};
        REG_NEAR_DEN[5:2]:    read_word = {24'd0, near_den_q};
-@@ -336,6 +376,7 @@
+@@ -336,6 +378,7 @@
        REG_INDEX_HITS[5:2]:  read_word = snap_index_hit_q;
        REG_STALE_RSP[5:2]:   read_word = snap_stale_q;
        REG_CONFIG[5:2]:      read_word = {16'd0, MACRO_COUNT, 4'd0, 4'(LANES)};
