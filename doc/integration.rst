@@ -792,6 +792,11 @@ What changed
   must let it through.
 * An ``hresetn`` alone never changes the OFF value that the core uses, and
   INDEX_CTRL reads that value afterwards.
+* No configuration set is sent while the core is in reset. A threshold or
+  INDEX_CTRL write made then reaches the core with the load at the end of the
+  reset, as in 1.0, so firmware sees no difference. In a power-up where
+  ``hresetn`` is released before ``clk`` runs, the first send waits for the
+  core reset to end, so a four-state simulation of that order resolves.
 * Ports, pins, clocks, the outline, the macros and the bump lattice are those
   of release 1.0. With OFF clear a copy behaves as release 1.0.
 * The hand-off views of release 1.1 come from the ECO database, which is the
@@ -801,7 +806,7 @@ What changed
   take the new lengths and inversions.
 
 The scan chains of release 1.1, from the scan shift check on the ECO layout
-(run eco8), which shifted 967 bits through every chain with these lengths and
+(run eco11), which shifted 967 bits through every chain with these lengths and
 inversions:
 
 .. list-table::
@@ -811,11 +816,11 @@ inversions:
      - Clock
      - Flops
      - Inversions
-   * - 0 to 5, 8, 10 to 12, 14
+   * - 0 to 2, 4, 5, 8 to 12, 14
      - ``clk``
      - 839
      - 1
-   * - 6, 7, 9, 13
+   * - 3, 6, 7, 13
      - ``clk``
      - 838
      - 0

@@ -8,7 +8,7 @@ placement figures are the placer's estimate with ideal clocks, later ones use
 propagated clocks, and routed ones extracted parasitics. Overflow is the global
 router's count of edges over their adjusted capacity. The records beside this
 table give the cause and the fix of each run that decided something. Runs
-eco1 to eco8 are the index-off ECO of release 1.1 on the layout of f13, at
+eco1 to eco11 are the index-off ECO of release 1.1 on the layout of f13, at
 eight threads; their incremental global routes report no overflow count.
 
 .. list-table::
@@ -266,4 +266,31 @@ eight threads; their incremental global routes report no overflow count.
      - not counted
      - 0
      - 81,289 cells (1,315 added, 280 removed)
+     - Index-off ECO
+   * - eco9
+     - ECO, GDS
+     - -144.3
+     - -144.3
+     - +27.4 / +9.2
+     - not counted
+     - 0
+     - 1,253 added, 287 removed
+     - Index-off ECO
+   * - eco10
+     - ECO, first repair round, stopped
+     - -155.2 after round 1
+     -
+     - +17.3 / +9.0 after round 1
+     - not counted
+     - 0
+     -
+     - Index-off ECO
+   * - eco11
+     - ECO, GDS, sign-off
+     - +22.6
+     - 0
+     - +24.9 / +8.6
+     - not counted
+     - 0
+     - 81,231 cells (1,266 added, 289 removed)
      - Index-off ECO

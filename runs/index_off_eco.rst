@@ -251,29 +251,31 @@ Frozen figures
 ``[frozen]`` starts from release 1.0's final DEF and keeps ports, pins, pin
 order, outline, placement and the clock tree. Its exceptions
 (``signoff/guymon_dcr_index_off_frozen.toml``, written by ``make eco-frozen``)
-are the 72 new registers, whose clock pins are new leaves, the 280 removed
-cells, and the old cells that legalisation moved after the repair sized them:
-seven on eco4 and five on eco8. On eco4 one of the seven,
+are the 72 new registers, whose clock pins are new leaves, the removed cells,
+and the old cells that legalisation moved after the repair sized them: seven
+on eco4, five on eco8 and six on eco11. On eco4 one of the seven,
 ``u_rob._5687_``, moved 0.216 um and ended at its first size, because a later
 round sized it back, which the stage's rule against that did not prevent. A
 first sign-off run on eco4 failed frozen on that cell, whose exception was
 then missing, and record, which had no rows yet; every other check passed. On
-eco8 every moved cell ends at a new size. The goals on the frozen figures were
-set from the compare's size after eco1 (1,500 cells added and 6,000 nets
-routed again at most).
+eco8 and eco11 every moved cell ends at a new size. The goals on the frozen
+figures were set from the compare's size after eco1 (1,500 cells added and
+6,000 nets routed again at most) and were not changed for the larger patch of
+eco9 to eco11.
 
 Sign-off
 --------
 
-``signoff run signoff/guymon_dcr_index_off.toml -j 8 --record`` on eco8, from
-commit ``82ec67b`` on a new machine (release 1.0 and the ECO rebuilt by
-``make final eco-layout``, which repeated eco8's figures exactly), took 47
-minutes and wrote the configuration's rows of ``runs/signoff.csv``:
+``make signoff`` from a clean clone of commit ``5e979c5``, with an empty home
+folder, rebuilt release 1.0 and the ECO and ran both sign-offs side by side.
+The ECO's final DEF and timing report came out byte for byte those of the
+working build of eco11. The release 1.1 sign-off took about 75 minutes beside
+release 1.0's:
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         1 of 1 items passed
+   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed
    PASS  grid         7 of 7 items passed
@@ -282,77 +284,79 @@ minutes and wrote the configuration's rows of ``runs/signoff.csv``:
    PASS  design       14 of 14 items passed
    PASS  equiv        6 of 6 items passed
    PASS  frozen       7 of 7 items passed
-   PASS  lvs          7 of 7 items passed
    PASS  crossings    11 of 11 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  macros       23 of 23 items passed
    PASS  parasitics   3 of 3 items passed
    PASS  electrical   19 of 19 items passed
    PASS  slack        63 of 63 items passed
    PASS  corners      14 of 14 items passed
+   PASS  routing      6 of 6 items passed
    PASS  coverage     3 of 3 items passed
-   PASS  rtl          6 of 6 items passed
    PASS  bench        17 of 17 items passed
    PASS  power        5 of 5 items passed
-   PASS  routing      6 of 6 items passed
-   PASS  macros       23 of 23 items passed
-   PASS  drc          3 of 3 items passed
    PASS  gatesim      24 of 24 items passed
+   PASS  drc          3 of 3 items passed
    PASS  ir           2 of 2 items passed
    PASS  mutants      2 of 2 items passed
    PASS  exceptions   3 of 3 items passed
-   PASS  constrained  26 of 26 items passed
    PASS  clocks       33 of 33 items passed
+   PASS  constrained  26 of 26 items passed
    PASS  sdc          31 of 31 items passed
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        4 of 4 items passed
    PASS  faults       4 of 4 items passed
-   N/A   record       20 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS guymon_dcr_index_off: 30 passed; not applicable: antenna, rebuilt, levels, record
+   PASS  record       22 of 22 items passed
+   SIGNOFF PASS guymon_dcr_index_off: 30 passed; not applicable: lock, antenna, rebuilt, levels
 
-The worst paths and the frozen figures:
+The record check compared against eco8's rows of ``runs/signoff.csv``, and
+every figure was within its bound. The worst paths and the frozen figures:
 
 .. code-block:: text
 
-   setup/func/SS  0.030748 ns  u_entropy.u_scan.g_bin[2].u_log2.log2_value[6] to u_entropy.u_scan.g_bin[2].u_mult.partial_q[37]
-   hold/func/FF   0.008802 ns  u_rob.request_fp_q[182]/QN to u_rob.request_fp_q[166]/SI
-   cells_added 1315  cells_removed 280  cells_resized 30  cells_moved 5  nets_rerouted 4025
+   setup/func/SS  0.03075 ns  u_entropy.u_scan.g_bin[2].u_log2.log2_value[6] to u_entropy.u_scan.g_bin[2].u_mult.partial_q[37]
+   hold/func/FF   0.00809 ns  u_far.f2_lookup[3]/QN to u_far.g_table[3].u_table.u_march.data_select_q/SI
+   cells_added 1266  cells_removed 289  cells_resized 73  cells_moved 6  nets_rerouted 3762
 
 The worst setup path is release 1.0's, in the scan's multiplier, at the same
-slack. The worst hold path at FF is a scan-in pin in the reorder buffer, 0.3
-ps above release 1.0's worst. The goals on the frozen figures (1,500 cells
-added and 6,000 nets routed again at most) pass. The four faults planted in
-the changed RTL (pass-over ignoring OFF, descriptor bit 5 stuck at 0,
-``hresetn`` clearing INDEX_CTRL, OFF missing from the load at the end of a
+slack. The worst hold path at FF is a scan-in pin in the far-match tables,
+0.4 ps below release 1.0's worst and 0.7 ps below eco8's. The four faults
+planted in the changed RTL (pass-over ignoring OFF, descriptor bit 5 stuck at
+0, ``hresetn`` clearing INDEX_CTRL, OFF missing from the load at the end of a
 core reset) each fail the bench run
 ``test=off_power_up,off_behind_flush,off_resets``.
 
-``signoff run signoff/guymon_dcr_index_off.toml --release -j 8`` on eco8 at
-commit ``59f3568`` took about 50 minutes:
+The whole ``make signoff`` of that clone ran from 16:44 to 19:42 on this
+machine (2 hours 58 minutes) and exited 0. Release 1.0's part gave its
+README figures again: SIGNOFF PASS with 28 checks, full load 103.56 mW with
+drops of 1.66% and 2.07%, the own checks passing (scan shift 16 chains of 296
+to 835 flops, SLVT 11.40%, idle 6.5% and quarter 35.0% of 84.30 mW) and 274 of
+274 view figures. With both sign-offs and a third run beside them the machine
+used at most about 35 GB of its 47.
 
-.. code-block:: text
-
-   PASS  record       22 of 22 items passed
-   SIGNOFF PASS guymon_dcr_index_off: 31 passed; not applicable: antenna, rebuilt, levels
-
-A clean clone of commit ``ecf671f`` rebuilt release 1.0 and the ECO with
-``make final eco-layout`` in 44 minutes, and its ECO timing report and final
-DEF were byte for byte those of the working build.
-
-The same configuration had passed on eco4 with 30 checks (setup +30.7 ps,
-hold +9.0 ps, 1,302 cells added, 3,918 nets routed again), before the chain
-balance.
+Release 1.1 was first signed off on eco8 (commit ``59f3568``): SIGNOFF PASS
+with 30 checks, setup +30.7 ps, hold +8.8 ps, 1,315 cells added and 4,025
+nets routed again, and ``signoff run --release`` PASS with 31 checks. Those
+runs are superseded by eco11. A sign-off run with ``--record`` on the working
+build of eco11, started beside the clean clone's two sign-offs, was killed by
+the kernel for want of memory after its coverage check (three sign-off runs
+and the own checks' simulations at once on 47 GB). It was run again at four
+threads once the clean clone's sign-offs had ended (below).
 
 Power and drop per workload
 ---------------------------
 
-``make power-ir`` with the release 1.1 configuration, on eco8 (12 to 13
-minutes a workload on four threads):
+``make power-ir`` with the release 1.1 configuration, on eco11 inside the
+clean clone's ``make signoff`` (14 to 15 minutes a workload on four threads,
+beside the other runs):
 
 .. code-block:: text
 
    run                                  window_ns  cells_mw macros_mw  total_mw  drop per rail
-   guymon_dcr_index_off.power_full         4177.2     82.16     21.47    103.63  VDD 1.66% (11.6 mV, limit 2.4%), VSS 2.07% (14.5 mV, limit 2.4%)
-   guymon_dcr_index_off.power_quarter      4175.2     28.91      5.32     34.23  VDD 0.76% (5.3 mV, limit 2.4%), VSS 0.98% (6.9 mV, limit 2.4%)
-   guymon_dcr_index_off.power_idle         1360.0      5.53      0.00      5.53  VDD 0.53% (3.7 mV, limit 2.4%), VSS 0.58% (4.0 mV, limit 2.4%)
+   guymon_dcr_index_off.power_full         4177.2     82.15     21.47    103.62  VDD 1.66% (11.6 mV, limit 2.4%), VSS 2.07% (14.5 mV, limit 2.4%)
+   guymon_dcr_index_off.power_quarter      4175.2     28.90      5.32     34.22  VDD 0.76% (5.3 mV, limit 2.4%), VSS 0.98% (6.9 mV, limit 2.4%)
+   guymon_dcr_index_off.power_idle         1360.0      5.52      0.00      5.52  VDD 0.53% (3.7 mV, limit 2.4%), VSS 0.58% (4.0 mV, limit 2.4%)
 
 The macro figures and drops rest on typical-only SRAM views and the
 specification's macro figures, so they are estimates.
@@ -360,17 +364,20 @@ specification's macro figures, so they are estimates.
 Own checks
 ----------
 
-``make -k eco-checks`` on eco8:
+``make -k eco-checks`` on eco11 in the working build (exit 0):
 
 .. code-block:: text
 
    xcheck: PASS RTL (LANES=5) with eco/index_off/rtl.patch eco/index_off/tb.patch, 10 control outputs known after the resets and the init sequence, INDEX_CTRL 0 before clk has run
    scan-shift: PASS 16 chains of 302 to 839 flops (12883 in all) in build/eco/index_off/final/guymon_dcr.def shift 967 bits with the traced length and inversion
-   slvt: PASS SLVT share 12.23% of 81289 standard cells (LVT 13796, RVT 57554, SLVT 9939), limit 25%, in build/eco/index_off/final/guymon_dcr.def
+   slvt: PASS SLVT share 11.63% of 81231 standard cells (LVT 13881, RVT 57899, SLVT 9451), limit 25%, in build/eco/index_off/final/guymon_dcr.def
    power: PASS idle 6.5% (limit 15%) and quarter 35.0% (limit 40%) of full-load standard-cell power 84.40 mW at TT, no macro enabled at idle
-   xcheck: FAIL netlist build/eco/index_off/final/guymon_dcr.v with eco/index_off/rtl.patch eco/index_off/tb.patch, unknown: ing_tready,idx_rsp_ready
+   xcheck: PASS netlist build/eco/index_off/final/guymon_dcr.v with eco/index_off/rtl.patch eco/index_off/tb.patch, 10 control outputs known after the resets and the init sequence, INDEX_CTRL 0 before clk has run
    check_floorplan: 24 passed, 0 failed
    PASS chains of a clock balanced: clk 15 x 838, hclk 1 x 302
+
+On eco8 the same checks had passed but for the netlist four-state check
+(``unknown: ing_tready,idx_rsp_ready``), which the fix above closed.
 
 ``make eco-views eco-views-check`` on eco8:
 
@@ -425,49 +432,138 @@ eco8's netlist and release it at 80 ns):
    xcheck: PASS netlist build/eco/index_off/final/guymon_dcr.v with ... xcheck_eco_cfg_ack_1.patch, 10 control outputs known after the resets and the init sequence, INDEX_CTRL 0 before clk has run
 
 The runs show the two-state outcome for these two starting values only, and
-the force acts on the ``hclk`` side of the crossing, not on the flop itself.
-They do not replace the four-state check, which stays failing and listed in
-``signoff/pending`` as ``eco_xcheck_netlist``. A design fix (for example,
-holding the send while the core reset synchroniser shows the core in reset)
-would be a change of release 1.0's handshake and was not made in this ECO.
+the force acts on the ``hclk`` side of the crossing, not on the flop itself,
+so they did not replace the four-state check. The patches name a net of
+eco8's netlist and do not apply to later layouts.
+
+Configuration send held in the core reset (eco9 to eco11)
+---------------------------------------------------------
+
+The fix is in the RTL patch of release 1.1 (review row CR-4). The register
+file already synchronises the core reset synchroniser's output to ``hclk``
+for INDEX_CTRL (CR-2), and the send condition now includes it:
+
+.. code-block:: text
+
+   assign cfg_send = cfg_pending_q && core_reset_n_sync && ack_sync == cfg_toggle_q;
+
+``rst_n`` clears that synchroniser without a clock, so nothing is sent until
+the core has left its reset. With ``clk`` running in the core reset the
+acknowledge takes the toggle's value before the first send. A write or the
+release of ``hresetn`` during a core reset is sent once the reset has ended,
+and the request after the reset sends the set again, as in 1.0. On the
+patched RTL the four-state check passes (core running 263 ``clk`` cycles after
+``rst_n`` rose), and the ECO's bench group (lock, design, bench) passes 17 of
+17 items.
+
+The change moved the compare to 149 changed points and 803 new gates (eco8:
+143 and 755). The new synthesis also shaped the reorder buffer's pass-over
+decode differently, and three layout runs followed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup SS (ps)
+     - Hold FF (ps)
+     - Cells added, removed, resized
+     - What changed
+   * - eco9
+     - -144.3 (1 endpoint)
+     - +9.2
+     - 1,253, 287, 40
+     - the patched RTL above, ECO stage as eco8
+   * - eco10
+     - -155.2 after round 1, stopped
+     - +9.0
+     -
+     - the repair priced cell area at a tenth of eco9's
+   * - eco11
+     - +22.6
+     - +8.6
+     - 1,266, 289, 73
+     - the compare binds new inputs to the equal net nearest its source
+
+On eco9 one endpoint missed, the clock-gate enable of a reorder-buffer entry:
+
+.. code-block:: text
+
+   u_rob.request_count_q[4]/QN   88.4   426.6
+   u_rob._3950_/Y (INVx1, old)   41.5   468.2
+   rebuffer9030/Y (INVx1, old)   48.1   517.0
+   rebuffer9031/Y (INVx1, old)   59.3   577.8
+   eco_u_rob__04636/Y (AND2x2)   55.1   633.4   fanout 14
+   ... four more new gates ...
+   u_rob.clockgate$_140/ENA            1045.2   required 901.0, slack -144.3
+
+The repair left it alone after its first round, with the router's message
+that a few ends lay far behind all others and were set apart. eco10 tested
+whether the price of cell area held it back. It did not: the repair set the
+same end apart at the lower price, and eco10 was stopped after its first
+round. The cause was the binding. The new AND2 took its input from
+``rebuffer9031``, two inverters down a repair chain behind ``u_rob._3950_``,
+whose output carries the same function. The compare ranked equal nets by
+buffers only and then by name length, so the chain's copy (``net9031``) won
+over ``u_rob._1330_``. It now counts inverters and buffers back to the logic
+source and takes the nearest net, and for eco11 the gate reads
+``u_rob._1330_`` and the other input a register output directly.
+
+.. code-block:: text
+
+   eco: 876 cells created, 149 pins rewired, 1 port buffers
+   eco: 288 dead cells removed
+   eco: 72 new flops stitched into chains of their own clock
+   eco: 14 chain boundaries moved to balance the chains
+   eco: 247 nets of release 1.0 drive their new loads through 299 isolation buffers
+   eco: after the patch: setup slow -297.3 ps, hold slow 17.1 ps, setup fast 154.9 ps, hold fast 8.2 ps
+   eco: after repair round 1: setup slow 9.1 ps, hold slow 17.0 ps, setup fast 154.3 ps, hold fast 8.7 ps
+   eco: cells added 1266, removed 289, resized 73, moved 0, nets routed again 2908
+   setup/func/slow 22.6    hold/func/slow 24.9    setup/func/fast 153.3   hold/func/fast 8.6
+   unrouted_nets 0  router_violations 0  unconstrained 0 in every mode
+   xcheck: PASS netlist build/eco/index_off/final/guymon_dcr.v with eco/index_off/rtl.patch eco/index_off/tb.patch, 10 control outputs known after the resets and the init sequence, INDEX_CTRL 0 before clk has run
+
+The frozen exceptions were written again by ``make eco-frozen``, whose
+compare of resized names now ignores the escapes of brackets (three resized
+cells inside the lanes' generate block were not found before). Release 1.1
+from here on is the layout of eco11.
 
 Before and after
 ----------------
 
 From the sign-off runs of ``signoff/guymon_dcr.toml`` on run f13 (closing
 run, ``runs/signoff.csv``) and of ``signoff/guymon_dcr_index_off.toml`` on
-eco8, and the project's own checks on each layout.
+eco11 (clean clone of ``5e979c5``), and the project's own checks on each layout.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 (f13)
-     - Release 1.1 (eco8)
+     - Release 1.1 (eco11)
    * - setup slack, every mode and corner
      - +30.8 ps
-     - +30.7 ps
+     - +30.8 ps
    * - hold slack, every mode and corner
      - +8.5 ps
-     - +8.8 ps
+     - +8.1 ps
    * - cell area
      - 11,968 um2
-     - 12,082 um2 (+0.95%)
+     - 12,070 um2 (+0.85%)
    * - die area
      - 31,056 um2
      - 31,056 um2
    * - synthesised cells
      - 65,323
-     - 65,678
+     - 65,753
    * - wire length
      - 825,298 um
-     - 850,102 um (+3.0%)
+     - 847,702 um (+2.7%)
    * - timed endpoints
      - 88,455
      - 88,889
    * - power at full load
      - 103.56 mW
-     - 103.63 mW
+     - 103.62 mW
    * - throughput, ``+test=workload``
      - 6,144 beats in 6,144 cycles
      - 6,144 beats in 6,144 cycles; with OFF set and every lookup hitting
@@ -477,7 +573,7 @@ eco8, and the project's own checks on each layout.
      - 16, 302 to 839 flops, 12,883 in all
    * - SLVT share
      - 11.4%
-     - 12.23% of 81,289 cells
+     - 11.63% of 81,231 cells
    * - idle and quarter load, of full-load cell power at TT
      - 6.5% and 35.0% of 84.30 mW
      - 6.5% and 35.0% of 84.40 mW
@@ -486,20 +582,16 @@ eco8, and the project's own checks on each layout.
      - 274 of 274
    * - four-state reset check, netlist
      - pass (clk running through the resets)
-     - fails with clk stopped through ``hresetn`` (above)
+     - pass, also with clk stopped through ``hresetn`` (eco11)
 
 What was not run or is open
 ---------------------------
 
-* The four-state check fails on the ECO netlist when ``clk`` is held stopped
-  through the fabric reset (``eco_xcheck_netlist`` in ``signoff/pending``,
-  section "Four-state check with clk stopped").
 * The incremental global routes report no overflow count, so the ECO's
   overflow against release 1.0's six edges is not known; the detailed router
   finished with no violation.
-* ``make signoff`` from a clean checkout, which rebuilds both releases and
-  runs both sign-offs and both sets of own checks, was not run on the release
-  commit. Its steps take about four hours on this machine, more than was left
-  in the round. The clean clone above covers the rebuild of both layouts, not
-  the sign-off runs and own checks after it, and ``make signoff`` would fail
-  on ``eco_xcheck_netlist``.
+* The diagnosis patches of the four-state check name a net of eco8's netlist
+  and were not run on eco11, whose four-state check passes without them.
+* ``make eco-views eco-views-check`` ran on eco11 only inside the clean
+  clone's ``make signoff``, where it passed 274 of 274 figures (largest
+  difference +1.3 ps, as on eco8), not in the working build.

@@ -124,7 +124,7 @@ drop per workload" and "Hand-off views" in `runs/`, and the run table in
 | Release | Commit | Layout | Verdict | Setup, hold | Cells, area | Power (full load) | Open |
 |---|---|---|---|---|---|---|---|
 | 1.0 | `8382d04` (flow of `a9b6624`) | run f13 | SIGNOFF PASS, `--release` PASS | +30.8 ps, +8.5 ps | 80,254 cells, 11,968 um2 | 103.56 mW | global-route overflow |
-| 1.1, index off | `82ec67b` (ECO stage of `fa491f6`) | index-off ECO, run eco8, on run f13 | SIGNOFF PASS (30 checks, frozen and faults included), `--release` PASS (31 checks) | +30.7 ps, +8.8 ps | 81,289 cells, 12,082 um2 | 103.63 mW | global-route overflow (as 1.0), four-state check with clk stopped |
+| 1.1, index off | `5e979c5` | index-off ECO, run eco11, on run f13 | SIGNOFF PASS (30 checks, frozen and faults included), `--release` on eco8 PASS (31 checks) | +30.8 ps, +8.1 ps | 81,231 cells, 12,070 um2 | 103.62 mW | global-route overflow (as 1.0) |
 
 Release 1.1 adds the index-off control (INDEX_CTRL at 0x038, STATUS bit 6,
 descriptor bit 5, ID 0x4443_5202 and IDCODE version 2), so that a copy runs
@@ -133,27 +133,24 @@ database of release 1.0: the RTL and bench changes are patches in
 `eco/index_off/`, `make eco-layout` applies the change to a copy of release
 1.0's final database, and `signoff/guymon_dcr_index_off.toml` signs it off
 with the same locked limits and a `[frozen]` table (ports, pins, outline,
-placement and clock tree kept; 1,315 cells added, 280 removed). Ports and
-pins are those of release 1.0, and the 72 new flops join the scan chains of
-their clock, which stay balanced (15 core-clock chains of 838 or 839 flops).
-The record "Index-off ECO" in `runs/` has the method, the runs and the
-figures, from a build of commit `82ec67b` on a new machine.
+placement and clock tree kept; 1,266 cells added, 289 removed, 3,762 nets
+routed again). Ports and pins are those of release 1.0, and the 72 new flops
+join the scan chains of their clock, which stay balanced (15 core-clock
+chains of 838 or 839 flops). Release 1.1 also holds each configuration send
+while the core is in reset, so that the four-state reset check passes on its
+netlist with `clk` stopped until INDEX_CTRL has been read (design review row
+CR-4). The record "Index-off ECO" in `runs/` has the method, the runs and the
+figures.
 
-Open in release 1.1:
+A `make signoff` from a clean clone of commit `5e979c5` rebuilt both
+releases and ran everything that it runs: release 1.0 SIGNOFF PASS with 28
+checks and release 1.1 SIGNOFF PASS with 30, each with `make power-ir`, the
+own checks and the view read-back passing (274 of 274 figures for each
+release), and exited 0 after 2 hours 58 minutes. The ECO's DEF and timing
+report came out byte for byte those of the working build.
 
-- The four-state reset check fails on the ECO netlist when `clk` is held
-  stopped until INDEX_CTRL has been read after `hresetn`. INDEX_CTRL reads 0
-  as required, but the configuration handshake, whose acknowledge flop is not
-  reset by design, stays unknown in four-state simulation and the core never
-  leaves its init. Release 1.0's netlist does the same under that order. Two
-  diagnosis runs that hold the acknowledge at 0 and at 1 until `clk` has run
-  pass, so the handshake converges from either value, but the four-state
-  check itself fails (`eco_xcheck_netlist` in `signoff/pending`). `make eco-checks`, and
-  so `make signoff`, fail on it.
-- No `make signoff` from a clean checkout has run on the release commit. A
-  clean clone rebuilt both layouts (`make final eco-layout`) to the same
-  DEF, and `signoff run --release` on the ECO configuration ended SIGNOFF
-  PASS with 31 checks, the record check among them.
+Open in release 1.1: the global router's overflow, as in release 1.0 (the
+ECO's incremental routes give no count of their own).
 
 ## Building
 
@@ -176,7 +173,7 @@ changes. Build results go under `build/`.
 | `make power-ir` | sign-off power and drop at full load, quarter load and idle on the final layout (about 22 minutes on four threads) |
 | `make final eco-layout` | release 1.1: patched sources, synthesis, netlist compare and the ECO stage on release 1.0's final database, which `make final` builds first |
 | `make eco-views eco-views-check` | the hand-off views of release 1.1 from the ECO database, read back |
-| `make signoff` | rebuilds every stage of both releases, runs the whole sign-off of each, then `make power-ir`, the project's own checks and the view read-back on each layout |
+| `make signoff` | rebuilds every stage of both releases, runs the whole sign-off of each, then `make power-ir`, the project's own checks and the view read-back on each layout; release 1.0's sign-off runs beside the ECO's layout and sign-off, with logs in `build/signoff/logs/` (3 hours from a clean checkout on this machine) |
 
 ## Repository
 
@@ -193,4 +190,4 @@ changes. Build results go under `build/`.
 | `signoff/` | sign-off configuration, the specification's locked limits, pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records |
-| `tests/cases/` | inputs that show each own check failing, and two diagnosis patches of the four-state check |
+| `tests/cases/` | inputs that show each own check failing, and two diagnosis patches of the four-state check (for the netlist of run eco8) |
