@@ -342,7 +342,14 @@ runs are superseded by eco11. A sign-off run with ``--record`` on the working
 build of eco11, started beside the clean clone's two sign-offs, was killed by
 the kernel for want of memory after its coverage check (three sign-off runs
 and the own checks' simulations at once on 47 GB). It was run again at four
-threads once the clean clone's sign-offs had ended (below).
+threads while the clean clone's own checks and power runs went on, and ended
+after 91 minutes with the same figures as the clean clone's run, writing
+eco11's rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS guymon_dcr_index_off: 30 passed; not applicable: antenna, rebuilt, levels, record
 
 Power and drop per workload
 ---------------------------

@@ -25,17 +25,17 @@ guymon_dcr_index_off,bench_ingest_beats,6144
 guymon_dcr_index_off,bench_ingest_cycles,6144
 guymon_dcr_index_off,bench_window_end_ns,5846.3
 guymon_dcr_index_off,bench_window_start_ns,1669.06
-guymon_dcr_index_off,cell_area_um2,12081.7
+guymon_dcr_index_off,cell_area_um2,12069.7
 guymon_dcr_index_off,core_area_um2,29509.9
 guymon_dcr_index_off,die_area_um2,31056.1
 guymon_dcr_index_off,excepted_endpoints,4189
 guymon_dcr_index_off,exceptions,22
-guymon_dcr_index_off,hold_slack_ns,0.008802
+guymon_dcr_index_off,hold_slack_ns,0.00809
 guymon_dcr_index_off,ingest_beats_per_cycle,1
 guymon_dcr_index_off,max_delays_ns,27.404
 guymon_dcr_index_off,period_ns,0.68
-guymon_dcr_index_off,power_mw,103.633
-guymon_dcr_index_off,setup_slack_ns,0.030748
-guymon_dcr_index_off,synth_cells,65678
+guymon_dcr_index_off,power_mw,103.621
+guymon_dcr_index_off,setup_slack_ns,0.03075
+guymon_dcr_index_off,synth_cells,65753
 guymon_dcr_index_off,timed_endpoints,88889
-guymon_dcr_index_off,wire_length_um,850102
+guymon_dcr_index_off,wire_length_um,847702
