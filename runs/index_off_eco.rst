@@ -343,7 +343,7 @@ build of eco11, started beside the clean clone's two sign-offs, was killed by
 the kernel for want of memory after its coverage check (three sign-off runs
 and the own checks' simulations at once on 47 GB). It was run again at four
 threads while the clean clone's own checks and power runs went on, and ended
-after 91 minutes with the same figures as the clean clone's run, writing
+after about two hours with the same figures as the clean clone's run, writing
 eco11's rows of ``runs/signoff.csv``:
 
 .. code-block:: text
