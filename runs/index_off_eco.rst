@@ -599,6 +599,11 @@ What was not run or is open
   finished with no violation.
 * The diagnosis patches of the four-state check name a net of eco8's netlist
   and were not run on eco11, whose four-state check passes without them.
+* ``signoff run --release`` on eco11 was started beside the ``--record`` run
+  and stopped after 83 minutes, to end the round, before its timing-exception,
+  clock, constraint, fault and record checks. Every check that it had reached
+  passed (through mutants). The release verdict of eco11 is therefore not
+  known; eco8's was PASS with 31 checks.
 * ``make eco-views eco-views-check`` ran on eco11 only inside the clean
   clone's ``make signoff``, where it passed 274 of 274 figures (largest
   difference +1.3 ps, as on eco8), not in the working build.

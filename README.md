@@ -124,7 +124,7 @@ drop per workload" and "Hand-off views" in `runs/`, and the run table in
 | Release | Commit | Layout | Verdict | Setup, hold | Cells, area | Power (full load) | Open |
 |---|---|---|---|---|---|---|---|
 | 1.0 | `8382d04` (flow of `a9b6624`) | run f13 | SIGNOFF PASS, `--release` PASS | +30.8 ps, +8.5 ps | 80,254 cells, 11,968 um2 | 103.56 mW | global-route overflow |
-| 1.1, index off | `5e979c5` | index-off ECO, run eco11, on run f13 | SIGNOFF PASS (30 checks, frozen and faults included), `--release` on eco8 PASS (31 checks) | +30.8 ps, +8.1 ps | 81,231 cells, 12,070 um2 | 103.62 mW | global-route overflow (as 1.0) |
+| 1.1, index off | `5e979c5` | index-off ECO, run eco11, on run f13 | SIGNOFF PASS (30 checks, frozen and faults included), `--release` on eco8 PASS (31 checks), not finished on eco11 | +30.8 ps, +8.1 ps | 81,231 cells, 12,070 um2 | 103.62 mW | global-route overflow (as 1.0) |
 
 Release 1.1 adds the index-off control (INDEX_CTRL at 0x038, STATUS bit 6,
 descriptor bit 5, ID 0x4443_5202 and IDCODE version 2), so that a copy runs
@@ -150,7 +150,10 @@ release), and exited 0 after 2 hours 58 minutes. The ECO's DEF and timing
 report came out byte for byte those of the working build.
 
 Open in release 1.1: the global router's overflow, as in release 1.0 (the
-ECO's incremental routes give no count of their own).
+ECO's incremental routes give no count of their own). `signoff run --release`
+passed on eco8 with 31 checks. On eco11 it was started and stopped after 83
+minutes, every check up to mutants passing, so the release bars of eco11 have
+no verdict yet.
 
 ## Building
 
