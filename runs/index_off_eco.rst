@@ -275,7 +275,6 @@ release 1.0's:
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   antenna      the kit has no antenna rules
    PASS  placement    4 of 4 items passed
    PASS  grid         7 of 7 items passed
@@ -310,7 +309,9 @@ release 1.0's:
    PASS  record       22 of 22 items passed
    SIGNOFF PASS guymon_dcr_index_off: 30 passed; not applicable: lock, antenna, rebuilt, levels
 
-The record check compared against eco8's rows of ``runs/signoff.csv``, and
+The lock check was not applicable in the clone, which has no lock to compare
+with (the summary line lists it). The record check compared against eco8's
+rows of ``runs/signoff.csv``, and
 every figure was within its bound. The worst paths and the frozen figures:
 
 .. code-block:: text
