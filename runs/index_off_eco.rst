@@ -429,7 +429,10 @@ sends the configuration again in both cases. Two diagnosis runs emulate the
 two values by holding the acknowledge's synchroniser output on ``hclk`` at 0
 or at 1 until ``clk`` has run (``tests/cases/xcheck_eco_cfg_ack_0.patch``
 and ``_1.patch``, which force the inverted output net ``u_regs._0004_`` of
-eco8's netlist and release it at 80 ns):
+the synchroniser's second stage and release it at 80 ns). The net is named
+in release 1.0's netlist and kept by the ECO, so the patches apply to every
+ECO layout. The lines below are from eco8, and eco11 gave the same two
+passes on the machine that rebuilt it:
 
 .. code-block:: text
 
@@ -441,8 +444,7 @@ eco8's netlist and release it at 80 ns):
 
 The runs show the two-state outcome for these two starting values only, and
 the force acts on the ``hclk`` side of the crossing, not on the flop itself,
-so they did not replace the four-state check. The patches name a net of
-eco8's netlist and do not apply to later layouts.
+so they did not replace the four-state check.
 
 Configuration send held in the core reset (eco9 to eco11)
 ---------------------------------------------------------
@@ -598,8 +600,6 @@ What was not run or is open
 * The incremental global routes report no overflow count, so the ECO's
   overflow against release 1.0's six edges is not known; the detailed router
   finished with no violation.
-* The diagnosis patches of the four-state check name a net of eco8's netlist
-  and were not run on eco11, whose four-state check passes without them.
 * ``signoff run --release`` on eco11 was started beside the ``--record`` run
   and stopped after 83 minutes, to end the round, before its timing-exception,
   clock, constraint, fault and record checks. Every check that it had reached

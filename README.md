@@ -193,4 +193,4 @@ changes. Build results go under `build/`.
 | `signoff/` | sign-off configuration, the specification's locked limits, pending items |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records |
-| `tests/cases/` | inputs that show each own check failing, and two diagnosis patches of the four-state check (for the netlist of run eco8) |
+| `tests/cases/` | inputs that show each own check failing, and two diagnosis patches of the four-state check (on the ECO netlist) |
