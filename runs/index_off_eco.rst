@@ -352,6 +352,27 @@ eco11's rows of ``runs/signoff.csv``:
    N/A   record       20 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS guymon_dcr_index_off: 30 passed; not applicable: antenna, rebuilt, levels, record
 
+``signoff run --release`` on eco11 ran alone on eight threads on a machine
+that had rebuilt release 1.0 and eco11 from commit ``0b9673f`` (the ECO
+stage again gave 1,266 cells added, 289 removed, 73 resized, and +22.6 ps,
++8.6 ps). It took 65 minutes and passed with the release's bars on every
+check, the lock compared this time:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  mutants      2 of 2 items passed, 2546 s
+   PASS  faults       4 of 4 items passed, 391 s
+   PASS  record       22 of 22 items passed, 0 s
+   figures: ... cell_area_um2=12070 power_mw=103.62 setup_slack_ns=0.03075 hold_slack_ns=0.00809 ...
+   SIGNOFF PASS guymon_dcr_index_off: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its mutant draw left one survivor, mutant 111: the address condition of
+lane 0's init clear stuck at 1, so that the histogram words are cleared in
+every init cycle instead of the second quarter only. This is the same
+change as mutant 100 of release 1.0's draw (record "Mutants"), and no port
+can see it, since each word is still cleared before the readies rise.
+
 Power and drop per workload
 ---------------------------
 
@@ -600,11 +621,6 @@ What was not run or is open
 * The incremental global routes report no overflow count, so the ECO's
   overflow against release 1.0's six edges is not known; the detailed router
   finished with no violation.
-* ``signoff run --release`` on eco11 was started beside the ``--record`` run
-  and stopped after 83 minutes, to end the round, before its timing-exception,
-  clock, constraint, fault and record checks. Every check that it had reached
-  passed (through mutants). The release verdict of eco11 is therefore not
-  known; eco8's was PASS with 31 checks.
-* ``make eco-views eco-views-check`` ran on eco11 only inside the clean
-  clone's ``make signoff``, where it passed 274 of 274 figures (largest
-  difference +1.3 ps, as on eco8), not in the working build.
+* A first ``signoff run --release`` on eco11, beside the ``--record`` run,
+  was stopped after 83 minutes; the run above replaced it.
+* Mutant 111 of the release draw survives, as described under "Sign-off".

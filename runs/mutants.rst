@@ -50,3 +50,7 @@ with mutants 93 and 100 left. Mutant 93 needed the stuck bit of the
 ``mbist_fail`` run moved into sketch way 1, which the next commit did. The
 mutant run inside CI on commit ``2a88d5e`` (the draw is renumbered because the
 RTL changed) left one survivor, the init clear of mutant 100 above.
+
+The release draw of release 1.1 (``signoff run --release`` on the ECO layout
+eco11) left mutant 111, the same widened init clear in lane 0. Its bars
+passed, and the record "Index-off ECO" lists it.

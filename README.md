@@ -124,7 +124,7 @@ drop per workload" and "Hand-off views" in `runs/`, and the run table in
 | Release | Commit | Layout | Verdict | Setup, hold | Cells, area | Power (full load) | Open |
 |---|---|---|---|---|---|---|---|
 | 1.0 | `8382d04` (flow of `a9b6624`) | run f13 | SIGNOFF PASS, `--release` PASS | +30.8 ps, +8.5 ps | 80,254 cells, 11,968 um2 | 103.56 mW | global-route overflow |
-| 1.1, index off | `5e979c5` | index-off ECO, run eco11, on run f13 | SIGNOFF PASS (30 checks, frozen and faults included), `--release` on eco8 PASS (31 checks), not finished on eco11 | +30.8 ps, +8.1 ps | 81,231 cells, 12,070 um2 | 103.62 mW | global-route overflow (as 1.0) |
+| 1.1, index off | `5e979c5` | index-off ECO, run eco11, on run f13 | SIGNOFF PASS (30 checks, frozen and faults included), `--release` PASS (31 checks) | +30.8 ps, +8.1 ps | 81,231 cells, 12,070 um2 | 103.62 mW | global-route overflow (as 1.0) |
 
 Release 1.1 adds the index-off control (INDEX_CTRL at 0x038, STATUS bit 6,
 descriptor bit 5, ID 0x4443_5202 and IDCODE version 2), so that a copy runs
@@ -149,11 +149,12 @@ own checks and the view read-back passing (274 of 274 figures for each
 release), and exited 0 after 2 hours 58 minutes. The ECO's DEF and timing
 report came out byte for byte those of the working build.
 
-Open in release 1.1: the global router's overflow, as in release 1.0 (the
-ECO's incremental routes give no count of their own). `signoff run --release`
-passed on eco8 with 31 checks. On eco11 it was started and stopped after 83
-minutes, every check up to mutants passing, so the release bars of eco11 have
-no verdict yet.
+`signoff run --release` on eco11 passed with 31 checks, the lock compared,
+in 65 minutes on eight threads. Open in release 1.1: the global router's
+overflow, as in release 1.0 (the ECO's incremental routes give no count of
+their own), and one surviving mutant of the release draw, the init clear of
+a histogram lane widened to every init cycle, which no port can see (record
+"Mutants").
 
 ## Building
 
