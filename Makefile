@@ -43,7 +43,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-.PHONY: all ci lint bench synth equivalence equivalence-layout early signoff base-signoff eco-signoff eco-checks power-ir clean FORCE
+.PHONY: all ci views views-check lint bench synth equivalence equivalence-layout early signoff base-signoff eco-signoff eco-checks power-ir clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -60,6 +60,10 @@ ECO_VIEWS_DIR := $(ECO_DIR)/views
 $(eval $(call views_rules,$(ECO_VIEWS_DIR),$(ECO_FINAL),eco-views,$(ECO_VIEWS_DIR)/$(TOP).lef))
 $(ECO_VIEWS_DIR)/written eco-views-check: FLOW_DIR := $(ECO_FLOW_DIR)
 $(ECO_VIEWS_DIR)/written eco-views-check: export FLOW_VARIANT := $(ECO_NAME)
+
+# BOTH RELEASES' VIEWS
+views: base-views eco-views
+views-check: base-views-check eco-views-check
 
 # RELEASE 1.1 FROZEN EXCEPTIONS
 # The sign-off configuration includes this file, generated from the ECO's lists and the two DEFs, and
@@ -127,12 +131,12 @@ signoff: final views eco macro-views
 	exit $$status
 
 # Release 1.0 alone, on its final layout.
-base-signoff: final views macro-views
+base-signoff: final base-views macro-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(TOP) || status=1; \
 	$(MAKE) --no-print-directory power-ir || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
-	$(MAKE) --no-print-directory views-check || status=1; \
+	$(MAKE) --no-print-directory base-views-check || status=1; \
 	exit $$status
 
 # Release 1.1 alone, on the ECO layout.

@@ -9,7 +9,7 @@ PYTHON        ?= python3
 
 include tools/flow.mk
 
-.PHONY: floorplan place place-report ir-early check-floorplan pictures congestion-picture layout-tool-check cts global-route route final views views-check eco power-sources macro-views readme-picture
+.PHONY: floorplan place place-report ir-early check-floorplan pictures congestion-picture layout-tool-check cts global-route route final base-views base-views-check eco power-sources macro-views readme-picture
 
 # Each stamp hashes the stage's scripts and the settings of config.mk up to the stage's own section,
 # so a stage is redone only when something that it reads has changed.
@@ -248,7 +248,7 @@ endef
 
 VIEWS_DIR       := $(FLOW_DIR)/views
 VIEWS_CHECK_LEF ?= $(VIEWS_DIR)/$(TOP).lef
-$(eval $(call views_rules,$(VIEWS_DIR),$(FINAL_DIR),views,$(VIEWS_CHECK_LEF)))
+$(eval $(call views_rules,$(VIEWS_DIR),$(FINAL_DIR),base-views,$(VIEWS_CHECK_LEF)))
 
 # ECO
 # The ECO round is part of the route stage.

@@ -337,8 +337,10 @@ each output's clock-to-output at FF to be below the one at SS.
 Views of release 1.1
 --------------------
 
-``make eco-views`` writes the same set from the index-off ECO's final
-database (run eco4, record "Index-off ECO") into
+``make views`` and ``make views-check`` now serve both releases, and
+``make base-views base-views-check`` names release 1.0 alone, which the
+commands above were at the time. ``make eco-views`` writes the same set from
+the index-off ECO's final database (run eco4, record "Index-off ECO") into
 ``build/eco/index_off/views/``, with the same scripts, and ``make
 eco-views-check`` reads them back. Ports, pins and budgets are those of
 release 1.0. Run at commit ``ff6b246``:

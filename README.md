@@ -170,13 +170,12 @@ changes. Build results go under `build/`.
 | `make ci` | the test command (about 25 minutes on four threads): lint, four-state reset check, the sign-off groups lock, design, bench, coverage and mutants, the same groups but coverage and mutants on the patched design of release 1.1, the ECO compare's own check, synthesis, equivalence, floorplan, early IR, placement, the floorplan and scan check, scan shift, SLVT share, clock tree, routing with its checks, and the early constraint check on the placed layout |
 | `make synth` | synthesis at SS, 0.68 ns |
 | `make floorplan place cts route final` | the layout stages, each saved as a database and a DEF |
-| `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode |
+| `make views views-check` | hand-off views of both releases (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode), each read back; `base-views` and `eco-views` name one release |
 | `make eco` | the ECO round for hold on the routed database, which is part of the route stage |
 | `make checks` | the project's own checks (four-state reset, scan shift, SLVT share, power at the three workloads) |
 | `make model` | the Murphi models of the reorder buffer (outside CI; needs the rumur package) |
 | `make power-ir` | sign-off power and drop at full load, quarter load and idle on the final layout (about 22 minutes on four threads) |
 | `make final eco-layout` | release 1.1: patched sources, synthesis, netlist compare and the ECO stage on release 1.0's final database, which `make final` builds first |
-| `make eco-views eco-views-check` | the hand-off views of release 1.1 from the ECO database, read back |
 | `make signoff` | rebuilds every stage of both releases, runs the whole sign-off of each, then `make power-ir`, the project's own checks and the view read-back on each layout; release 1.0's sign-off runs beside the ECO's layout and sign-off, with logs in `build/signoff/logs/` (3 hours from a clean checkout on this machine) |
 
 ## Repository
