@@ -18,10 +18,10 @@ position tables and reorder buffer north-east, the bus bands under the north
 and over the south pins.
 
 **The whole sign-off passes on the closing layout (SIGNOFF PASS, release
-1.0), and so do the project's own checks of scan shift, four-state reset, SLVT
-share and workload power.** Two project items stay open, the global router's
-overflow and one hand-off view comparison. They stand in `signoff/pending`
-and below.
+1.0) and on the index-off ECO of release 1.1, and so do the project's own
+checks of scan shift, four-state reset, SLVT share, workload power and the
+hand-off views.** One project item stays open, the global router's overflow.
+It stands in `signoff/pending` and below.
 
 ## Targets and results
 
