@@ -119,7 +119,7 @@ early: $(EARLY_INPUT) macro-views
 SIGNOFF_THREADS := 8
 SIGNOFF_LOGS    := $(BUILD)/signoff/logs
 
-signoff: final views eco macro-views
+signoff: final base-views eco macro-views
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "signoff: release 1.0 in $(SIGNOFF_LOGS)/release_1.0.log, release 1.1 in $(SIGNOFF_LOGS)/release_1.1.log"
 	@$(MAKE) --no-print-directory base-signoff > $(SIGNOFF_LOGS)/release_1.0.log 2>&1 & base=$$!; \
