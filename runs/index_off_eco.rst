@@ -373,6 +373,27 @@ every init cycle instead of the second quarter only. This is the same
 change as mutant 100 of release 1.0's draw (record "Mutants"), and no port
 can see it, since each word is still cleared before the readies rise.
 
+The last ``make signoff``, from a clean clone of commit ``70812a8`` with an
+empty home folder on the machine of the ``--release`` run, exited 0 after 2
+hours 35 minutes (from 23:39 to 02:14). It rebuilt both final DEFs byte for
+byte, and both releases gave the figures above again:
+
+.. code-block:: text
+
+   SIGNOFF PASS guymon_dcr: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS guymon_dcr_index_off: 30 passed; not applicable: lock, antenna, rebuilt, levels
+   guymon_dcr_index_off.power_full         4177.2     82.15     21.47    103.62  VDD 1.66% (11.6 mV, limit 2.4%), VSS 2.07% (14.5 mV, limit 2.4%)
+   scan-shift: PASS 16 chains of 302 to 839 flops (12883 in all) in build/eco/index_off/final/guymon_dcr.def shift 967 bits with the traced length and inversion
+   slvt: PASS SLVT share 11.63% of 81231 standard cells (LVT 13881, RVT 57899, SLVT 9451), limit 25%, in build/eco/index_off/final/guymon_dcr.def
+   power: PASS idle 6.5% (limit 15%) and quarter 35.0% (limit 40%) of full-load standard-cell power 84.40 mW at TT, no macro enabled at idle
+   xcheck: PASS netlist build/eco/index_off/final/guymon_dcr.v with eco/index_off/rtl.patch eco/index_off/tb.patch, 10 control outputs known after the resets and the init sequence, INDEX_CTRL 0 before clk has run
+   check_views: 274 passed, 0 failed
+
+In that commit ``make signoff`` waited for both releases' views before its
+two parts started. Commit ``1f8bbe9`` lets the ECO's layout and views run
+beside release 1.0's sign-off again, as in ``5e979c5``; that order was not
+run again from a clean clone.
+
 Power and drop per workload
 ---------------------------
 

@@ -124,7 +124,7 @@ drop per workload" and "Hand-off views" in `runs/`, and the run table in
 | Release | Commit | Layout | Verdict | Setup, hold | Cells, area | Power (full load) | Open |
 |---|---|---|---|---|---|---|---|
 | 1.0 | `8382d04` (flow of `a9b6624`) | run f13 | SIGNOFF PASS, `--release` PASS | +30.8 ps, +8.5 ps | 80,254 cells, 11,968 um2 | 103.56 mW | global-route overflow |
-| 1.1, index off | `5e979c5` | index-off ECO, run eco11, on run f13 | SIGNOFF PASS (30 checks, frozen and faults included), `--release` PASS (31 checks) | +30.8 ps, +8.1 ps | 81,231 cells, 12,070 um2 | 103.62 mW | global-route overflow (as 1.0) |
+| 1.1, index off | `70812a8` (design of `5e979c5`) | index-off ECO, run eco11, on run f13 | SIGNOFF PASS (30 checks, frozen and faults included), `--release` PASS (31 checks) | +30.8 ps, +8.1 ps | 81,231 cells, 12,070 um2 | 103.62 mW | global-route overflow (as 1.0) |
 
 Release 1.1 adds the index-off control (INDEX_CTRL at 0x038, STATUS bit 6,
 descriptor bit 5, ID 0x4443_5202 and IDCODE version 2), so that a copy runs
@@ -142,12 +142,14 @@ netlist with `clk` stopped until INDEX_CTRL has been read (design review row
 CR-4). The record "Index-off ECO" in `runs/` has the method, the runs and the
 figures.
 
-A `make signoff` from a clean clone of commit `5e979c5` rebuilt both
-releases and ran everything that it runs: release 1.0 SIGNOFF PASS with 28
-checks and release 1.1 SIGNOFF PASS with 30, each with `make power-ir`, the
-own checks and the view read-back passing (274 of 274 figures for each
-release), and exited 0 after 2 hours 58 minutes. The ECO's DEF and timing
-report came out byte for byte those of the working build.
+A `make signoff` from a clean clone of commit `70812a8`, with an empty home
+folder, rebuilt both releases and ran everything that it runs: release 1.0
+SIGNOFF PASS with 28 checks and release 1.1 SIGNOFF PASS with 30, each with
+`make power-ir`, the own checks and the view read-back passing (274 of 274
+figures for each release), and exited 0 after 2 hours 35 minutes. Every
+figure in this README came out again, and both final DEFs were byte for
+byte those of the working build. The same run on commit `5e979c5` had
+passed the same way.
 
 `signoff run --release` on eco11 passed with 31 checks, the lock compared,
 in 65 minutes on eight threads. Open in release 1.1: the global router's
