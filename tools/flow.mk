@@ -5,7 +5,7 @@ LAYOUT_EXE     := /usr/local/bin/laypnr
 LAYOUT_VERSION := $(shell $(LAYOUT_EXE) -version 2>/dev/null)
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath $(FLOW_DIR)) \
+  DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) WORK_HOME=$(abspath $(FLOW_DIR)) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
   SYNTH_NETLIST_FILES=$(abspath $(FLOW_RESULTS)/1_2_yosys.v) \
   -o $(abspath $(FLOW_RESULTS)/1_2_yosys.v) -o $(abspath $(FLOW_RESULTS)/1_2_yosys.sdc) \
