@@ -28,6 +28,7 @@ SLVT_LIMIT := 0.25
 
 # RUNS
 BUILD           := build
+FLOW_CONFIG     := flow/config.mk
 THREADS         := 4
 SIGNOFF_CONFIG  := signoff/$(TOP).toml
 SIGNOFF_SDC_DIR := /opt/signoff
@@ -52,6 +53,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
+include lanes8/lanes8.mk
 -include model/model.mk
 
 # RELEASE 1.1 VIEWS

@@ -13,7 +13,8 @@ include tools/flow.mk
 
 # Each stamp hashes the stage's scripts and the settings of config.mk up to the stage's own section,
 # so a stage is redone only when something that it reads has changed.
-config_up_to = $(shell sed -n '1,/^# $1/p' flow/config.mk | sha256sum | cut -c1-16)
+# A level with settings of its own adds them to the hash, up to the same section.
+config_up_to = $(shell for file in $(sort flow/config.mk $(FLOW_CONFIG)); do sed -n '1,/^# $1/p' $$file; done | sha256sum | cut -c1-16)
 
 # FLOORPLAN
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/bumps.tcl

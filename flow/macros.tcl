@@ -202,7 +202,22 @@ foreach inst [$block getInsts] {
 }
 lassign [pin_span $block thru_in*] low high
 set top_band_y [expr {$core_top - $band_height}]
-band $block thru_stage1 [expr {double($low) / $dbu}] $top_band_y [expr {double($high) / $dbu}] $core_top [concat $stage1 [dict keys $stage1_gates]]
+set top_band_top $core_top
+
+# Stage 1 draws the densest cell power of the block. Where the last bump row lies far below the north
+# edge, the band is centred on that row instead, on the row grid, and the bus wires run down to it.
+if {[info exists ::env(THRU_STAGE1_ON_BUMP_ROW)] && $::env(THRU_STAGE1_ON_BUMP_ROW)} {
+    source [file join [file dirname [info script]] bumps.tcl]
+    set lattice [bump_lattice]
+    set bump_row_y [dict get $lattice row_y]
+    set bump_pitch [dict get $lattice pitch]
+    set last_row [expr {$bump_row_y + $bump_pitch * floor(($core_top - $band_height / 2 - $bump_row_y) / $bump_pitch)}]
+    set site_height 0.27
+    set top_band_y [expr {$core_bottom + [snap_down [expr {$last_row - $band_height / 2 - $core_bottom}] $site_height]}]
+    set top_band_top [expr {$top_band_y + $band_height}]
+    puts [format "macros: stage-1 band on the bump row at y %.3f um" $last_row]
+}
+band $block thru_stage1 [expr {double($low) / $dbu}] $top_band_y [expr {double($high) / $dbu}] $top_band_top [concat $stage1 [dict keys $stage1_gates]]
 lassign [pin_span $block thru_out*] low high
 set bottom_band_y [expr {$row_top + $strip_height}]
 band $block thru_stage2 [expr {double($low) / $dbu}] $bottom_band_y [expr {double($high) / $dbu}] [expr {$bottom_band_y + $band_height}] [concat $stage2 [dict keys $stage2_gates]]

@@ -39,11 +39,12 @@ LEF_DIR     := $(FLOW_HOME)/platforms/asap7/lef
 SCAN_LEFS   := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(MACROS:%=$(LEF_DIR)/%.lef)
 SCAN_DESIGN ?= $(firstword $(wildcard $(FINAL_DIR)/$(TOP).def) $(FLOW_DIR)/place/$(TOP).def)
+SCAN_BENCH  ?= tb/dcr_scan_tb.sv
 
 scan-shift: $(CELL_MODELS)/models.stamp
 	@$(PYTHON) scripts/scan_shift.py \
 	  $(if $(filter %.def,$(SCAN_DESIGN)),--def $(SCAN_DESIGN) $(SCAN_LEFS:%=--lef %),--netlist $(SCAN_DESIGN)) \
-	  --cells $(CELL_MODELS) --simulator $(SIMULATE) --out $(CHECKS_DIR)/scan
+	  --cells $(CELL_MODELS) --simulator $(SIMULATE) --top $(TOP) --bench $(SCAN_BENCH) --out $(CHECKS_DIR)/scan
 
 # SLVT SHARE
 SLVT_DESIGN ?= $(firstword $(wildcard $(FINAL_DIR)/$(TOP).def $(FLOW_DIR)/place/$(TOP).def) $(SYNTH_NETLIST))
@@ -78,7 +79,7 @@ power-workloads: $(CELL_MODELS)/models.stamp
 	    > $(POWER_DIR)/$$run.log 2>&1 || { echo "power: FAIL the $$run run (log $(POWER_DIR)/$$run.log)"; exit 1; }; \
 	done
 	@cp $(POWER_SPEF) $(POWER_DIR)/netlist.spef 2>/dev/null || true
-	@$(PYTHON) scripts/power.py --netlist $(POWER_DIR)/netlist.v --source $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	@$(PYTHON) scripts/power.py --top $(TOP) --netlist $(POWER_DIR)/netlist.v --source $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
 	  --sdc $(POWER_SDC) $(POWER_LIBS:%=--lib %) --runs $(POWER_DIR) --out $(POWER_DIR)/report
 	@$(if $(POWER_KEEP_DUMPS),true,rm -f $(POWER_DIR)/*.vcd)
 
@@ -90,5 +91,5 @@ POWER_KEEP_DUMPS ?=
 
 power-split:
 	@test -s $(POWER_DIR)/netlist.v -a -s $(POWER_DIR)/netlist.spef || { echo "power split: FAIL no routed netlist with parasitics in $(POWER_DIR)"; exit 1; }
-	@$(PYTHON) scripts/power_split.py --netlist $(POWER_DIR)/netlist.v --spef $(POWER_DIR)/netlist.spef \
+	@$(PYTHON) scripts/power_split.py --top $(TOP) --netlist $(POWER_DIR)/netlist.v --spef $(POWER_DIR)/netlist.spef \
 	  --sdc $(POWER_SDC) $(POWER_LIBS:%=--lib %) --runs $(POWER_DIR) --out $(POWER_DIR)/split

@@ -197,7 +197,7 @@ def simulate(netlist, chains, args):
     model_dir = os.path.join(ROOT, "tb", "models")
     models = sorted(os.path.join(model_dir, name) for name in os.listdir(model_dir) if name.endswith(".sv") and not name.startswith("ICG"))
     with open(file_list, "w") as handle:
-        handle.write("\n".join([netlist] + cells + models + [os.path.join(ROOT, "tb", "dcr_scan_tb.sv")]) + "\n")
+        handle.write("\n".join([netlist] + cells + models + [os.path.abspath(args.bench)]) + "\n")
 
     log = os.path.join(args.out, "sim.log")
     with open(log, "w") as handle:
@@ -235,6 +235,7 @@ def main():
     parser.add_argument("--cells", required=True, help="folder of cell models for every threshold flavour")
     parser.add_argument("--simulator", default="tools/simulate.sh")
     parser.add_argument("--top", default="guymon_dcr")
+    parser.add_argument("--bench", default=os.path.join(ROOT, "tb", "dcr_scan_tb.sv"), help="scan bench that instantiates the top")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

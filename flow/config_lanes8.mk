@@ -1,0 +1,17 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# DESIGN
+export DESIGN_NAME     = guymon_dcr_lanes8
+export DESIGN_NICKNAME = guymon_dcr_lanes8
+export DESIGN_SDC      = $(PROJECT_DIR)/constraints/guymon_dcr_lanes8_func.sdc
+export SDC_FILE        = $(DESIGN_SDC)
+
+# FLOORPLAN
+# The eight-lane outline, sized at 63% from the derivative's first synthesis with its scan flops and
+# macros, at 1.6:1 with the height a whole number of 2.16 um macro rows.
+export DIE_AREA  = 0 0 248.832 155.52
+export CORE_AREA = 2.16 2.16 246.672 153.36
+
+# The last bump row lies about 37 um below the core's top edge, so stage 1 of the through bus sits on
+# that row rather than under its north pins.
+export THRU_STAGE1_ON_BUMP_ROW = 1

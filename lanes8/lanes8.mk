@@ -1,0 +1,39 @@
+# RELEASE 1.2: THE EIGHT-LANE DERIVATIVE
+# Release 1.1's patched sources at LANES = 8 under the top module guymon_dcr_lanes8, laid out and
+# signed off as a level of its own in build/lanes8. Every target of this Makefile can be made for
+# the derivative as lanes8-TARGET, which runs it in a second make with the derivative's names.
+LANES8_TOP     := guymon_dcr_lanes8
+LANES8_BUILD   := $(BUILD)/lanes8
+LANES8_SRC     := $(LANES8_BUILD)/src
+LANES8_PATCHES := $(ECO_PATCHES) $(sort $(wildcard lanes8/*.patch))
+LANES8_RTL     := $(patsubst %/guymon_dcr.sv,%/$(LANES8_TOP).sv,$(RTL:%=$(LANES8_SRC)/%))
+LANES8_MODELS  := $(MODELS:%=$(LANES8_SRC)/%)
+
+.PHONY: lanes8-sources
+
+# SOURCES
+# The copy of rtl/ and tb/ takes release 1.1's patches and then the derivative's own, which renames
+# the top, sets the lane count and gives the TAP its own part number.
+$(LANES8_SRC)/inputs.sha256: FORCE
+	$(call content_stamp,$(ECO_COPIED) $(LANES8_PATCHES),$(LANES8_TOP))
+
+$(LANES8_SRC)/patched: $(LANES8_SRC)/inputs.sha256
+	@rm -rf $(LANES8_SRC)/rtl $(LANES8_SRC)/tb $@
+	@cp -r rtl tb $(LANES8_SRC)/
+	@for patch in $(LANES8_PATCHES); do \
+	  echo "applying $$patch"; \
+	  patch -p1 --no-backup-if-mismatch -s -d $(LANES8_SRC) < $$patch || exit 1; \
+	done
+	@touch $@
+
+lanes8-sources: $(LANES8_SRC)/patched
+
+# TARGETS OF THE DERIVATIVE
+# The second make takes the derivative's top, lane count, build folder, sources and layout settings
+# on its command line, so that every rule of the released level serves it unchanged.
+LANES8_MAKE = $(MAKE) --no-print-directory TOP=$(LANES8_TOP) LANES=8 BUILD=$(LANES8_BUILD) \
+  RTL='$(LANES8_RTL)' MODELS='$(LANES8_MODELS)' FLOW_CONFIG=flow/config_lanes8.mk \
+  BENCH_SOURCE=$(LANES8_SRC)/ SCAN_BENCH=$(LANES8_SRC)/tb/dcr_scan_tb.sv XCHECK_PATCH='$(LANES8_PATCHES)'
+
+lanes8-%: lanes8-sources
+	+$(LANES8_MAKE) $*
