@@ -14,6 +14,8 @@ IO-1 to IO-5 come from the review of the release 1.1 plan (the index-off
 control), and CR-1 to CR-3 from the review of its RTL patch against the
 specification, again by a reviewer who got only the specification and the
 change. CR-4 was found later by the four-state reset check on the ECO netlist.
+L8-1 to L8-4 come from the review of the release 1.2 plan (see Release 1.2
+plan).
 
 Runs named ``+test=...`` are testbench runs. The flow runs are the trial
 synthesis, the floorplan IR run and the gating setup check after the clock
@@ -317,3 +319,82 @@ tree.
        and the ECO netlist (run eco11), with ``clk`` stopped until INDEX_CTRL
        has been read; ``+test=off_power_up,off_behind_flush,off_resets`` and
        every release 1.0 run on the patched RTL
+
+Release 1.2 plan
+----------------
+
+The plan of the eight-lane derivative was reviewed in the same way, from the
+requirements, the plan with its release 1.2 section, and the released
+specification, run records and macro views. Two findings were serious and two
+minor, and all four are fixed in the plan and in the specification, section
+"Release 1.2: the eight-lane derivative". Checks that the derivative has not
+run yet are marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L8-1
+     - A die of about 249 x 156 um with the bump lattice phased over the
+       histogram row has rows at y = 16.16, 66.16 and 116.16 um, and the next
+       row is off the die. Stage 1 of the through bus under the north pins,
+       release 1.0's worst VSS point (2.07% in run f13), would be centred
+       35 um beyond the last row instead of 18.8 um, at about 7% more power
+       density. Scaled, it reaches about 2.5% against 2.4%. The early IR run
+       spreads the cell power over the rows by length, so it would not show
+       this.
+     - serious
+     - Stage 1 is centred on the last bump row over the core (y = 113.94 to
+       118.26 um at the first floorplan), and its input wire grows by about
+       35 um inside the 320 ps that ``thru_in`` leaves. The specification
+       states the row rule, and the early IR run places each band's power
+       where the band sits.
+     - the derivative's early IR run and the sign-off IR check at full load
+       (planned)
+   * - L8-2
+     - Between the port columns the south edge has about 211 um, and eight
+       facing pairs need 179 um, so one row fits with a 32 um centre gap. The
+       plan counted only the room outside the middle third, although release
+       1.0's east pairs already start inside it, and proposed two tiers. Two
+       tiers reaching y = 80 um would face about 510 of the 534 west pins and
+       all 455 east pins with macros, put those nets over the macros on M6
+       (the route that release 1.0 had to remove over context 0 of lane 0),
+       and sit in the near-match array's congested band.
+     - serious
+     - One south row of eight facing pairs with the centre gap under ``clk``
+       and ``rst_n``. The bus passes over the inner pairs on M5 and M7 to its
+       south pins, and the stage-2 band stays above the row. Two tiers stay a
+       fallback only, and would have to count the 989 edge-port nets in their
+       tracks. The first floorplan has the row at x = 18.576 to 229.976 um
+       with a 32.248 um gap.
+     - the derivative's floorplan check and the global-route overflow of its
+       first layout (planned); the specification's pin-track count, 516 and
+       525 tracks for the 416 pins of each inner pair
+   * - L8-3
+     - The MBIST fail map read through the TAP moves with ``LANES`` (bit 17 is
+       sketch way 0 at five lanes and context 0 of lane 7 at eight), yet both
+       blocks would read IDCODE 0x2DC0_1001. The LEF, Liberty, GDS and netlist
+       of the 249 x 156 um block would carry the cell name of the
+       222.9 x 139.3 um one.
+     - minor
+     - IDCODE part number 0xDC08 (0x2DC0_8001) for the derivative, and the
+       top module and cell ``guymon_dcr_lanes8`` in every view.
+     - ``+test=tap,mbist`` reading IDCODE on the RTL and in gate simulation
+       of the final netlist, and the derivative's view read-back (planned)
+   * - L8-4
+     - With about 300 flops on the ``hclk`` chain the 15 ``clk`` chains hold
+       about 970 flops each, not 940. The macros take 9,595 um2, not 9,400.
+       Release 1.0's ratio of 1.23 placed cells per synthesized cell gives
+       about 108,000 placed cells, not 104,000.
+     - minor
+     - Figures corrected, and the cell ceiling of the locked limits set from
+       108,000 placed cells (216,000).
+     - the derivative's first synthesis and first floorplan, recorded in its
+       run record: 87,504 cells, 26 macros of 9,595.1 um2 and 14,913 scan
+       flops (about 974 a ``clk`` chain). The placed count comes with the
+       first placement (planned).

@@ -15,6 +15,10 @@ Release 1.1 adds a register bit that turns the dedupe index off, so that a copy
 can run without a working index engine. It changes no port or pin (see Release
 1.1).
 
+Release 1.2 is an eight-lane derivative of release 1.1 with the same ports. It
+is a separate block, with its own cell name, outline, pin positions and bump
+lattice (see Release 1.2).
+
 Layout figures are from the routed layout of run f13 (flow of commit
 ``a9b6624``), and run figures from the whole sign-off run on that layout, which
 ended SIGNOFF PASS. The project's own checks ran on the same layout. A figure
@@ -894,3 +898,117 @@ Turning the index on again
 No reset is needed, and sketch hits reached from then on are requested. If OFF
 is cleared while the handshake is still open, the hits wait for it, and ingest
 stops once the reorder buffer is full until the engine completes it.
+
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1 at ``LANES = 8``: a flat ASAP7 block of
+248.832 x 155.52 um with 26 SRAM macros, clocked at 1.47 GHz. Its ports,
+clocks, port budgets, resets, registers and the procedures of release 1.1 are
+unchanged. CONFIG, the TAP IDCODE and the MBIST fail map have their own
+values, given in the interface document, sections "Register map" and "TAP".
+A copy of release 1.2 therefore returns a different IDCODE from a five-lane
+copy, and two copies of release 1.2 return the same one.
+
+The block and every hand-off view of it (netlist, DEF, GDS, LEF, Liberty per
+corner, SPEF, SDC per mode) are named ``guymon_dcr_lanes8``. No view shares a
+cell name with the five-lane ``guymon_dcr``, so the two blocks can be read
+into one library and never replace each other.
+
+The figures in this section are from the derivative's first floorplan
+(``make lanes8-floorplan``), where the pins are placed and fixed. The
+derivative has not been routed or signed off yet, so its clock arrivals,
+drops and scan chain lengths are not given here.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The die is 248.832 x 155.52 um and the core is inset by 2.16 um on every side.
+Pins keep the edges, order, layers and 0.144 um pitch of release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 28 8 7 25
+
+   * - Edge
+     - Interface
+     - Pins
+     - Layer
+     - Span (um)
+   * - north
+     - through bus in, two empty slots
+     - 513
+     - M5
+     - x 87.324 to 161.340, empty slots at 124.332 and 124.476
+   * - south
+     - through bus out, core clock and reset
+     - 515
+     - M5
+     - x 87.324 to 161.340, ``clk`` at 124.332, ``rst_n`` at 124.476
+   * - south
+     - fabric
+     - 95
+     - M5
+     - x 2.172 to 15.708
+   * - south
+     - test
+     - 39
+     - M5
+     - x 241.068 to 246.540
+   * - west
+     - ingest
+     - 276
+     - M4
+     - y 4.332 to 43.932
+   * - west
+     - fingerprint
+     - 258
+     - M4
+     - y 46.236 to 83.244
+   * - east
+     - descriptor
+     - 130
+     - M4
+     - y 4.332 to 22.908
+   * - east
+     - index
+     - 325
+     - M4
+     - y 25.212 to 71.868
+
+The west and east pins and the fabric pins are where they are in release 1.0,
+because they are counted from the south corners. The through bus lies in the
+middle third of the wider die, 12.96 um further east than in release 1.0,
+and the test pins follow the south-east corner. Inside the block ``clk`` runs
+about 76 um north to the root of its tree at the die centre.
+
+Bumps
+~~~~~
+
+The bumps keep the 50 um checkerboard of release 1.0, with one row over the
+middle of the histogram macro row and the columns centred on the die. Columns
+are at x = 24.416 + 50i um and rows at y = 16.16 + 50j um, which puts 15 bumps
+over the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, y (um)
+     - VDD bumps, x (um)
+     - VSS bumps, x (um)
+   * - 116.16
+     - 24.416, 124.416, 224.416
+     - 74.416, 174.416
+   * - 66.16
+     - 74.416, 174.416
+     - 24.416, 124.416, 224.416
+   * - 16.16
+     - 24.416, 124.416, 224.416
+     - 74.416, 174.416
+
+The M9 straps are 2.0 um wide, VDD at x = 2.416 + 10k um and VSS at
+x = 6.416 + 10k um (k = 0 to 24), so a VDD and VSS pair is centred on each
+bump column. For two copies of the derivative the rule of section Two copies
+holds with this lattice. The VDD bump at (24.416, 16.16) um of each copy must
+fall on a VDD bump, so the origins of the copies differ by (50a, 50b) um with
+a + b even.

@@ -15,15 +15,21 @@ index request. Ready may change at any edge. Every valid and ready output of
 the router comes from a flop, gated only by the core reset, which is also a
 flop, so it changes only at ``clk`` edges.
 
-Two releases are described. Release 1.1 adds a register bit that turns the
+Three releases are described. Release 1.1 adds a register bit that turns the
 dedupe index off (see Index off), and its ports are those of release 1.0.
-Statements hold for both releases unless they are marked 1.0 or 1.1.
+Statements hold for releases 1.0 and 1.1 unless they are marked 1.0 or 1.1.
+
+Release 1.2 is release 1.1 at ``LANES = 8``, built as a separate block. Its
+ports are those of release 1.1, and everything stated for 1.1 holds for it.
+It differs only in CONFIG, the TAP IDCODE and the MBIST fail map, whose values
+are marked 1.2.
 
 Ports
 -----
 
 The module ``guymon_dcr`` has the parameter ``LANES`` (default 5, accepted 4
-to 9). Ports are listed in the order of the module header.
+to 9). In 1.2 the module is ``guymon_dcr_lanes8``, with ``LANES`` at 8 by
+default. Ports are listed in the order of the module header.
 
 .. list-table::
    :header-rows: 1
@@ -862,7 +868,7 @@ Register map
    * - 0x034
      - CONFIG
      - RO
-     - 0x0000_1405 at ``LANES = 5``
+     - 0x0000_1405 at ``LANES = 5``, 0x0000_1A08 at ``LANES = 8`` (1.2)
      - [3:0] ``LANES``, [15:8] macro count ``2 x LANES + 10``
    * - 0x038
      - INDEX_CTRL (1.1)
@@ -980,7 +986,8 @@ Shift-IR and Shift-DR only.
      - Data register
    * - IDCODE
      - 0001
-     - 32 bits, captures 0x1DC0_1001 in 1.0 and 0x2DC0_1001 in 1.1
+     - 32 bits, captures 0x1DC0_1001 in 1.0, 0x2DC0_1001 in 1.1 and
+       0x2DC0_8001 in 1.2
    * - MBIST
      - 1000
      - 32 bits, see below
@@ -1013,25 +1020,42 @@ start reaches the core, and a core reset stops it and clears the status.
    * - above 2 x ``LANES`` + 12
      - 0
 
-Macro k is numbered as follows.
+Macro k is numbered as follows, and its fail bit is bit 3 + k. The map moves
+with ``LANES`` (bit 17 is sketch way 0 at five lanes and context 0 of lane 7
+at eight), so release 1.2 has its own IDCODE part number, 0xDC08 instead of
+0xDC01, and a test that reads only the TAP can tell the maps apart.
 
 .. list-table::
    :header-rows: 1
 
-   * - k
-     - Macro
-   * - 2l + c, for l from 0 to ``LANES - 1``
-     - lane l histogram context c (0 or 1)
-   * - 2 x ``LANES`` + t
-     - far-match table t (0 to 3)
-   * - 2 x ``LANES`` + 4 + w
-     - sketch way w (0 to 3)
-   * - 2 x ``LANES`` + 8
-     - reorder fingerprints
-   * - 2 x ``LANES`` + 9
-     - reorder metadata
-
-At ``LANES = 5`` the macro fail bits are bits 3 to 22.
+   * - Macro
+     - k
+     - Bits at ``LANES = 5`` (1.0, 1.1)
+     - Bits at ``LANES = 8`` (1.2)
+   * - lane l histogram context c (0 or 1)
+     - 2l + c
+     - 3 to 12
+     - 3 to 18
+   * - far-match table t (0 to 3)
+     - 2 x ``LANES`` + t
+     - 13 to 16
+     - 19 to 22
+   * - sketch way w (0 to 3)
+     - 2 x ``LANES`` + 4 + w
+     - 17 to 20
+     - 23 to 26
+   * - reorder fingerprints
+     - 2 x ``LANES`` + 8
+     - 21
+     - 27
+   * - reorder metadata
+     - 2 x ``LANES`` + 9
+     - 22
+     - 28
+   * - none, read 0
+     -
+     - 23 to 31
+     - 29 to 31
 
 Test ports
 ----------

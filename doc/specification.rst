@@ -37,7 +37,9 @@ the controller connects the block is in the integration notes.
 Release 1.1 adds a register bit that turns the dedupe index off, and is built
 as a functional ECO on the routed database of release 1.0 (see Release 1.1).
 The other sections describe release 1.0 and hold for release 1.1 where they
-are not marked otherwise.
+are not marked otherwise. Release 1.2 is the function of release 1.1 at
+``LANES = 8``, laid out afresh as a block of its own (see Release 1.2: the
+eight-lane derivative).
 
 Units and pipeline
 ------------------
@@ -948,3 +950,370 @@ flops join the scan chain of their clock domain. Ports, pins, the outline, the
 macro places and the clock tree, except the leaves of the new flops, stay as in
 1.0. The timing, area and power figures in this document are those of release
 1.0.
+
+Release 1.2: the eight-lane derivative
+--------------------------------------
+
+Release 1.0 has five lanes because five lanes placed nearest the plan's
+78,000 cells (see Design), while the sampling density that the plan asks for
+is eight lanes. Release 1.2 is that block. It has the function of release 1.1,
+index off included, at ``LANES = 8``, and it is laid out afresh in an outline
+of its own and signed off as a level of its own, ``guymon_dcr_lanes8``.
+
+The figures in this section come from the derivative's first synthesis
+(``make lanes8-synth``) and first floorplan (``make lanes8-floorplan``) on the
+working build. Placement, routing, the IR runs and sign-off of the derivative
+have no figures here yet.
+
+Build
+~~~~~
+
+* The level, the top module and the cell are all named ``guymon_dcr_lanes8``,
+  so no view of the derivative (netlist, DEF, GDS, LEF, Liberty) shares a cell
+  name with the five-lane ``guymon_dcr``.
+* The sources are written by make into ``build/lanes8/src`` from ``rtl/`` and
+  ``tb/``, with release 1.1's patches and then the derivative's own patches,
+  ``lanes8/rtl.patch`` (module name, ``LANES`` default, IDCODE) and
+  ``lanes8/tb.patch`` (the benches' top and expected IDCODE). ``rtl/``,
+  ``tb/`` and ``eco/index_off/`` are not touched, so releases 1.0 and 1.1
+  still build byte for byte.
+* Every target runs for the derivative as ``make lanes8-TARGET``
+  (``lanes8/lanes8.mk``), with results in ``build/lanes8/``, layout settings
+  in ``flow/config_lanes8.mk`` and the constraint modes in
+  ``constraints/guymon_dcr_lanes8_*.sdc``. It is signed off with
+  ``signoff/guymon_dcr_lanes8.toml`` and the locked limits
+  ``signoff/guymon_dcr_lanes8.limits.toml``.
+
+What changes
+~~~~~~~~~~~~
+
+* Eight lanes and 26 macros instead of five and 20.
+* CONFIG reads the new lane and macro counts, and the TAP IDCODE gets part
+  number 0xDC08. The values are given in the interface document, sections
+  "Register map" and "TAP". The IDCODE changes because the MBIST fail map read
+  through the TAP moves with ``LANES`` (bit 17 is sketch way 0 at five lanes
+  and context 0 of lane 7 at eight), and a station that reads only the TAP
+  must tell the two maps apart. The AHB ID stays that of release 1.1, because
+  CONFIG already gives the lane count on the bus.
+* The outline, the macro places, the bump lattice position, the place of
+  stage 1 of the through bus and the scan chain lengths, all given below.
+
+What is unchanged
+~~~~~~~~~~~~~~~~~
+
+Ports, port names and widths, clocks, constraint modes, pin sides and pin
+order and port budgets are those of release 1.1. So are the register map apart
+from CONFIG, the descriptor, the index-off control, the units with their
+latencies and rates, the macro types and their wrappers, MBIST and the TAP
+instructions. The power grid has the layers, widths and pitches of release 1.0
+(``flow/pdn.tcl``), and the bumps keep the 50 um checkerboard.
+
+The specification's limits on timing, SLVT share and IR drop are also
+unchanged. The derivative's locked limits differ from release 1.0's only in
+the cell ceiling (216,000, twice the expected placed count), and they hold no
+die-area goal yet.
+
+Size
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Trial synthesis at ``LANES = 8``, early RTL
+     - First synthesis of the derivative
+   * - Synthesized cells
+     - 86,505
+     - 87,504, of which 26 macros (87,478 standard cells)
+   * - Registers
+     - 14,886
+     - 14,998
+   * - Clock gates
+     -
+     - 2,006
+   * - Cell area
+     - 12,368.1 um2
+     - 12,611.7 um2
+   * - SLVT share
+     -
+     - 3.6% of cells
+   * - Setup slack at 680 ps
+     - -23.6 ps register to register after placement, in the near-match
+       array
+     - +8.9 ps, synthesis's estimate of the layout
+   * - Placed cells
+     - 102,233
+     - about 108,000 expected
+
+The trial figures are from the run record "Trial synthesis and the choice of
+LANES". Release 1.0 ended with 1.23 placed cells per synthesized cell, and at
+that ratio 87,504 synthesized cells give about 107,600 placed. The near-match
+array is 49,087 of the synthesized cells. Its comparators grow from 20,480
+XNORs at five lanes to 32,768 at eight.
+
+The macros are two histogram contexts per lane and the fixed 10 of release
+1.0, 16 + 4 + 4 + 1 + 1 = 26.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Area (um2)
+   * - histogram contexts
+     - ``fakeregfile_64x64``
+     - 16
+     - 3,745.3
+   * - position tables
+     - ``fakeregfile_128x64``
+     - 4
+     - 1,123.6
+   * - sketch
+     - ``fakeram_256x64``
+     - 4
+     - 2,809.0
+   * - reorder fingerprints
+     - ``fakeram7_64x256``
+     - 1
+     - 1,556.1
+   * - reorder metadata
+     - ``fakeram7_128x64``
+     - 1
+     - 361.2
+   * - all
+     -
+     - 26
+     - 9,595.1
+
+That is ``468.16 x 8 + 5,849.8`` um2, and the floorplan run reports 26 macros
+and 9,595.1 um2. At the specification's macro figures and the enable rates
+given under Memories, the macros draw 30.9 mW, of which the 16 histogram
+contexts put 24 mW in the south row.
+
+Die size
+~~~~~~~~
+
+The outline follows the rule of section Die size: 1.6:1, long side east-west,
+63% starting utilisation of the derivative's own netlist with its scan flops
+and macros, and a core margin of 2.16 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Synthesized cell area
+     - 12,611.7 um2
+   * - Scan swap
+     - 14,913 flops x 0.0729 um2 = 1,087.2 um2
+   * - A_std
+     - 13,698.9 um2
+   * - A_mac
+     - 9,595.1 um2
+   * - A_core needed
+     - 23,294.0 / 0.63 = 36,974.6 um2
+   * - H_die before rounding
+     - 155.53 um
+   * - Die
+     - 248.832 x 155.52 um (576 rows), 38,698 um2
+   * - Core
+     - 244.512 x 151.2 um (4,528 sites, 560 rows), 36,970.2 um2
+   * - Utilisation at the first floorplan
+     - 63.01%
+
+The height is taken to 155.52 um, a whole number of 2.16 um macro-grid steps
+(72), which is 0.009 um under the exact figure and gives 63.01% instead of
+63%. The width, 1.6 x 155.52 = 248.832 um, is already on the site grid. The
+die is 25% larger than release 1.0's 31,056 um2.
+
+Positions below are from the die's lower-left corner. The core runs from 2.16
+to 246.672 um in x and from 2.16 to 153.36 um in y, and the die centre is at
+(124.416, 77.76) um.
+
+Pins
+~~~~
+
+Pins keep the groups, edges, order and 0.144 um pitch of release 1.0, and
+their positions are listed in the integration notes, section "Release 1.2".
+The 515 south bus slots take 74.16 um. Centred on the die they run from
+x = 87.324 to 161.340 um, inside the middle third (82.944 to 165.888 um,
+82.94 um wide). Four tracks would need 98.88 um, so three tracks is still the
+widest pitch that keeps the bus in the middle third. ``clk`` and ``rst_n`` are
+at x = 124.332 and 124.476 um.
+
+The west and east groups are counted from the south corners and keep the
+positions of release 1.0. The west pins end at y = 83.244 um, 24.8 um below
+the sketch keep-out, and the east pins at y = 71.868 um, 12.4 um below the
+metadata macro, so no index pin lies beside a macro any more.
+
+Macro rows
+~~~~~~~~~~
+
+The 16 histogram macros stand in one south row of eight facing pairs, with
+the pair of release 1.0 (two 8.36 um macros and a 5.46 um channel, 22.18 um
+wide on a 22.46 um pitch). Between the port columns the row has 211.4 um
+(x = 18.576 to 229.976 um). Four pairs a side take 2 x (3 x 22.464 +
+22.184) = 179.15 um, which leaves a centre gap of 32.248 um under ``clk`` and
+``rst_n``, and ``clk`` runs north through it to the clock root at the die
+centre, about 76 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Row
+     - Content
+     - Extent in x (um)
+   * - south, y 2.16 to 30.16
+     - West: a port column of 16.42 um, then lanes 0 to 3 as four facing
+       pairs. East: lanes 4 to 7 as four facing pairs, then a port column of
+       16.70 um. Context 0 of each lane is MY and context 1 R0.
+     - 18.576 to 108.152 and 140.400 to 229.976, a 32.248 um gap at the
+       centre
+   * - north-west, y 110.16 to 152.16
+     - Four sketch ways as two facing pairs, above the fingerprint pins.
+     - 2.160 to 80.656
+   * - north-east, y 77.76 to 111.36 and 118.80 to 152.40
+     - Four position tables in a column of two stacked pairs east of the
+       through-bus corridor, every one MY with its pins facing east, as in
+       release 1.0.
+     - 164.592 to 186.776
+   * - north-east corner
+     - Reorder fingerprint macro (R0, y 105.84 to 152.64) and metadata macro
+       below it (R0, y 84.24 to 105.84), pins facing west.
+     - 213.408 to 246.658 and 229.824 to 246.544
+
+The soft placement blockages of release 1.0 carry over: a 2.16 um strip on
+the logic side of each macro group, the centre gap of the histogram row, and
+the west port column but for a strip along the west edge.
+
+We keep one row and do not stack the histogram macros in two tiers. Two tiers
+reaching y = 80 um would face about 510 of the 534 west pins and all 455 east
+pins with macros. Their nets would then cross the macros on M6, the route that
+release 1.0 had to remove over context 0 of lane 0, and the second tier would
+sit in the band where the near-match array was congested in release 1.0.
+
+With one row the bus passes over the two inner pairs (lanes 3 and 4) on its
+way to the south pins, as it already passed over the pair of lane 2 in
+release 1.0. The macros block M1 to M4 only. A macro has 208 signal pins, all
+on M4 on its pin face, so a pair has 416 pins to bring out on M5 and M7 over
+the pair. We count the vertical tracks over each pair's 22.184 um:
+
+* M5 has a 0.048 um pitch, 462 tracks over a pair.
+* The M5 straps are VDD and VSS pairs of 0.12 um straps, 0.072 um apart, on a
+  2.7 um pitch. A signal wire must keep 0.072 um from a strap, so each pair of
+  straps takes 9 or 10 tracks.
+* M7 has a 0.064 um pitch, 347 tracks over a pair, and its 0.288 um straps,
+  one every 2.7 um, take 7 or 8 tracks each.
+* We count each bus bit on one M5 track over the row, that of its pin, which
+  is every third track. A bit whose pin track lies within a strap's clearance
+  takes a free track nearby instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Bus bits over it
+     - M5 tracks left
+     - M7 tracks left
+     - Tracks for 416 pins
+     - Pins per track
+   * - lane 3 (x 85.968 to 108.152)
+     - 145
+     - 462 - 88 - 145 = 229
+     - 287
+     - 516
+     - 0.81
+   * - lane 4 (x 140.400 to 162.584)
+     - 146
+     - 462 - 80 - 146 = 236
+     - 289
+     - 525
+     - 0.79
+   * - lanes 0 to 2 and 5 to 7
+     - 0
+     - 375 to 384
+     - 283 to 290
+     - 664 to 674
+     - 0.62 to 0.63
+   * - release 1.0, lane 2
+     - 80
+     - 462 - 82 - 80 = 300
+     - 283
+     - 583
+     - 0.71
+
+The inner pairs are tighter than any pair of release 1.0, whose lane 2 routed
+with no router violation in run f13. Global route of the derivative's first
+layout is the check.
+
+Through-bus bands
+~~~~~~~~~~~~~~~~~
+
+Each stage keeps an inclusive region 16 rows (4.32 um) high across its pins,
+x = 87.312 to 161.352 um, and holds the 587 cells of release 1.0 (513 scan
+flops and 74 leaf gates). Stage 2 lies just above the keep-out strip of the
+south row (y = 32.32 to 36.64 um). Stage 1 no longer lies under the north pins
+but on the last bump row (y = 113.94 to 118.26 um, centred 0.06 um below the
+row at y = 116.16 um), for the reason given under Bump rows. It lies between
+the two pairs of position tables in height and west of their column, and
+clears the sketch.
+
+The wire from the north pins down to stage 1 grows by about 35 um, and the
+wire between the stages shortens by as much. The ``thru_in`` budget leaves
+320 ps inside the block for it.
+
+Halves
+~~~~~~
+
+As in release 1.0 the bus cuts the die into a west half and an east half,
+and the split follows ``LANES/2``, so each half now has four lanes. The west
+half holds the ingest register, lanes 0 to 3, history copy W with its lanes'
+comparators, the west partial adder tree and the sketch. The east half holds
+lanes 4 to 7, history copy E, the east partial adder tree, the result and
+route logic, the position tables, the reorder buffer and the descriptor and
+index port registers. The registered crossing of the bus is unchanged.
+
+Bump rows and power grid
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The power grid is that of release 1.0 (section Power grid and bumps), with
+the M9 pairs centred on the derivative's bump columns. The bumps keep the
+50 um checkerboard, and ``flow/bumps.tcl`` places them by the same rule.
+
+* One row runs over the centre of the histogram row and the others follow
+  every 50 um, giving rows at y = 16.16, 66.16 and 116.16 um over the core.
+  The next, at 166.16 um, is off the die.
+* Columns at x = 124.416 + 50 i um, centred on the die, giving five columns
+  from 24.416 to 224.416 um.
+* VDD where i + j is even and VSS where it is odd, which gives 8 VDD and 7 VSS
+  bumps over the core.
+
+The core's top edge is 37.2 um beyond the last row, against 21.0 um in
+release 1.0. Stage 1 of the bus draws the densest cell power of the block, and
+its band held the worst VSS drop of release 1.0 (2.07% in the closing
+sign-off run, at a through-bus flop near the north edge). Under the north
+pins of the derivative it would be centred 35.0 um beyond the last row instead
+of 18.8 um. The derivative's row rule is therefore that stage 1 is centred on
+the last bump row over the core (``THRU_STAGE1_ON_BUMP_ROW`` in the layout
+settings), and ``flow/macros.tcl`` places it so.
+
+IR budget
+~~~~~~~~~
+
+The specification's limit is that of release 1.0, 2.4% per rail at full-load
+power. The derivative's early IR run (``make lanes8-ir-early``) places the
+power of each bus band where the band sits, rather than spreading it over the
+rows by length, so that it judges the band on its bump row. The sign-off IR
+check at full load is the final judge.
+
+Scan chains
+~~~~~~~~~~~
+
+The derivative has the 16 chains and the scan ports of release 1.1. Chain 15
+holds the ``hclk`` flops, about 300 as in release 1.1, and chains 0 to 14 the
+``clk`` flops. The first floorplan swaps 14,913 flops for scan flops, so the
+15 ``clk`` chains hold about 974 flops each, and the longest loads in about
+3.9 us at 250 MHz. The exact lengths and inversions come from the scan chain
+list of the placed layout.

@@ -256,7 +256,7 @@ $(eval $(call views_rules,$(VIEWS_DIR),$(FINAL_DIR),base-views,$(VIEWS_CHECK_LEF
 eco: $(FLOW_DIR)/route/$(TOP).def
 
 # FLOORPLAN AND SCAN CHECK
-CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk \
+CHECK_FLOORPLAN = $(PYTHON) scripts/check_floorplan.py --config $(FLOW_CONFIG) \
   --limits signoff/$(TOP).limits.toml --lef-dir $(FLOW_HOME)/platforms/asap7/lef
 
 check-floorplan: $(FLOW_DIR)/floorplan/$(TOP).def $(FLOW_DIR)/place/$(TOP).def

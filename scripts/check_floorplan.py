@@ -37,12 +37,26 @@ class Report:
             self.failed += 1
 
 
-def read_config(path):
-    values = {}
-    for line in pathlib.Path(path).read_text().splitlines():
-        match = re.match(r"^(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*[:?]?=\s*(.*?)\s*$", line)
-        if match:
-            values[match.group(1)] = match.group(2)
+INCLUDE_DIRECTORY = "$(dir $(lastword $(MAKEFILE_LIST)))"
+
+
+def read_config(path, values=None):
+    """Settings of a flow configuration, with each file that it includes read where it is included."""
+    values = {} if values is None else values
+    path = pathlib.Path(path)
+    for line in path.read_text().splitlines():
+        include = re.match(r"^(-?)include\s+(.+?)\s*$", line)
+        if include:
+            name = include.group(2).replace(INCLUDE_DIRECTORY, f"{path.parent}/")
+            if "$" in name:
+                raise ValueError(f"{path}: the include of {name} cannot be followed")
+            if include.group(1) and not pathlib.Path(name).exists():
+                continue
+            read_config(name, values)
+            continue
+        match = re.match(r"^(?:override\s+)?(?:export\s+)?([A-Z_0-9]+)\s*([:?]?)=\s*(.*?)\s*$", line)
+        if match and not (match.group(2) == "?" and match.group(1) in values):
+            values[match.group(1)] = match.group(3)
     return values
 
 
@@ -220,6 +234,15 @@ def check_floorplan(design, masters, config, limits, report):
     frozen_die = outline(config, "DIE_AREA")
     report.check("die of the frozen outline", frozen_die is not None and same_box(die, frozen_die),
                  f"{box_text(die)} against {box_text(frozen_die) if frozen_die else 'no DIE_AREA'}")
+
+    area = width * height
+    goals = [goal for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    for goal in goals:
+        report.check("die area goal", "max" in goal and area <= goal["max"],
+                     f"{area:,.0f} um2 against at most {goal['max']:,} um2" if "max" in goal else "goal without a maximum")
+    if not goals:
+        print(f"NOTE die area {area:,.0f} um2: the limits set no die_area_um2 goal, so the outline is held "
+              f"to DIE_AREA and the starting utilisation only")
 
     missing = sorted({component["master"] for component in design["components"].values()} - set(masters))
     report.check("every master has a LEF", not missing, ", ".join(missing[:5]))
@@ -432,7 +455,7 @@ def check_scan(design, masters, config, report):
         if len(chain_clocks) == 1:
             lengths[next(iter(chain_clocks))].append(len(members))
     report.check("scan chains stitched port to port", not problems, "; ".join(problems[:5]))
-    report.check("scan chain count", sum(len(value) for value in lengths.values()) == chains,
+    report.check("scan chain count", chains > 0 and sum(len(value) for value in lengths.values()) == chains,
                  f"{sum(len(value) for value in lengths.values())} clean of {chains}")
     left_out = sorted(scan_flops - stitched)
     report.check("every scan flop in a chain", not left_out, f"{len(left_out)} left out" + (f", first {left_out[0]}" if left_out else ""))
