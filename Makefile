@@ -44,7 +44,7 @@ define content_stamp
 @if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
 endef
 
-.PHONY: all ci views views-check lint bench synth equivalence equivalence-layout early signoff base-signoff eco-signoff eco-checks power-ir clean FORCE
+.PHONY: all ci ci-steps bench-groups views views-check lint bench synth equivalence equivalence-layout early signoff base-signoff eco-signoff eco-checks power-ir clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -102,6 +102,10 @@ lint:
 # BENCH
 bench: macro-views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).bench
+
+# The lock, design and bench groups alone.
+bench-groups: macro-views
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/$(TOP).bench_groups
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -169,9 +173,23 @@ power-ir: macro-views
 	exit $$status
 
 # CI
+# Release 1.0 and the eight-lane derivative run side by side, each line marked with its release.
+# The derivative's bench step runs the lock, design and bench groups only.
+LANES8_CI_STEPS := lint xcheck bench-groups synth equivalence floorplan ir-early place place-report check-floorplan \
+                   cts global-route route equivalence-layout early
+
 ci:
+	@status=0; \
+	( $(MAKE) --no-print-directory ci-steps CI_RUN='$(CI_STEPS)' 2>&1 | sed -u 's/^/release 1.0: /'; exit $${PIPESTATUS[0]} ) & base=$$!; \
+	( $(MAKE) --no-print-directory ci-steps CI_RUN='$(LANES8_CI_STEPS:%=lanes8-%)' 2>&1 | sed -u 's/^/release 1.2: /'; exit $${PIPESTATUS[0]} ) & lanes8=$$!; \
+	wait $$base || status=1; \
+	wait $$lanes8 || status=1; \
+	echo "ci: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+	exit $$status
+
+ci-steps:
 	@passed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(CI_RUN); do \
 	  start=$$(date +%s); \
 	  if ! $(MAKE) --no-print-directory $$step; then echo "ci: $$passed passed, 1 failed"; exit 1; fi; \
 	  passed=$$((passed + 1)); \

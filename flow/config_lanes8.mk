@@ -15,3 +15,6 @@ export CORE_AREA = 2.16 2.16 246.672 153.36
 # The last bump row lies about 37 um below the core's top edge, so stage 1 of the through bus sits on
 # that row rather than under its north pins.
 export THRU_STAGE1_ON_BUMP_ROW = 1
+
+# The position tables stand in one row along the north edge, and the reorder buffer's macros beside it.
+export TABLES_ON_NORTH_ROW = 1

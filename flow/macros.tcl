@@ -237,14 +237,29 @@ set tables_x [snap_up [expr {double($high) / $dbu + $halo_x + $strip_height}] $x
 set table_width [expr {double([[[lindex $tables 0] getMaster] getWidth]) / $dbu}]
 set table_height [height_of [lindex $tables 0]]
 set table_y [snap_down [expr {$core_top - $table_height}] $y_grid]
-foreach {west east} $tables {
-    place $west $tables_x $table_y MY
-    set east_x [snap_up [expr {$tables_x + $table_width + $channel}] $x_grid]
-    place $east $east_x $table_y MY
-    set tables_end [expr {$east_x + $table_width}]
+set north_row [expr {[info exists ::env(TABLES_ON_NORTH_ROW)] && $::env(TABLES_ON_NORTH_ROW)}]
+if {$north_row} {
+    # With four lanes east of the bus, the east half carries more near-match and reorder traffic
+    # than a column of tables in its middle lets through on M6. The tables then stand in one row
+    # along the north edge, each with its pins facing east into the channel before the next, so
+    # that nothing has to cross them.
+    set x $tables_x
+    foreach table $tables {
+        place $table $x $table_y MY
+        set tables_end [expr {$x + $table_width}]
+        set x [snap_up [expr {$tables_end + $channel}] $x_grid]
+    }
     keep_out $tables_x [expr {$table_y - $strip_height}] $tables_end $table_y
-    keep_out [expr {$tables_x - $halo_x - $strip_height}] $table_y [expr {$tables_x - $halo_x}] [expr {$table_y + $table_height}]
-    set table_y [snap_down [expr {$table_y - $pair_gap - $table_height}] $y_grid]
+} else {
+    foreach {west east} $tables {
+        place $west $tables_x $table_y MY
+        set east_x [snap_up [expr {$tables_x + $table_width + $channel}] $x_grid]
+        place $east $east_x $table_y MY
+        set tables_end [expr {$east_x + $table_width}]
+        keep_out $tables_x [expr {$table_y - $strip_height}] $tables_end $table_y
+        keep_out [expr {$tables_x - $halo_x - $strip_height}] $table_y [expr {$tables_x - $halo_x}] [expr {$table_y + $table_height}]
+        set table_y [snap_down [expr {$table_y - $pair_gap - $table_height}] $y_grid]
+    }
 }
 
 # REORDER BUFFER
@@ -255,14 +270,25 @@ set fingerprints [lindex [macros_of $block fakeram7_64x256] 0]
 set metadata [lindex [macros_of $block fakeram7_128x64] 0]
 set width [expr {double([[$fingerprints getMaster] getWidth]) / $dbu}]
 set fingerprints_x [snap_down [expr {$core_right - $width}] $x_grid]
-set fingerprints_y [snap_down [expr {$core_top - [height_of $fingerprints]}] $y_grid]
+set metadata_width [expr {double([[$metadata getMaster] getWidth]) / $dbu}]
+set metadata_x [snap_down [expr {$core_right - $metadata_width}] $x_grid]
+if {$north_row} {
+    # Beside a row of tables, the metadata macro takes the north-east corner, its pins facing the last
+    # table's across the channel, and the fingerprint macro stands on the east edge below the row.
+    set fingerprints_y [snap_down [expr {$table_y - $strip_height - $::env(MACRO_ROWS_HALO_Y) - [height_of $fingerprints]}] $y_grid]
+    set metadata_y [snap_down [expr {$core_top - [height_of $metadata]}] $y_grid]
+    set fingerprints_top [expr {$fingerprints_y + [height_of $fingerprints]}]
+    set metadata_top $core_top
+} else {
+    set fingerprints_y [snap_down [expr {$core_top - [height_of $fingerprints]}] $y_grid]
+    set metadata_y [snap_down [expr {$fingerprints_y - [height_of $metadata]}] $y_grid]
+    set fingerprints_top $core_top
+    set metadata_top $fingerprints_y
+}
 place $fingerprints $fingerprints_x $fingerprints_y R0
-set width [expr {double([[$metadata getMaster] getWidth]) / $dbu}]
-set metadata_x [snap_down [expr {$core_right - $width}] $x_grid]
-set metadata_y [snap_down [expr {$fingerprints_y - [height_of $metadata]}] $y_grid]
 place $metadata $metadata_x $metadata_y R0
-keep_out [expr {$fingerprints_x - 2 * $strip_height}] $fingerprints_y $fingerprints_x $core_top
-keep_out [expr {$metadata_x - $strip_height}] $metadata_y $metadata_x $fingerprints_y
+keep_out [expr {$fingerprints_x - 2 * $strip_height}] $fingerprints_y $fingerprints_x $fingerprints_top
+keep_out [expr {$metadata_x - $strip_height}] $metadata_y $metadata_x $metadata_top
 
 # ROOT CLOCK GATES
 # The unit root gates and their enable flops sit at the die centre, where the clock tree has its root.
