@@ -18,3 +18,12 @@ export THRU_STAGE1_ON_BUMP_ROW = 1
 
 # The position tables stand in one row along the north edge, and the reorder buffer's macros beside it.
 export TABLES_ON_NORTH_ROW = 1
+
+# PLACEMENT
+# Placement takes the released level's settings.
+
+# CLOCK TREE
+# The stage-1 band lies 37 um below the thru_in pins and gets its gated clock about 65 ps before the
+# mean arrival that the port budget counts from, so its input paths need stronger port buffers than
+# the released level's. Repair after the tree and in the route round keeps 20 ps of setup in hand.
+export SETUP_SLACK_MARGIN = 20

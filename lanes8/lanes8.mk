@@ -9,7 +9,7 @@ LANES8_PATCHES := $(ECO_PATCHES) $(sort $(wildcard lanes8/*.patch))
 LANES8_RTL     := $(patsubst %/guymon_dcr.sv,%/$(LANES8_TOP).sv,$(RTL:%=$(LANES8_SRC)/%))
 LANES8_MODELS  := $(MODELS:%=$(LANES8_SRC)/%)
 
-.PHONY: lanes8-sources
+.PHONY: lanes8-sources lanes8-picture
 
 # SOURCES
 # The copy of rtl/ and tb/ takes release 1.1's patches and then the derivative's own, which renames
@@ -37,3 +37,8 @@ LANES8_MAKE = $(MAKE) --no-print-directory TOP=$(LANES8_TOP) LANES=8 BUILD=$(LAN
 
 lanes8-%: lanes8-sources
 	+$(LANES8_MAKE) $*
+
+# LAYOUT PICTURE
+# The routed derivative for its run record, committed with this rule as its generator.
+lanes8-picture: lanes8-sources
+	+$(LANES8_MAKE) readme-picture README_PICTURE=runs/images/$(LANES8_TOP)_final.png
