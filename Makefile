@@ -118,22 +118,30 @@ early: $(EARLY_INPUT) macro-views
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out $(BUILD)/signoff/$(TOP).early
 
 # SIGN-OFF
-# Rebuilds every stage of both releases from the sources, runs the whole sign-off of each and then the
-# project's own checks on each layout, and fails if any fails. Release 1.0 is built first, since the
+# Rebuilds every stage of the three releases from the sources, runs the whole sign-off of each and then
+# the project's own checks on each layout, and fails if any fails. Release 1.0 is built first, since the
 # ECO of release 1.1 starts from its final database. The ECO then only reads that database, so its
-# layout and sign-off run beside release 1.0's sign-off, each with a log of its own.
+# layout and sign-off run beside release 1.0's sign-off, each with a log of its own. The eight-lane
+# derivative is laid out meanwhile, and its sign-off starts once release 1.1's has ended, so that no
+# more than two whole sign-off runs share the machine.
 SIGNOFF_THREADS := 8
 SIGNOFF_LOGS    := $(BUILD)/signoff/logs
 
 signoff: final base-views eco macro-views
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: release 1.0 in $(SIGNOFF_LOGS)/release_1.0.log, release 1.1 in $(SIGNOFF_LOGS)/release_1.1.log"
+	@echo "signoff: logs release_1.0.log, release_1.1.log and release_1.2.log in $(SIGNOFF_LOGS)"
 	@$(MAKE) --no-print-directory base-signoff > $(SIGNOFF_LOGS)/release_1.0.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory eco-signoff > $(SIGNOFF_LOGS)/release_1.1.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory lanes8-final lanes8-base-views > $(SIGNOFF_LOGS)/release_1.2.log 2>&1 & lanes8=$$!; \
 	status=0; \
-	wait $$base || { status=1; echo "signoff: release 1.0 failed"; }; \
 	wait $$eco || { status=1; echo "signoff: release 1.1 failed"; }; \
-	grep -hE '^SIGNOFF |^[a-z-]+: (PASS|FAIL)|^XCHECK|^power-ir:' $(SIGNOFF_LOGS)/release_1.0.log $(SIGNOFF_LOGS)/release_1.1.log; \
+	if wait $$lanes8; then \
+	  $(MAKE) --no-print-directory lanes8-signoff >> $(SIGNOFF_LOGS)/release_1.2.log 2>&1 || { status=1; echo "signoff: release 1.2 failed"; }; \
+	else \
+	  status=1; echo "signoff: the layout of release 1.2 failed"; \
+	fi; \
+	wait $$base || { status=1; echo "signoff: release 1.0 failed"; }; \
+	grep -hE '^SIGNOFF |^[a-z-]+: (PASS|FAIL)|^XCHECK|^power-ir:' $(addprefix $(SIGNOFF_LOGS)/release_,$(addsuffix .log,1.0 1.1 1.2)); \
 	exit $$status
 
 # Release 1.0 alone, on its final layout.

@@ -9,7 +9,7 @@ LANES8_PATCHES := $(ECO_PATCHES) $(sort $(wildcard lanes8/*.patch))
 LANES8_RTL     := $(patsubst %/guymon_dcr.sv,%/$(LANES8_TOP).sv,$(RTL:%=$(LANES8_SRC)/%))
 LANES8_MODELS  := $(MODELS:%=$(LANES8_SRC)/%)
 
-.PHONY: lanes8-sources lanes8-picture
+.PHONY: lanes8-sources lanes8-picture lanes8-signoff
 
 # SOURCES
 # The copy of rtl/ and tb/ takes release 1.1's patches and then the derivative's own, which renames
@@ -42,3 +42,12 @@ lanes8-%: lanes8-sources
 # The routed derivative for its run record, committed with this rule as its generator.
 lanes8-picture: lanes8-sources
 	+$(LANES8_MAKE) readme-picture README_PICTURE=runs/images/$(LANES8_TOP)_final.png
+
+# SIGN-OFF
+# The released level's sign-off, power and drop per workload, own checks and view read-back, and the
+# four-state reset check on the final netlist as well.
+lanes8-signoff: lanes8-sources
+	@status=0; \
+	$(LANES8_MAKE) base-signoff || status=1; \
+	$(LANES8_MAKE) xcheck CHECKS_DIR=$(LANES8_BUILD)/checks/netlist XCHECK_NETLIST=$(LANES8_BUILD)/flow/final/$(LANES8_TOP).v || status=1; \
+	exit $$status
