@@ -84,9 +84,9 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=tap,mbist",
-      "+test=rob",
-      "+test=regs",
+      "+test=regs,rob",
       "+test=mbist_fail +mem_stuck=_1__u_ +mem_stuck_bit=5 +mem_stuck_value=1",
+      "+test=mbist_fail +mem_stuck=_7__u_ +mem_stuck_bit=63 +mem_stuck_value=0",
       "+test=off_power_up,off_behind_flush,off_resets",
       "+test=off_stuck_request,off_replies,off_cleared"
     ]

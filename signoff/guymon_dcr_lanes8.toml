@@ -154,3 +154,27 @@ reason = "counter snapshot held in clk until the register file takes it on the s
 scheme = "qualified"
 from = ["u_mbist.tap_status_q", "u_mbist.fabric_status_q"]
 reason = "MBIST status held in clk until the TAP or the register file acknowledges the synchronised toggle"
+
+# FAULTS
+# Each undoes part of the derivative's own patch in the copy of the sources that make lanes8-sources writes.
+[[fault]]
+name = "lanes8_idcode_part_dc01"
+build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < lanes8/faults/idcode_part_dc01.patch"
+fails = "bench:run/test=tap,mbist"
+
+[[fault]]
+name = "lanes8_bench_idcode_dc01"
+build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < lanes8/faults/bench_idcode_dc01.patch"
+fails = "bench:run/test=tap,mbist"
+
+# With five lanes the bench reads its lane count from CONFIG and adapts. Only the stuck-bit run on
+# lane 7 names a macro that five lanes do not have.
+[[fault]]
+name = "lanes8_lanes_left_at_five"
+build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < lanes8/faults/lanes_left_at_five.patch"
+fails = "bench:run/test=mbist_fail,mem_stuck=_7__u_,mem_stuck_bit=63,mem_stuck_value=0"
+
+[[fault]]
+name = "lanes8_chunk_fixed_40000"
+build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < lanes8/faults/chunk_fixed_40000.patch"
+fails = "bench:run/test=lengths,end_of_stream"
