@@ -327,8 +327,8 @@ The plan of the eight-lane derivative was reviewed in the same way, from the
 requirements, the plan with its release 1.2 section, and the released
 specification, run records and macro views. Two findings were serious and two
 minor, and all four are fixed in the plan and in the specification, section
-"Release 1.2: the eight-lane derivative". Checks that the derivative has not
-run yet are marked planned.
+"Release 1.2: the eight-lane derivative". Runs l8-1 to l8-3 are the
+derivative's layout runs in the run record "Eight-lane derivative".
 
 .. list-table::
    :header-rows: 1
@@ -354,8 +354,9 @@ run yet are marked planned.
        35 um inside the 320 ps that ``thru_in`` leaves. The specification
        states the row rule, and the early IR run places each band's power
        where the band sits.
-     - the derivative's early IR run and the sign-off IR check at full load
-       (planned)
+     - the derivative's early IR run (``make lanes8-ir-early`` at commit
+       ``06d05af``), 1.61% on VDD and 1.70% on VSS with stage 1 on the bump
+       row. The sign-off IR check at full load is still to come.
    * - L8-2
      - Between the port columns the south edge has about 211 um, and eight
        facing pairs need 179 um, so one row fits with a 32 um centre gap. The
@@ -372,9 +373,12 @@ run yet are marked planned.
        fallback only, and would have to count the 989 edge-port nets in their
        tracks. The first floorplan has the row at x = 18.576 to 229.976 um
        with a 32.248 um gap.
-     - the derivative's floorplan check and the global-route overflow of its
-       first layout (planned); the specification's pin-track count, 516 and
-       525 tracks for the 416 pins of each inner pair
+     - one south row built, and the derivative's floorplan check passes
+       (``make lanes8-check-floorplan``, 24 passed). Global route leaves 39
+       edges over capacity in run l8-2 (841 with the old column of tables in
+       run l8-1) and 45 after repair in run l8-3, and detailed routing has no
+       violation. The specification's pin-track count gives 516 and 525
+       tracks for the 416 pins of each inner pair.
    * - L8-3
      - The MBIST fail map read through the TAP moves with ``LANES`` (bit 17 is
        sketch way 0 at five lanes and context 0 of lane 7 at eight), yet both
@@ -384,8 +388,10 @@ run yet are marked planned.
      - minor
      - IDCODE part number 0xDC08 (0x2DC0_8001) for the derivative, and the
        top module and cell ``guymon_dcr_lanes8`` in every view.
-     - ``+test=tap,mbist`` reading IDCODE on the RTL and in gate simulation
-       of the final netlist, and the derivative's view read-back (planned)
+     - ``+test=tap,mbist`` reads IDCODE 0x2DC0_8001 on the derivative's RTL
+       (bench 17 of 17) and catches the fault ``lanes8_idcode_part_dc01``.
+       Gate simulation of the final netlist and the view read-back are still
+       to come.
    * - L8-4
      - With about 300 flops on the ``hclk`` chain the 15 ``clk`` chains hold
        about 970 flops each, not 940. The macros take 9,595 um2, not 9,400.
@@ -394,7 +400,8 @@ run yet are marked planned.
      - minor
      - Figures corrected, and the cell ceiling of the locked limits set from
        108,000 placed cells (216,000).
-     - the derivative's first synthesis and first floorplan, recorded in its
-       run record: 87,504 cells, 26 macros of 9,595.1 um2 and 14,913 scan
-       flops (about 974 a ``clk`` chain). The placed count comes with the
-       first placement (planned).
+     - the derivative's first synthesis (87,504 cells) and first floorplan
+       (26 macros of 9,595.1 um2, 14,913 scan flops). The chains hold 974
+       ``clk`` flops each (975 on chain 14) and 302 ``hclk`` flops. Run l8-2
+       placed 101,889 cells, and the final DEF of run l8-3 has 113,341
+       standard cells (``make lanes8-slvt``).

@@ -493,12 +493,13 @@ The runs measured these drops at the typical supply of 0.70 V.
      - Power
      - VDD
      - VSS
-   * - early IR run on the floorplan (2,723 tap cells, the run10 outline),
-       fed at the 15 bump pads
+   * - early IR run on the floorplan (``make ir-early`` at commit
+       ``06d05af``, 2,755 tap cells), fed at the 15 bump pads
      - 71.9 mW, of which 21.9 mW macros at the specification's figures and
-       50.0 mW estimated for the cells, spread over the rows
-     - 13.73 mV (1.96%)
-     - 15.51 mV (2.22%)
+       50.0 mW estimated for the cells at 3.88 uW a flop, with 4.5 mW in each
+       through-bus band and the rest spread over the rows
+     - 13.37 mV (1.91%)
+     - 14.88 mV (2.13%)
    * - whole sign-off run, routed layout of run f13, fed at the bump feed
        points
      - 103.6 mW, the TT power of the full-load bench run
@@ -915,10 +916,10 @@ corner, SPEF, SDC per mode) are named ``guymon_dcr_lanes8``. No view shares a
 cell name with the five-lane ``guymon_dcr``, so the two blocks can be read
 into one library and never replace each other.
 
-The figures in this section are from the derivative's first floorplan
-(``make lanes8-floorplan``), where the pins are placed and fixed. The
-derivative has not been routed or signed off yet, so its clock arrivals,
-drops and scan chain lengths are not given here.
+The pins in this section are placed and fixed by the derivative's floorplan
+(``make lanes8-floorplan``), and the scan chains are those of its layout run
+l8-3 (run record "Eight-lane derivative"). The derivative has not been signed
+off yet, so its clock arrivals and drops are not given here.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1012,3 +1013,33 @@ bump column. For two copies of the derivative the rule of section Two copies
 holds with this lattice. The VDD bump at (24.416, 16.16) um of each copy must
 fall on a VDD bump, so the origins of the copies differ by (50a, 50b) um with
 a + b even.
+
+Scan chains
+~~~~~~~~~~~
+
+The derivative keeps the 16 chains and the scan ports of release 1.1, stitched
+by location after placement, with the ``clk`` flops on chains 0 to 14 and the
+``hclk`` flops on chain 15. The lengths are from the scan chain list of run
+l8-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+     - Inversions
+   * - 0 to 13
+     - ``clk``
+     - 974
+     - 0
+   * - 14
+     - ``clk``
+     - 975
+     - 1
+   * - 15
+     - ``hclk``
+     - 302
+     - 0
+
+The longest chain, 975 flops, loads in 3.9 us at the 4.0 ns shift period.

@@ -723,23 +723,39 @@ The bumps land on the block's M9, with no controller grid between bump and
 block, so the block takes the whole 2.4%.
 
 The early IR run works on the floorplan at the typical supply of 0.70 V. The
-macros draw the 21.9 mW given under Memories. The cells are not yet placed, so
-an estimate of 50 mW for them (about 13,000 flops at 1.3 fJ of clock pin energy
-a cycle, and as much again for the clock tree and logic) is spread over the
-rows by length and drawn through the tap cells. On the floorplan of commit
-``c7677c1`` the run gives these drops.
+macros draw the 21.9 mW given under Memories. The standard cells are not yet
+placed, so their power is estimated from the flop count at 3.88 uW a flop. That
+is 50 mW for the 12,896 flops of release 1.0: 1.3 fJ of clock pin energy a
+flop and cycle at 1.47 GHz, about 25 mW, and as much again for the clock tree
+and logic.
+
+The through-bus bands are the exception. A band takes a beat every cycle at
+full load and draws 8.7 uW a flop, or 4.5 mW for its 513 flops. That is
+6.55 uW for the bus's own cells and 2.13 uW of clock tree, from the full-load
+split by unit in the run record "Workload power". For the analysis only, the
+run places each band's 587 cells evenly over the band's rows and draws that
+power through them, so that it enters the rails where the band is. The
+database is not written back. The rest of the cell power is spread over the
+rows by length and drawn through the tap cells.
+
+On release 1.0's floorplan the run (``make ir-early`` at commit ``06d05af``,
+2,755 taps) gives these drops. Both worst points lie at the west end of the
+stage-1 band.
 
 .. list-table::
    :header-rows: 1
 
    * - Rail
      - Worst static drop
+     - Worst point (um)
      - Limit
    * - VDD
-     - 14.0 mV (2.00%)
+     - 13.37 mV (1.91%)
+     - (81.81, 136.35)
      - 2.4%
    * - VSS
-     - 15.0 mV (2.15%)
+     - 14.88 mV (2.13%)
+     - (81.81, 136.62)
      - 2.4%
 
 Port timing
@@ -960,10 +976,11 @@ is eight lanes. Release 1.2 is that block. It has the function of release 1.1,
 index off included, at ``LANES = 8``, and it is laid out afresh in an outline
 of its own and signed off as a level of its own, ``guymon_dcr_lanes8``.
 
-The figures in this section come from the derivative's first synthesis
+The sizes in this section come from the derivative's first synthesis
 (``make lanes8-synth``) and first floorplan (``make lanes8-floorplan``) on the
-working build. Placement, routing, the IR runs and sign-off of the derivative
-have no figures here yet.
+working build. The macro places are those of runs l8-2 and l8-3, the layout
+runs of the run record "Eight-lane derivative", and that record gives their
+timing and routing. The derivative has not been signed off yet.
 
 Build
 ~~~~~
@@ -1043,13 +1060,15 @@ Size
      - +8.9 ps, synthesis's estimate of the layout
    * - Placed cells
      - 102,233
-     - about 108,000 expected
+     - 101,889 (run l8-2), and 113,341 in the final layout of run l8-3
 
 The trial figures are from the run record "Trial synthesis and the choice of
 LANES". Release 1.0 ended with 1.23 placed cells per synthesized cell, and at
-that ratio 87,504 synthesized cells give about 107,600 placed. The near-match
-array is 49,087 of the synthesized cells. Its comparators grow from 20,480
-XNORs at five lanes to 32,768 at eight.
+that ratio 87,504 synthesized cells would give about 107,600. The derivative
+places 1.16 cells per synthesized cell and ends at 1.30 after the clock tree,
+hold buffers and the route round, still well under the cell ceiling of
+216,000. The near-match array is 49,087 of the synthesized cells. Its
+comparators grow from 20,480 XNORs at five lanes to 32,768 at eight.
 
 The macros are two histogram contexts per lane and the fixed 10 of release
 1.0, 16 + 4 + 4 + 1 + 1 = 26.
@@ -1144,8 +1163,12 @@ at x = 124.332 and 124.476 um.
 
 The west and east groups are counted from the south corners and keep the
 positions of release 1.0. The west pins end at y = 83.244 um, 24.8 um below
-the sketch keep-out, and the east pins at y = 71.868 um, 12.4 um below the
-metadata macro, so no index pin lies beside a macro any more.
+the sketch keep-out. The east pins reach y = 71.868 um, and the fingerprint
+macro on the east edge starts at y = 69.12 um, so the top 20 index pins
+(``idx_req_fp[236]`` to ``idx_req_fp[255]``) lie beside that macro, which
+leaves 2.17 um to the east edge. In release 1.0 the top 35 index pins lay
+beside the metadata macro in the same way. Run l8-3 routes them with no router
+violation.
 
 Macro rows
 ~~~~~~~~~~
@@ -1174,19 +1197,33 @@ centre, about 76 um.
    * - north-west, y 110.16 to 152.16
      - Four sketch ways as two facing pairs, above the fingerprint pins.
      - 2.160 to 80.656
-   * - north-east, y 77.76 to 111.36 and 118.80 to 152.40
-     - Four position tables in a column of two stacked pairs east of the
-       through-bus corridor, every one MY with its pins facing east, as in
-       release 1.0.
-     - 164.592 to 186.776
-   * - north-east corner
-     - Reorder fingerprint macro (R0, y 105.84 to 152.64) and metadata macro
-       below it (R0, y 84.24 to 105.84), pins facing west.
-     - 213.408 to 246.658 and 229.824 to 246.544
+   * - north, y 118.80 to 152.40
+     - Four position tables in one row east of the through-bus pins, at
+       x = 164.592, 178.416, 192.240 and 206.064 um. Every one is MY with its
+       pins facing east into a 5.46 um channel before the next.
+     - 164.592 to 214.424
+   * - north-east corner, y 131.76 to 153.36
+     - Reorder metadata macro, R0 with its pins facing west, towards the last
+       table's pins across a 15.4 um channel.
+     - 229.824 to 246.544
+   * - east edge, y 69.12 to 115.92
+     - Reorder fingerprint macro below the table row, R0 with its pins facing
+       west.
+     - 213.408 to 246.658
+
+The first floorplan kept release 1.0's column of two stacked pairs of tables
+east of the bus corridor. With four lanes east of the bus, that column stands
+in the middle of the east half, and the near-match and reorder wires had to
+cross it on M6. Its first global route (run l8-1) left 841 edges over
+capacity, 513 of them on M6. In one row along the north edge the tables leave
+nothing to cross, and the global route of run l8-2 left 39. The derivative's
+layout setting ``TABLES_ON_NORTH_ROW = 1`` selects the row.
 
 The soft placement blockages of release 1.0 carry over: a 2.16 um strip on
-the logic side of each macro group, the centre gap of the histogram row, and
-the west port column but for a strip along the west edge.
+the logic side of each macro group (below the table row and west of each
+reorder macro, twice as wide west of the fingerprint macro), the centre gap of
+the histogram row, and the west port column but for a strip along the west
+edge.
 
 We keep one row and do not stack the histogram macros in two tiers. Two tiers
 reaching y = 80 um would face about 510 of the 534 west pins and all 455 east
@@ -1245,8 +1282,8 @@ the pair. We count the vertical tracks over each pair's 22.184 um:
      - 0.71
 
 The inner pairs are tighter than any pair of release 1.0, whose lane 2 routed
-with no router violation in run f13. Global route of the derivative's first
-layout is the check.
+with no router violation in run f13. Runs l8-2 and l8-3 route them with no
+router violation as well.
 
 Through-bus bands
 ~~~~~~~~~~~~~~~~~
@@ -1256,13 +1293,19 @@ x = 87.312 to 161.352 um, and holds the 587 cells of release 1.0 (513 scan
 flops and 74 leaf gates). Stage 2 lies just above the keep-out strip of the
 south row (y = 32.32 to 36.64 um). Stage 1 no longer lies under the north pins
 but on the last bump row (y = 113.94 to 118.26 um, centred 0.06 um below the
-row at y = 116.16 um), for the reason given under Bump rows. It lies between
-the two pairs of position tables in height and west of their column, and
-clears the sketch.
+row at y = 116.16 um), for the reason given under Bump rows. Its top is
+0.54 um below the table row and its east end 3.24 um west of the first table,
+and it clears the sketch.
 
 The wire from the north pins down to stage 1 grows by about 35 um, and the
 wire between the stages shortens by as much. The ``thru_in`` budget leaves
-320 ps inside the block for it.
+320 ps inside the block for it. In run l8-2, 92 ``thru_in_data`` paths to
+stage 1 missed setup by up to 14.1 ps after detailed routing. Their port
+buffers had been sized down to delay cells for hold, and the band's gated
+clock arrives about 65 ps before the mean arrival that the budget counts from.
+The derivative's repair after the clock tree and in the route round therefore
+keeps 20 ps of setup in hand (``SETUP_SLACK_MARGIN = 20``, a setting of the
+derivative only), and run l8-3 ends at +2.7 ps.
 
 Halves
 ~~~~~~
@@ -1303,17 +1346,39 @@ IR budget
 ~~~~~~~~~
 
 The specification's limit is that of release 1.0, 2.4% per rail at full-load
-power. The derivative's early IR run (``make lanes8-ir-early``) places the
-power of each bus band where the band sits, rather than spreading it over the
-rows by length, so that it judges the band on its bump row. The sign-off IR
-check at full load is the final judge.
+power. The early IR run works as for release 1.0 (section Floorplan, IR
+budget). The derivative's 14,998 flops at 3.88 uW give 58.2 mW of cell power,
+and each bus band's 587 cells draw their 4.5 mW inside the band, stage 1 on
+its bump row. The macros draw 30.9 mW. On the floorplan of run l8-2, which
+run l8-3 keeps, the run (``make lanes8-ir-early`` at commit ``06d05af``,
+3,255 taps, 8 VDD and 7 VSS bumps) gives these drops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst static drop
+     - Worst point (um)
+     - Limit
+   * - VDD
+     - 11.29 mV (1.61%)
+     - (2.214, 59.670)
+     - 2.4%
+   * - VSS
+     - 11.90 mV (1.70%)
+     - (246.618, 37.260)
+     - 2.4%
+
+The worst points lie at the west and east core edges, not at the bands.
+Inside the bands the worst drop is 7.4 to 7.7 mV. The sign-off IR check at
+full load has not run yet.
 
 Scan chains
 ~~~~~~~~~~~
 
 The derivative has the 16 chains and the scan ports of release 1.1. Chain 15
-holds the ``hclk`` flops, about 300 as in release 1.1, and chains 0 to 14 the
-``clk`` flops. The first floorplan swaps 14,913 flops for scan flops, so the
-15 ``clk`` chains hold about 974 flops each, and the longest loads in about
-3.9 us at 250 MHz. The exact lengths and inversions come from the scan chain
-list of the placed layout.
+holds the ``hclk`` flops and chains 0 to 14 the ``clk`` flops. The first
+floorplan swaps 14,913 flops for scan flops. In the scan chain list of run
+l8-3, chains 0 to 13 hold 974 flops each, chain 14 holds 975 with one
+inversion, and chain 15 holds 302. The longest chain loads in 3.9 us at
+250 MHz.

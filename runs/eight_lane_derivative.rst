@@ -59,7 +59,8 @@ Floorplan decisions
 * The position tables stand in one row along the north edge east of the bus
   pins, all MY with their pins facing east. The metadata macro takes the
   north-east corner, its pins facing the last table, and the fingerprint
-  macro the east edge below the row, above the index pins.
+  macro the east edge below the row, from y 69.12 um, so that the top 20
+  index pins lie beside it.
 
 Congestion
 ----------

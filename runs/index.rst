@@ -10,6 +10,8 @@ router's count of edges over their adjusted capacity. The records beside this
 table give the cause and the fix of each run that decided something. Runs
 eco1 to eco11 are the index-off ECO of release 1.1 on the layout of f13, at
 eight threads; their incremental global routes report no overflow count.
+Runs l8-1 to l8-3 are the eight-lane derivative of release 1.2, at four
+threads.
 
 .. list-table::
    :header-rows: 1
@@ -294,3 +296,30 @@ eight threads; their incremental global routes report no overflow count.
      - 0
      - 81,231 cells (1,266 added, 289 removed)
      - Index-off ECO
+   * - l8-1
+     - global route
+     - -268.7
+     - -503.9
+     - +30.0 / +10.1
+     - 841
+     - not routed
+     - 114,568, 16,799 at global route
+     - Eight-lane derivative
+   * - l8-2
+     - detailed route
+     - -14.1
+     - -449.8
+     - +34.5 / +12.1
+     - 39
+     - 0
+     - 115,827, 16,777 at global route
+     - Eight-lane derivative
+   * - l8-3
+     - GDS
+     - +2.7
+     - 0
+     - +32.4 / +12.0
+     - 54 (45 after repair)
+     - 0
+     - 113,341, 15,844 (standard cells of the final DEF)
+     - Eight-lane derivative

@@ -54,3 +54,39 @@ RTL changed) left one survivor, the init clear of mutant 100 above.
 The release draw of release 1.1 (``signoff run --release`` on the ECO layout
 eco11) left mutant 111, the same widened init clear in lane 0. Its bars
 passed, and the record "Index-off ECO" lists it.
+
+The derivative's draw ran on ``signoff/guymon_dcr_lanes8.toml`` with
+``signoff run --only lock,design,bench,coverage,mutants`` at ``-j 6`` in 11
+minutes. It covered 1,141 of 1,141 lines and 532 of 538 branches (98.9%). The
+one uncovered branch that release 1.1's draw does not have is the wrap of the
+lane sum in ingest (``dcr_ingest.sv:179``, taken when ``lane_sum >= LANES``).
+At eight lanes ``far_base_q`` is only 0 or 4, so the sum never reaches
+``LANES``. The draw numbers its mutants afresh. It caught 30 of 30 over all
+modules and 18 of 20 in control logic, with mutants 98 and 101 proved
+equivalent. Its bars passed. The two survivors show no gap in the
+bench, because no port can see them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Test that now catches it
+   * - 111
+     - ``test_wr_en`` of the March engine of lane 5, context 0, stuck at 1
+     - none: the same class as mutant 100 of release 1.0 and 111 of release
+       1.1, a widened write that rewrites the value already stored. While the
+       engine is busy it adds writes of 0 in the read-only last element and
+       for two cycles after the run, onto words that already hold 0. A stuck
+       cell ignores writes, and both stuck levels are caught in earlier
+       elements.
+   * - 93
+     - ``op1_scan`` of lane 5 stuck at 1
+     - none: the lane's ``scan_bins`` register reloads in every lane-clock
+       cycle instead of only after a scan read, and in the cycles that the
+       scan reads it loads the same data. The entropy adder pipeline adds
+       only inside its first and last stage windows, which line up with real
+       scan reads, and the lane's pending flag does not include the scan
+       markers. The proof step that removes such mutants did not decide it in
+       time.
