@@ -19,6 +19,11 @@ export THRU_STAGE1_ON_BUMP_ROW = 1
 # The position tables stand in one row along the north edge, and the reorder buffer's macros beside it.
 export TABLES_ON_NORTH_ROW = 1
 
+# Every horizontal wire through the near-match array crosses the M2-to-M5 supply stacks under each M5
+# strap, and where a VDD and VSS pair put the stacks of both nets into one gcell column, the global
+# router found the crossing one track short. The straps of the two nets are interleaved instead.
+export M5_STRAPS_INTERLEAVED = 1
+
 # PLACEMENT
 # Placement takes the released level's settings.
 
@@ -27,3 +32,11 @@ export TABLES_ON_NORTH_ROW = 1
 # mean arrival that the port budget counts from, so its input paths need stronger port buffers than
 # the released level's. Repair after the tree and in the route round keeps 20 ps of setup in hand.
 export SETUP_SLACK_MARGIN = 20
+
+# GLOBAL ROUTE
+# Global routing takes the released level's settings.
+
+# DETAILED ROUTE
+# The test-mode tree that reaches 2,006 clock gates, and hold buffers of the route round, broke the
+# 0.32 ns slew limit at SS on the extracted wires (33 pins), so the route round repairs slew too.
+export ROUTE_ECO_REPAIR_DESIGN = 1

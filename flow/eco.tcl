@@ -38,6 +38,17 @@ set hold_margin 12
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin
+
+# A level whose test-mode tree and hold buffers drive long wires repairs slew and capacitance on the
+# extracted wires too, ahead of the setup repair. The stage before it judged them on estimates.
+set repair_slew [expr {[info exists ::env(ROUTE_ECO_REPAIR_DESIGN)] && $::env(ROUTE_ECO_REPAIR_DESIGN)}]
+if {$repair_slew} {
+    # The functional constraints hold test_mode at 0, and the repair passes over a net that a case
+    # holds, so the test-mode tree is repaired with the case lifted.
+    unset_case_analysis [get_ports test_mode]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports test_mode]
+}
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 detailed_placement
 
@@ -86,3 +97,7 @@ foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(ECO_DIR)/after_eco.spef
 }
 slack_line after
+if {$repair_slew} {
+    unset_case_analysis [get_ports test_mode]
+    report_check_types -max_slew -max_capacitance -violators
+}

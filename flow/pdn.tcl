@@ -14,7 +14,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+
+# Each rail reaches the M5 straps of its net through a stack that takes one M4 track. Under a VDD and
+# VSS pair the stacks of both nets fall into the same gcell columns. A level that interleaves the
+# straps sets their centres 28 M5 tracks (1.344 um) apart, about half the pitch, so that each column
+# carries the stacks of one net.
+set m5_spacing 0.072
+if {[info exists ::env(M5_STRAPS_INTERLEAVED)] && $::env(M5_STRAPS_INTERLEAVED)} {
+    set m5_spacing 1.224
+}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing $m5_spacing -pitch 2.7 -offset 0.3
+
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.288 -pitch 5.4 -offset 2.7
 # Straps of 2 um need 1 um of spacing, which sets the M8 pitch.
