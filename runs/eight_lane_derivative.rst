@@ -130,8 +130,79 @@ the derivative's setting only), which sizes those buffers up.
      - 54 (45 after repair)
      - 0
 
-The figures of l8-3 are the flow's own checks on the routed database
-(``build/lanes8/flow/final/timing.txt``).
+   * - l8-4
+     - GDS, sign-off
+     - +21.8
+     - 0
+     - +23.3 / +10.3
+     - 32 (24 after repair)
+     - 0
+
+The figures of l8-3 and l8-4 are the flow's own checks on the routed
+database (``build/lanes8/flow/final/timing.txt``).
+
+First sign-off and the slew limit
+---------------------------------
+
+The whole sign-off run on l8-3 (``signoff run --record``) passed every group
+but one::
+
+    FAIL  electrical   16 of 19 items passed, 1810 s
+
+Its other figures: setup +21.8 ps and hold +10.8 ps (FF) over every mode,
+static drop 2.02% at full load (144.5 mW), DRC, LVS, gate simulation, faults
+and mutants passing. At SS, in each of the three modes, 33 pins broke the
+0.32 ns slew limit:
+the test-enable pins of 32 clock gates (17 in the near-match unit, 10 in the
+reorder buffer, 3 in the core control, 2 in the fingerprint macro's March
+engine), up to 0.362 ns, and one hold buffer that the route round had added
+(``hold32120``, 0.425 ns). ``test_mode`` reaches 2,006 clock gates at eight
+lanes. The functional constraints hold it at 0, and the flow's repair passes
+over a net that a case holds, so the tree was never repaired on extracted
+wires; the hold buffer came after the last slew repair. TT and FF passed.
+
+Run l8-4 repairs slew and capacitance in the route round as well, after the
+hold repair and with the case on ``test_mode`` lifted while it runs
+(``ROUTE_ECO_REPAIR_DESIGN``, the derivative's setting only). The round found
+13 nets over the limit with its 10% margin and buffered them, and reports no
+violator after its own extraction.
+
+Interleaved M5 straps
+---------------------
+
+The 45 edges left after repair in l8-3 were not at the fingerprint macro,
+where the router's tightest-area line pointed after the first route, but on
+the gcell columns beside the M5 supply straps. Each VDD and VSS strap pair
+stood 0.192 um apart, so the M2-to-M5 stacks of both nets, one M4 track
+each, fell into one gcell column, and every horizontal wire through the
+near-match array crossed a column about one track short. Removing those
+stacks from l8-3's clock-tree database in a session of its own (not kept)
+left 7 edges instead of 54, which showed the cause. Release 1.0 had moved
+the stacks onto the M3 and M4 tracks; the derivative moves the straps
+themselves: the two nets' straps stand 1.344 um apart, about half the
+2.7 um pitch (``M5_STRAPS_INTERLEAVED``), so that each column carries the
+stacks of one net.
+
+.. code-block:: text
+
+   l8-3: [INFO GRT-9010] 54 gcell edges exceed the adjusted capacity by 54 tracks   (45 after repair)
+   l8-4: [INFO GRT-9010] 32 gcell edges exceed the adjusted capacity by 32 tracks   (24 after repair)
+
+By layer after the first route, l8-4 has 14 on M2, 14 on M4 and 4 on M6.
+About 11 of the 24 left after repair lie in one column just west of the die
+centre, where the array's east-west traffic crosses
+(``global_route_lanes8_l8-4.png``). The interleaved straps cost some vertical
+capacity (M3 and M5 about 2 and 3% less). Setup at the route check rose from
++2.7 to +21.8 ps, hold at FF fell from +12.0 to +10.3 ps, cells came to
+113,609 (15,908.7 um2), and the early IR run reads VDD 1.82% (was 1.61%),
+VSS 1.70%.
+
+Two attempts aimed at the project's target of no overflow at global route
+have been made on the derivative: the north row of tables (841 to 39 edges)
+and the interleaved straps (54 to 32, and 24 after repair). Run l8-3 changed
+only the repair margin and is not counted as one. The item stays open in
+``signoff/pending`` with the figure of 24, short of the three attempts after
+which a target may rest; detailed routing finishes with no violation.
 
 Releases 1.0 and 1.1 unchanged
 ------------------------------
