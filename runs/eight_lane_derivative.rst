@@ -223,3 +223,10 @@ out byte for byte as before:
 Release 1.0's synthesis ran again as well, since the derivative's mode
 constraints join the constraint files that its hash reads, and gave the same
 netlist.
+
+Commit ``8d16be4`` added two more derivative settings to shared scripts (the
+interleaved M5 straps in ``flow/pdn.tcl`` and the slew repair in the route
+round, ``flow/eco.tcl``). Release 1.0 was built again from its floorplan, and
+its final DEF came out with the same checksum. Its final database was then
+byte for byte the one that the ECO stage had started from, so make did not
+redo the ECO, whose DEF keeps the checksum above.
