@@ -230,3 +230,53 @@ round, ``flow/eco.tcl``). Release 1.0 was built again from its floorplan, and
 its final DEF came out with the same checksum. Its final database was then
 byte for byte the one that the ECO stage had started from, so make did not
 redo the ECO, whose DEF keeps the checksum above.
+
+Sign-off of l8-4
+----------------
+
+The whole sign-off run on l8-4 (commit ``8d16be4``, ``signoff run --record``,
+eight threads, about 95 minutes while other runs shared the machine) ended::
+
+    PASS  electrical   19 of 19 items passed, 1377 s
+    PASS  slack        63 of 63 items passed, 1387 s
+    PASS  ir           2 of 2 items passed, 3767 s
+    PASS  drc          3 of 3 items passed, 3858 s
+    SIGNOFF PASS guymon_dcr_lanes8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The worst slew is now 0.269 ns at SS (``hold21574/Y``), against 0.425 ns on
+l8-3. The drop at full load is 1.98% on VDD, at a clock buffer beside the
+stage-1 band (102.06, 113.67 um), and 1.96% on VSS in the north strip above
+the band (128.52, 150.12 um), against the specification's 2.4%; the band on
+the last bump row keeps the point that the design review put at about 2.5%
+under the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run f13)
+     - Release 1.2 (run l8-4)
+   * - Setup, every mode and corner
+     - +30.8 ps
+     - +24.7 ps
+   * - Hold, every mode and corner
+     - +8.5 ps
+     - +11.3 ps
+   * - Port skew at SS, clock slew at TT
+     - 22.0 ps, 25.1 ps
+     - 26.1 ps, 34.5 ps
+   * - Drop at full load, VDD and VSS
+     - 1.66%, 2.07%
+     - 1.98%, 1.96%
+   * - Power at full load
+     - 103.56 mW
+     - 146.21 mW
+   * - Placed cells, cell area
+     - 80,254, 11,968 um2
+     - 113,609, 15,909 um2
+   * - Die
+     - 222.9 x 139.3 um, 31,056 um2
+     - 248.8 x 155.5 um, 38,698 um2
+
+Full-load power grew by 41%, more than the third that the plan expected.
+The split of that power by unit was not run for the derivative.

@@ -10,8 +10,8 @@ router's count of edges over their adjusted capacity. The records beside this
 table give the cause and the fix of each run that decided something. Runs
 eco1 to eco11 are the index-off ECO of release 1.1 on the layout of f13, at
 eight threads; their incremental global routes report no overflow count.
-Runs l8-1 to l8-3 are the eight-lane derivative of release 1.2, at four
-threads.
+Runs l8-1 to l8-4 are the eight-lane derivative of release 1.2, at four
+threads; l8-3 failed sign-off on slew, and l8-4 is its release layout.
 
 .. list-table::
    :header-rows: 1
@@ -315,11 +315,20 @@ threads.
      - 115,827, 16,777 at global route
      - Eight-lane derivative
    * - l8-3
-     - GDS
+     - GDS, sign-off failed
      - +2.7
      - 0
      - +32.4 / +12.0
      - 54 (45 after repair)
      - 0
      - 113,341, 15,844 (standard cells of the final DEF)
+     - Eight-lane derivative
+   * - l8-4
+     - GDS, sign-off
+     - +21.8 (sign-off +24.7)
+     - 0
+     - +23.3 / +10.3 (sign-off FF +11.3)
+     - 32 (24 after repair)
+     - 0
+     - 113,609, 15,909
      - Eight-lane derivative
