@@ -327,8 +327,9 @@ The plan of the eight-lane derivative was reviewed in the same way, from the
 requirements, the plan with its release 1.2 section, and the released
 specification, run records and macro views. Two findings were serious and two
 minor, and all four are fixed in the plan and in the specification, section
-"Release 1.2: the eight-lane derivative". Runs l8-1 to l8-3 are the
-derivative's layout runs in the run record "Eight-lane derivative".
+"Release 1.2: the eight-lane derivative". Runs l8-1 to l8-4 are the
+derivative's layout runs in the run record "Eight-lane derivative", and run
+l8-4 is the released layout, signed off with SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1
@@ -354,9 +355,12 @@ derivative's layout runs in the run record "Eight-lane derivative".
        35 um inside the 320 ps that ``thru_in`` leaves. The specification
        states the row rule, and the early IR run places each band's power
        where the band sits.
-     - the derivative's early IR run (``make lanes8-ir-early`` at commit
-       ``06d05af``), 1.61% on VDD and 1.70% on VSS with stage 1 on the bump
-       row. The sign-off IR check at full load is still to come.
+     - the derivative's early IR run (``make lanes8-ir-early``), 1.61% on
+       VDD and 1.70% on VSS with stage 1 on the bump row (run l8-2, commit
+       ``06d05af``), 1.82% and 1.70% on the floorplan of run l8-4. The
+       sign-off run on l8-4 reads 1.98% on VDD and 1.96% on VSS at full load,
+       the VDD point beside the stage-1 band, so the band stays under the
+       specification's 2.4%.
    * - L8-2
      - Between the port columns the south edge has about 211 um, and eight
        facing pairs need 179 um, so one row fits with a 32 um centre gap. The
@@ -376,9 +380,10 @@ derivative's layout runs in the run record "Eight-lane derivative".
      - one south row built, and the derivative's floorplan check passes
        (``make lanes8-check-floorplan``, 24 passed). Global route leaves 39
        edges over capacity in run l8-2 (841 with the old column of tables in
-       run l8-1) and 45 after repair in run l8-3, and detailed routing has no
-       violation. The specification's pin-track count gives 516 and 525
-       tracks for the 416 pins of each inner pair.
+       run l8-1), and 24 after repair in run l8-4 with the interleaved M5
+       straps. Detailed routing has no violation. The specification's
+       pin-track count gives 506 and 513 tracks for the 416 pins of each
+       inner pair under the straps of run l8-4.
    * - L8-3
      - The MBIST fail map read through the TAP moves with ``LANES`` (bit 17 is
        sketch way 0 at five lanes and context 0 of lane 7 at eight), yet both
@@ -390,8 +395,9 @@ derivative's layout runs in the run record "Eight-lane derivative".
        top module and cell ``guymon_dcr_lanes8`` in every view.
      - ``+test=tap,mbist`` reads IDCODE 0x2DC0_8001 on the derivative's RTL
        (bench 17 of 17) and catches the fault ``lanes8_idcode_part_dc01``.
-       Gate simulation of the final netlist and the view read-back are still
-       to come.
+       The sign-off run on l8-4 reads the same IDCODE in gate simulation of
+       the final netlist (24 of 24). The views named ``guymon_dcr_lanes8``
+       read back 274 of 274 figures (``make lanes8-base-views-check``).
    * - L8-4
      - With about 300 flops on the ``hclk`` chain the 15 ``clk`` chains hold
        about 970 flops each, not 940. The macros take 9,595 um2, not 9,400.
@@ -403,5 +409,6 @@ derivative's layout runs in the run record "Eight-lane derivative".
      - the derivative's first synthesis (87,504 cells) and first floorplan
        (26 macros of 9,595.1 um2, 14,913 scan flops). The chains hold 974
        ``clk`` flops each (975 on chain 14) and 302 ``hclk`` flops. Run l8-2
-       placed 101,889 cells, and the final DEF of run l8-3 has 113,341
-       standard cells (``make lanes8-slvt``).
+       placed 101,889 cells, and the final DEF of run l8-4 has 113,609
+       standard cells (``make lanes8-slvt``), against the review's 108,000
+       and under the 216,000 ceiling.

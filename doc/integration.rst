@@ -917,9 +917,12 @@ cell name with the five-lane ``guymon_dcr``, so the two blocks can be read
 into one library and never replace each other.
 
 The pins in this section are placed and fixed by the derivative's floorplan
-(``make lanes8-floorplan``), and the scan chains are those of its layout run
-l8-3 (run record "Eight-lane derivative"). The derivative has not been signed
-off yet, so its clock arrivals and drops are not given here.
+(``make lanes8-floorplan``). The other layout figures are from the routed
+layout of run l8-4 (commit ``8d16be4``, run record "Eight-lane derivative"),
+and run figures from the whole sign-off run on that layout, which ended
+SIGNOFF PASS. That run's gate simulation of the final netlist reads IDCODE
+0x2DC0_8001 through the TAP and runs MBIST on all 26 macros, and the BIST mode
+meets its 680 ps with +24.7 ps of setup slack at SS.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -1014,13 +1017,83 @@ holds with this lattice. The VDD bump at (24.416, 16.16) um of each copy must
 fall on a VDD bump, so the origins of the copies differ by (50a, 50b) um with
 a + b even.
 
+Clock arrivals
+~~~~~~~~~~~~~~
+
+The controller's tree must balance the neighbours to these arrivals, as for
+release 1.0 (section Clocks). The sign-off run on run l8-4 measured them from
+the pin in the functional mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival SS / TT / FF (ps)
+   * - ``clk``
+     - 331.8 / 241.7 / 191.0
+   * - ``hclk``
+     - 249.9 / 180.9 / 142.4
+   * - ``tck``
+     - 161.5 / 118.0 / 93.7
+
+The port skew at SS is 26.1 ps, against 22.0 ps in release 1.0.
+
+IR drop
+~~~~~~~
+
+The derivative is signed to the same 2.4% at full load. These drops are at
+the typical supply of 0.70 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 18 18
+
+   * - Run
+     - Power
+     - VDD
+     - VSS
+   * - early IR run on the floorplan of run l8-4 (``make lanes8-ir-early``),
+       fed at the 15 bump pads
+     - 89.1 mW, of which 30.9 mW macros and 58.2 mW estimated for the cells
+     - 12.71 mV (1.82%)
+     - 11.90 mV (1.70%)
+   * - whole sign-off run, routed layout of run l8-4, fed at the bump feed
+       points
+     - 146.21 mW, the TT power of the full-load bench run
+     - 13.9 mV (1.98%)
+     - 13.7 mV (1.96%)
+
+In the sign-off run the worst VDD point is a clock buffer beside the stage-1
+band, at (102.06, 113.67) um, and the worst VSS point lies in the north strip
+above the band, at (128.52, 150.12) um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Block at full load
+     - Block at 1.25 x full load
+     - Left of the 3%
+   * - VDD
+     - 1.98%
+     - 2.48%
+     - 0.52%
+   * - VSS
+     - 1.96%
+     - 2.45%
+     - 0.55%
+
+In the derivative VDD sets the share. A chip grid in series could take at most
+0.52% at 1.25 times full load (0.42% at full load), and the block would first
+have to be re-signed to that lower limit.
+
 Scan chains
 ~~~~~~~~~~~
 
 The derivative keeps the 16 chains and the scan ports of release 1.1, stitched
 by location after placement, with the ``clk`` flops on chains 0 to 14 and the
 ``hclk`` flops on chain 15. The lengths are from the scan chain list of run
-l8-3.
+l8-4, and the project's scan shift check passed on that layout.
 
 .. list-table::
    :header-rows: 1

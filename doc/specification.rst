@@ -978,9 +978,11 @@ of its own and signed off as a level of its own, ``guymon_dcr_lanes8``.
 
 The sizes in this section come from the derivative's first synthesis
 (``make lanes8-synth``) and first floorplan (``make lanes8-floorplan``) on the
-working build. The macro places are those of runs l8-2 and l8-3, the layout
+working build. The macro places are those of runs l8-2 to l8-4, the layout
 runs of the run record "Eight-lane derivative", and that record gives their
-timing and routing. The derivative has not been signed off yet.
+timing and routing. Run l8-4 (commit ``8d16be4``) is the released layout, and
+the whole sign-off run on it ended SIGNOFF PASS with 29 checks passed (see
+Sign-off below).
 
 Build
 ~~~~~
@@ -1013,7 +1015,8 @@ What changes
   must tell the two maps apart. The AHB ID stays that of release 1.1, because
   CONFIG already gives the lane count on the bus.
 * The outline, the macro places, the bump lattice position, the place of
-  stage 1 of the through bus and the scan chain lengths, all given below.
+  stage 1 of the through bus, the spacing of the M5 supply straps and the scan
+  chain lengths, all given below.
 
 What is unchanged
 ~~~~~~~~~~~~~~~~~
@@ -1023,7 +1026,8 @@ order and port budgets are those of release 1.1. So are the register map apart
 from CONFIG, the descriptor, the index-off control, the units with their
 latencies and rates, the macro types and their wrappers, MBIST and the TAP
 instructions. The power grid has the layers, widths and pitches of release 1.0
-(``flow/pdn.tcl``), and the bumps keep the 50 um checkerboard.
+(``flow/pdn.tcl``), and the bumps keep the 50 um checkerboard. Only the M5
+straps stand differently (see Bump rows and power grid).
 
 The specification's limits on timing, SLVT share and IR drop are also
 unchanged. The derivative's locked limits differ from release 1.0's only in
@@ -1060,7 +1064,7 @@ Size
      - +8.9 ps, synthesis's estimate of the layout
    * - Placed cells
      - 102,233
-     - 101,889 (run l8-2), and 113,341 in the final layout of run l8-3
+     - 101,889 (run l8-2), and 113,609 in the final layout of run l8-4
 
 The trial figures are from the run record "Trial synthesis and the choice of
 LANES". Release 1.0 ended with 1.23 placed cells per synthesized cell, and at
@@ -1167,7 +1171,7 @@ the sketch keep-out. The east pins reach y = 71.868 um, and the fingerprint
 macro on the east edge starts at y = 69.12 um, so the top 20 index pins
 (``idx_req_fp[236]`` to ``idx_req_fp[255]``) lie beside that macro, which
 leaves 2.17 um to the east edge. In release 1.0 the top 35 index pins lay
-beside the metadata macro in the same way. Run l8-3 routes them with no router
+beside the metadata macro in the same way. Run l8-4 routes them with no router
 violation.
 
 Macro rows
@@ -1238,9 +1242,10 @@ on M4 on its pin face, so a pair has 416 pins to bring out on M5 and M7 over
 the pair. We count the vertical tracks over each pair's 22.184 um:
 
 * M5 has a 0.048 um pitch, 462 tracks over a pair.
-* The M5 straps are VDD and VSS pairs of 0.12 um straps, 0.072 um apart, on a
-  2.7 um pitch. A signal wire must keep 0.072 um from a strap, so each pair of
-  straps takes 9 or 10 tracks.
+* The M5 straps are 0.12 um wide, one VDD and one VSS strap in each 2.7 um
+  pitch with their centres 1.344 um apart. A signal wire must keep 0.072 um
+  from a strap, so each strap takes 5 or 6 tracks. The strap positions are
+  those of the final DEF of run l8-4.
 * M7 has a 0.064 um pitch, 347 tracks over a pair, and its 0.288 um straps,
   one every 2.7 um, take 7 or 8 tracks each.
 * We count each bus bit on one M5 track over the row, that of its pin, which
@@ -1258,22 +1263,22 @@ the pair. We count the vertical tracks over each pair's 22.184 um:
      - Pins per track
    * - lane 3 (x 85.968 to 108.152)
      - 145
-     - 462 - 88 - 145 = 229
+     - 462 - 98 - 145 = 219
      - 287
-     - 516
-     - 0.81
+     - 506
+     - 0.82
    * - lane 4 (x 140.400 to 162.584)
      - 146
-     - 462 - 80 - 146 = 236
+     - 462 - 92 - 146 = 224
      - 289
-     - 525
-     - 0.79
+     - 513
+     - 0.81
    * - lanes 0 to 2 and 5 to 7
      - 0
-     - 375 to 384
+     - 364 to 370
      - 283 to 290
-     - 664 to 674
-     - 0.62 to 0.63
+     - 653 to 660
+     - 0.63 to 0.64
    * - release 1.0, lane 2
      - 80
      - 462 - 82 - 80 = 300
@@ -1281,9 +1286,11 @@ the pair. We count the vertical tracks over each pair's 22.184 um:
      - 583
      - 0.71
 
-The inner pairs are tighter than any pair of release 1.0, whose lane 2 routed
-with no router violation in run f13. Runs l8-2 and l8-3 route them with no
-router violation as well.
+Counted on the first floorplan, where the straps still stood in pairs 0.192 um
+apart, the inner pairs had 516 and 525 tracks. The interleaved straps take 10
+and 12 more M5 tracks over them. The inner pairs are tighter than any pair of
+release 1.0, whose lane 2 routed with no router violation in run f13. Runs
+l8-2 to l8-4 route them with no router violation as well.
 
 Through-bus bands
 ~~~~~~~~~~~~~~~~~
@@ -1305,7 +1312,8 @@ buffers had been sized down to delay cells for hold, and the band's gated
 clock arrives about 65 ps before the mean arrival that the budget counts from.
 The derivative's repair after the clock tree and in the route round therefore
 keeps 20 ps of setup in hand (``SETUP_SLACK_MARGIN = 20``, a setting of the
-derivative only), and run l8-3 ends at +2.7 ps.
+derivative only). Run l8-3 ended at +2.7 ps, and in the sign-off run on l8-4
+no path has less than +24.7 ps of setup in any mode or corner.
 
 Halves
 ~~~~~~
@@ -1322,8 +1330,9 @@ Bump rows and power grid
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The power grid is that of release 1.0 (section Power grid and bumps), with
-the M9 pairs centred on the derivative's bump columns. The bumps keep the
-50 um checkerboard, and ``flow/bumps.tcl`` places them by the same rule.
+the M9 pairs centred on the derivative's bump columns and the M5 straps
+interleaved. The bumps keep the 50 um checkerboard, and ``flow/bumps.tcl``
+places them by the same rule.
 
 * One row runs over the centre of the histogram row and the others follow
   every 50 um, giving rows at y = 16.16, 66.16 and 116.16 um over the core.
@@ -1342,6 +1351,17 @@ of 18.8 um. The derivative's row rule is therefore that stage 1 is centred on
 the last bump row over the core (``THRU_STAGE1_ON_BUMP_ROW`` in the layout
 settings), and ``flow/macros.tcl`` places it so.
 
+In release 1.0 the M5 straps stand in VDD and VSS pairs, their centres
+0.192 um apart. Each rail reaches its strap through an M2-to-M5 stack that
+takes one M4 track, so a pair puts the stacks of both nets into one gcell
+column, and every horizontal wire through the near-match array had to cross
+such a column about one track short. The derivative interleaves the straps
+instead (``M5_STRAPS_INTERLEAVED = 1`` in its layout settings). They keep the
+0.12 um width and the 2.7 um pitch per net, and the centres of the two nets'
+straps stand 1.344 um apart (1.224 um spacing), so that each column carries
+the stacks of one net. The global route went from 54 edges over capacity in
+run l8-3 to 32 in run l8-4, and from 45 to 24 after repair.
+
 IR budget
 ~~~~~~~~~
 
@@ -1349,9 +1369,9 @@ The specification's limit is that of release 1.0, 2.4% per rail at full-load
 power. The early IR run works as for release 1.0 (section Floorplan, IR
 budget). The derivative's 14,998 flops at 3.88 uW give 58.2 mW of cell power,
 and each bus band's 587 cells draw their 4.5 mW inside the band, stage 1 on
-its bump row. The macros draw 30.9 mW. On the floorplan of run l8-2, which
-run l8-3 keeps, the run (``make lanes8-ir-early`` at commit ``06d05af``,
-3,255 taps, 8 VDD and 7 VSS bumps) gives these drops.
+its bump row. The macros draw 30.9 mW. On the floorplan of run l8-4, with the
+interleaved M5 straps, the run (``make lanes8-ir-early`` at commit
+``8d16be4``, 3,255 taps, 8 VDD and 7 VSS bumps) gives these drops.
 
 .. list-table::
    :header-rows: 1
@@ -1361,7 +1381,7 @@ run l8-3 keeps, the run (``make lanes8-ir-early`` at commit ``06d05af``,
      - Worst point (um)
      - Limit
    * - VDD
-     - 11.29 mV (1.61%)
+     - 12.71 mV (1.82%)
      - (2.214, 59.670)
      - 2.4%
    * - VSS
@@ -1370,8 +1390,14 @@ run l8-3 keeps, the run (``make lanes8-ir-early`` at commit ``06d05af``,
      - 2.4%
 
 The worst points lie at the west and east core edges, not at the bands.
-Inside the bands the worst drop is 7.4 to 7.7 mV. The sign-off IR check at
-full load has not run yet.
+Inside the bands the worst drop is 7.5 to 8.0 mV. With the straps in pairs
+(floorplan of run l8-2, commit ``06d05af``) the same run gave 1.61% on VDD and
+the same VSS figure.
+
+The sign-off run on l8-4 measures the drop at full load (146.21 mW) at 1.98%
+on VDD, at a clock buffer beside the stage-1 band (102.06, 113.67 um), and at
+1.96% on VSS, in the north strip above the band (128.52, 150.12 um). Both are
+under the specification's 2.4%.
 
 Scan chains
 ~~~~~~~~~~~
@@ -1379,6 +1405,88 @@ Scan chains
 The derivative has the 16 chains and the scan ports of release 1.1. Chain 15
 holds the ``hclk`` flops and chains 0 to 14 the ``clk`` flops. The first
 floorplan swaps 14,913 flops for scan flops. In the scan chain list of run
-l8-3, chains 0 to 13 hold 974 flops each, chain 14 holds 975 with one
+l8-4, chains 0 to 13 hold 974 flops each, chain 14 holds 975 with one
 inversion, and chain 15 holds 302. The longest chain loads in 3.9 us at
 250 MHz.
+
+Sign-off
+~~~~~~~~
+
+The whole sign-off run on run l8-4 (commit ``8d16be4``) ended SIGNOFF PASS
+with 29 checks passed. Its route round repairs slew and capacitance on the
+extracted wires with the case on ``test_mode`` lifted
+(``ROUTE_ECO_REPAIR_DESIGN = 1``, a setting of the derivative only). The first
+sign-off, on run l8-3, had found 33 pins over the 0.32 ns slew limit at SS:
+the test enables of 32 clock gates in the 2,006-gate ``test_mode`` tree, which
+the functional case had kept from repair, and one hold buffer added after the
+last slew repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run l8-4
+     - Limit
+   * - Setup slack, every mode and corner
+     - +24.7 ps
+     - 0
+   * - Hold slack, every mode and corner (FF)
+     - +11.3 ps
+     - 0
+   * - Worst slew at SS
+     - 0.269 ns
+     - 0.32 ns
+   * - Port skew at SS, clock slew at TT
+     - 26.1 ps, 34.5 ps
+     -
+   * - Static drop at full load, VDD and VSS
+     - 1.98%, 1.96%
+     - 2.4%
+   * - Power at full load
+     - 146.21 mW, of which 30.46 mW macros
+     -
+   * - Placed cells, cell area
+     - 113,609, 15,908.7 um2
+     - 216,000 cells
+   * - DRC, LVS
+     - pass
+     -
+   * - Gate simulation of the final netlist
+     - 24 of 24 bench runs, the TAP run reading IDCODE 0x2DC0_8001 and MBIST
+       on all 26 macros among them
+     -
+   * - Faults, mutants, coverage
+     - 4 of 4, 2 of 2, 3 of 3
+     -
+
+Our own checks ran on the same layout (``make lanes8-checks`` and the
+four-state check of the final netlist).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run l8-4
+     - Limit
+   * - Scan shift
+     - pass, 16 chains of 302 to 975 flops (14,913)
+     -
+   * - Four-state reset
+     - pass on the RTL and the final netlist
+     -
+   * - SLVT share
+     - 9.68% of 113,609 cells
+     - 25%
+   * - Standard-cell power at TT (``make power-workloads``)
+     - full load 119.10 mW, quarter load 34.2% (40.72 mW), idle 6.3%
+       (7.47 mW) with no macro enabled
+     - quarter 40%, idle 15%
+   * - Hand-off views read back (``make lanes8-base-views-check``)
+     - 274 of 274 figures
+     -
+
+The global route of run l8-4 leaves 24 edges over the router's reduced
+capacity after repair, and detailed routing finishes with no violation. The
+overflow stays an open item of the sign-off after two attempts, the north row
+of tables and the interleaved M5 straps (run record "Eight-lane derivative",
+section "Interleaved M5 straps").
