@@ -280,3 +280,13 @@ under the limit.
 
 Full-load power grew by 41%, more than the third that the plan expected.
 The split of that power by unit was not run for the derivative.
+
+The release run (``signoff run --release`` on commit ``7f7627a``, whose
+layout is that of ``8d16be4``, in the working build, where the derivative's
+final DEF came out byte for byte the signed-off one) ended::
+
+    PASS  faults       4 of 4 items passed, 440 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS guymon_dcr_lanes8: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Not run: a ``make signoff`` from a clean clone with all three releases.

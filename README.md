@@ -7,49 +7,56 @@ and its near and far match densities, probes a sketch of recent fingerprints,
 asks the dedupe index about probable duplicates, and releases one 128-bit route
 descriptor per chunk in chunk order (dedupe-only, fast LZ, strong LZ or raw).
 It also carries the compression engines' 512-bit write-data bus through exactly
-two register stages. The block is implemented flat in ASAP7 at 1.47 GHz, with
-five probe lanes (about 80,000 placed cells and 20 SRAM macros).
+two register stages. The block is implemented flat in ASAP7 at 1.47 GHz. The
+released level has five probe lanes (about 80,000 placed cells and 20 SRAM
+macros); release 1.2 is its eight-lane derivative `guymon_dcr_lanes8` (about
+114,000 placed cells and 26 macros), laid out in its own outline.
 
 ![guymon-dcr after routing](doc/images/guymon_dcr_final.png)
 
-The routed block, 222.9 x 139.3 um (`make readme-picture`): histogram contexts
+The routed five-lane block, 222.9 x 139.3 um (`make readme-picture`; the derivative is in `runs/images/guymon_dcr_lanes8_final.png`): histogram contexts
 along the south edge either side of the through bus, sketch ways north-west,
 position tables and reorder buffer north-east, the bus bands under the north
 and over the south pins.
 
-**The whole sign-off passes on the closing layout (SIGNOFF PASS, release
-1.0) and on the index-off ECO of release 1.1, and so do the project's own
-checks of scan shift, four-state reset, SLVT share, workload power and the
-hand-off views.** One project item stays open, the global router's overflow.
-It stands in `signoff/pending` and below.
+**The whole sign-off passes on every release: the closing layout of release
+1.0, the index-off ECO of release 1.1 and the eight-lane derivative of release
+1.2 (SIGNOFF PASS each), and so do the project's own checks of scan shift,
+four-state reset, SLVT share, workload power and the hand-off views.** One
+project item stays open, the global router's overflow, at both sizes. It
+stands in `signoff/pending` and below. The last `make signoff` from a clean
+clone covered releases 1.0 and 1.1; it has not been run with release 1.2.
 
 ## Targets and results
 
-Figures come from the closing sign-off run on the layout of run f13 (flow of
-commit `a9b6624`, `runs/signoff.csv`, record "Closing sign-off run"), which
-ended SIGNOFF PASS, except where the last column names another run. Power and
+Release 1.0 has five lanes and 20 macros; release 1.2 has eight lanes and 26
+macros. Release 1.0's figures come from the closing sign-off run on the layout
+of run f13 (flow of commit `a9b6624`, record "Closing sign-off run"), release
+1.2's from the sign-off run on the layout of run l8-4 (commit `8d16be4`,
+record "Eight-lane derivative"); both ended SIGNOFF PASS and are in
+`runs/signoff.csv`, except where the last column names another run. Power and
 drop rest on typical-only SRAM views and the specification's macro figures,
 so they are estimates.
 
-| Target | Specification's limit | Measured | Run |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 0.68 ns, 20 ps setup and 8 ps hold uncertainty | setup +30.8 ps over every mode and corner | sign-off, 3 modes x SS, TT, FF |
-| Hold at SS and FF | no negative slack | +8.5 ps | sign-off |
-| Port budgets, clock skew | from the mean clock arrival | met; port skew 22.0 ps at SS (at most 34 ps), clock slew 25.1 ps at TT | sign-off |
-| Slew, capacitance, port buffers | Liberty limits | met (worst slew 0.287 of 0.32 ns at SS) | sign-off |
-| Throughput | one beat a cycle, back-to-back 2 KiB chunks | 1.00 (6,144 beats in 6,144 cycles) | bench `+test=workload` |
-| Size | about 78,000 placed cells; LANES 4 to 9 | LANES 5: 80,254 cells routed, 11,968 um2; 20 macros | flow's final report, run f13 |
-| Floorplan | 1.6:1, long side east-west, 63% at start | 222.9 x 139.3 um, 63.0% at the floorplan; die 31,056 um2 (goal at most 31,100) | `make check-floorplan`, sign-off goals |
-| Routing layers | signals M1 to M7, M8 and M9 power only | met, 0 router violations, DRC and LVS pass | sign-off |
-| SLVT share | at most 25% of cells | 11.4% | `make checks`, run f13 |
-| Static IR drop at 1.25 x full load | 3% per rail (2.4% at full load) | VDD 1.66%, VSS 2.07% at full-load power over the bench window, fed at the 50 um bump lattice | sign-off and `make power-ir`, run f13 |
-| Idle standard-cell power | within 15% of full load at TT | 6.5% (5.48 of 84.30 mW), no SRAM enabled | `make power-workloads`, routed netlist of run f13 with parasitics |
-| Quarter-load standard-cell power | within 40% of full load at TT | 35.0% (29.49 of 84.30 mW) | `make power-workloads`, routed netlist of run f13 with parasitics |
-| Global route overflow | none (project's target) | **6 gcell edges over the reduced capacity, open** (209 before the fixes; three attempts) | run f13, record "Global route overflow" |
-| Flow's final timing | as above | setup +25.8 ps at SS, hold +8.7 ps at FF (func, shift, BIST) | flow's final report, run f13 |
-| Testbench, coverage, mutants | 12 runs, 90% lines and branches | bench 17 of 17 items, coverage 3 of 3, mutants 2 of 2 pass | sign-off |
-| Equivalence, gate simulation | routed netlist equal to the RTL | proved; every run passes on both netlists | sign-off |
-| Scan shift, four-state reset | every chain shifts; no control output unknown after reset | 16 chains, 12,811 flops, pass; 10 control outputs known on the RTL and the routed netlist, pass | `make checks` and `make xcheck XCHECK_NETLIST=...`, run f13 |
+| Target | Specification's limit | Release 1.0: five lanes, 20 macros | Release 1.2: eight lanes, 26 macros | Run |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 0.68 ns, 20 ps setup and 8 ps hold uncertainty | setup +30.8 ps over every mode and corner | setup +24.7 ps | sign-off, 3 modes x SS, TT, FF |
+| Hold at SS and FF | no negative slack | +8.5 ps | +11.3 ps | sign-off |
+| Port budgets, clock skew | from the mean clock arrival | met; port skew 22.0 ps at SS, clock slew 25.1 ps at TT | met; 26.1 ps, 34.5 ps | sign-off |
+| Slew, capacitance, port buffers | Liberty limits | met (worst slew 0.287 of 0.32 ns at SS) | met (0.269 ns) | sign-off |
+| Throughput | one beat a cycle, back-to-back 2 KiB chunks | 1.00 (6,144 beats in 6,144 cycles) | 1.00 (6,144 in 6,144) | bench `+test=workload` |
+| Size | about 78,000 placed cells; LANES 4 to 9 | 80,254 cells routed, 11,968 um2 | 113,609 cells routed, 15,909 um2 (ceiling 216,000) | flow's final report, runs f13 and l8-4 |
+| Floorplan | 1.6:1, long side east-west, 63% at start | 222.9 x 139.3 um, 63.0%; die 31,056 um2 (goal at most 31,100) | 248.8 x 155.5 um, 63.0%; die 38,698 um2 (no outline goal locked yet) | `make check-floorplan`, `make lanes8-check-floorplan`, sign-off goals |
+| Routing layers | signals M1 to M7, M8 and M9 power only | met, 0 router violations, DRC and LVS pass | met, 0 router violations, DRC and LVS pass | sign-off |
+| SLVT share | at most 25% of cells | 11.4% | 9.7% | `make checks`, `make lanes8-checks` |
+| Static IR drop at 1.25 x full load | 3% per rail (2.4% at full load) | VDD 1.66%, VSS 2.07% | VDD 1.98%, VSS 1.96% | sign-off and `make power-ir`, fed at the 50 um bump lattice |
+| Idle standard-cell power | within 15% of full load at TT | 6.5% (5.48 of 84.30 mW), no SRAM enabled | 6.3% (7.47 of 119.10 mW), no SRAM enabled | `make power-workloads` on the routed netlists with parasitics |
+| Quarter-load standard-cell power | within 40% of full load at TT | 35.0% (29.49 of 84.30 mW) | 34.2% (40.72 of 119.10 mW) | `make power-workloads` |
+| Global route overflow | none (project's target) | **6 gcell edges over the reduced capacity, open** (three attempts) | **24 edges after repair, open** (841 at the first floorplan; two attempts) | records "Global route overflow" and "Eight-lane derivative" |
+| Flow's final timing | as above | setup +25.8 ps at SS, hold +8.7 ps at FF | setup +21.8 ps, hold +10.3 ps | flow's final checks |
+| Testbench, coverage, mutants | 12 runs, 90% lines and branches | bench 17 of 17 items, coverage 3 of 3, mutants 2 of 2 pass | the same, with four faults of its own caught | sign-off |
+| Equivalence, gate simulation | routed netlist equal to the RTL | proved; every run passes on both netlists | proved; gate simulation 24 of 24 | sign-off |
+| Scan shift, four-state reset | every chain shifts; no control output unknown after reset | 16 chains, 12,811 flops, pass; pass on the RTL and the routed netlist | 16 chains, 14,913 flops, pass; pass on the RTL and the routed netlist | own checks |
 
 ### Power and drop per workload
 
@@ -68,6 +75,18 @@ here.
 | full load (`+test=workload`) | 82.09 | 21.47 | 103.56 | 1.66% | 2.07% |
 | quarter load (`+test=quarter`) | 28.86 | 5.32 | 34.18 | 0.76% | 0.98% |
 | idle (`+test=idle`) | 5.50 | 0.00 | 5.50 | 0.53% | 0.58% |
+
+Release 1.2, from `make lanes8-power-ir` on the layout of run l8-4 (final
+DEF sha256 `d919e607c2e3`). Its macro figures take the enable duties of
+release 1.0's bench runs, which the derivative's own runs match (histogram
+contexts 0.99 at full load and 0.24 to 0.25 at quarter load, position tables
+1.00 and 0.25):
+
+| Workload | Standard cells | Macros* | Total | Drop VDD* | Drop VSS* |
+|---|---|---|---|---|---|
+| full load (`+test=workload`) | 115.75 | 30.46 | 146.21 | 1.98% | 1.96% |
+| quarter load (`+test=quarter`) | 39.76 | 7.54 | 47.30 | 0.80% | 0.73% |
+| idle (`+test=idle`) | 7.46 | 0.00 | 7.46 | 0.38% | 0.41% |
 
 Only the full-load drop is judged against the 2.4% limit. The quarter-load
 and idle budgets are judged by `make power-workloads`, which stays the
@@ -98,6 +117,12 @@ Open (each stands in `signoff/pending`):
   router finishes with no violation. Three different attempts (209 to 31,
   11 and 6) are recorded, and what limits it is the horizontal demand of the
   history bytes across the array.
+- Release 1.2's global routing leaves 24 gcell edges over their reduced
+  capacity after repair (32 at the first route), in the near-match array, and
+  its detailed router finishes with no violation. Two attempts aimed at it
+  are recorded (the north row of tables, 841 to 39, and interleaved M5
+  straps, 54 to 32).
+- A `make signoff` from a clean clone has not yet been run with release 1.2.
 - The block has no metal fill, as the platform gives no fill rules; SRAM
   power and timing rest on typical-only views.
 
@@ -125,6 +150,7 @@ drop per workload" and "Hand-off views" in `runs/`, and the run table in
 |---|---|---|---|---|---|---|---|
 | 1.0 | `8382d04` (flow of `a9b6624`) | run f13 | SIGNOFF PASS, `--release` PASS | +30.8 ps, +8.5 ps | 80,254 cells, 11,968 um2 | 103.56 mW | global-route overflow |
 | 1.1, index off | `70812a8` (design of `5e979c5`) | index-off ECO, run eco11, on run f13 | SIGNOFF PASS (30 checks, frozen and faults included), `--release` PASS (31 checks) | +30.8 ps, +8.1 ps | 81,231 cells, 12,070 um2 | 103.62 mW | global-route overflow (as 1.0) |
+| 1.2, eight lanes | `7f7627a` (layout of `8d16be4`) | run l8-4, its own outline | SIGNOFF PASS (29 checks, faults included), `--release` PASS (30 checks, record 22 of 22) | +24.7 ps, +11.3 ps | 113,609 cells, 15,909 um2 | 146.21 mW | global-route overflow (24 edges); no clean-clone `make signoff` yet |
 
 Release 1.1 adds the index-off control (INDEX_CTRL at 0x038, STATUS bit 6,
 descriptor bit 5, ID 0x4443_5202 and IDCODE version 2), so that a copy runs
@@ -158,6 +184,23 @@ their own), and one surviving mutant of the release draw, the init clear of
 a histogram lane widened to every init cycle, which no port can see (record
 "Mutants").
 
+Release 1.2 is release 1.1's function at LANES = 8 under the top and cell
+`guymon_dcr_lanes8`, so that none of its views shares a cell name with the
+five-lane block. CONFIG reads 0x0000_1A08 and the TAP IDCODE 0x2DC0_8001 (part
+number 0xDC08), because the MBIST fail map read through the TAP moves with the
+lane count. Its sources are release 1.1's patched copy plus the patches in
+`lanes8/` (top name, lane count, IDCODE, and in the bench the DUT's name, the
+IDCODE and one stimulus length), and every make target runs for it as
+`make lanes8-TARGET`, with its own settings in `flow/config_lanes8.mk` and its
+build in `build/lanes8`. Its floorplan keeps release 1.0's plan with one south
+row of sixteen histogram macros, the through bus's first stage on the last
+bump row, the position tables in a row along the north edge and interleaved
+M5 straps (record "Eight-lane derivative"). `signoff run --release` on
+commit `7f7627a` passed with 30 checks, the lock and the record compared, in
+90 minutes on eight threads. Releases 1.0 and 1.1 were built
+again with the shared scripts as the derivative left them, and both final
+DEFs came out byte for byte as before.
+
 ## Building
 
 The flow needs the installed tools named in `tools/README.rst` (synthesis,
@@ -169,7 +212,8 @@ changes. Build results go under `build/`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 25 minutes on four threads): lint, four-state reset check, the sign-off groups lock, design, bench, coverage and mutants, the same groups but coverage and mutants on the patched design of release 1.1, the ECO compare's own check, synthesis, equivalence, floorplan, early IR, placement, the floorplan and scan check, scan shift, SLVT share, clock tree, routing with its checks, and the early constraint check on the placed layout |
+| `make ci` | the test command: for release 1.0, lint, four-state reset check, the sign-off groups lock, design, bench, coverage and mutants, the same groups but coverage and mutants on the patched design of release 1.1, the ECO compare's own check, synthesis, equivalence, floorplan, early IR, placement, the floorplan and scan check, scan shift, SLVT share, clock tree, routing with its checks, equivalence of the routed netlist and the early constraint check on the placed layout; beside it, for release 1.2, lint, four-state reset check, the groups lock, design and bench, synthesis, equivalence, floorplan, early IR, placement, the floorplan and scan check, clock tree, routing with its checks, equivalence of the routed netlist and the early check. A clean clone took 51 minutes with other runs on the machine; the two parts run at four threads each, and the derivative's early check (24 minutes) is its longest step, so CI does not come down to 30 minutes while both levels run through detailed routing |
+| `make lanes8-TARGET` | any target of this table for release 1.2, for example `lanes8-final`, `lanes8-checks`, `lanes8-power-ir`, `lanes8-base-views-check`; `make lanes8-signoff` runs its whole sign-off, power and drop, own checks, view read-back and the four-state check on its final netlist |
 | `make synth` | synthesis at SS, 0.68 ns |
 | `make floorplan place cts route final` | the layout stages, each saved as a database and a DEF |
 | `make views views-check` | hand-off views of both releases (GDS, LEF, Liberty per corner, netlist, SPEF, SDC per mode), each read back; `base-views` and `eco-views` name one release |
@@ -178,7 +222,7 @@ changes. Build results go under `build/`.
 | `make model` | the Murphi models of the reorder buffer (outside CI; needs the rumur package) |
 | `make power-ir` | sign-off power and drop at full load, quarter load and idle on the final layout (about 22 minutes on four threads) |
 | `make final eco-layout` | release 1.1: patched sources, synthesis, netlist compare and the ECO stage on release 1.0's final database, which `make final` builds first |
-| `make signoff` | rebuilds every stage of both releases, runs the whole sign-off of each, then `make power-ir`, the project's own checks and the view read-back on each layout; release 1.0's sign-off runs beside the ECO's layout and sign-off, with logs in `build/signoff/logs/` (3 hours from a clean checkout on this machine) |
+| `make signoff` | rebuilds every stage of the three releases, runs the whole sign-off of each, then `make power-ir`, the project's own checks and the view read-back on each layout; release 1.0's sign-off runs beside the ECO's layout and sign-off and the derivative's layout, and the derivative's sign-off follows release 1.1's, with logs in `build/signoff/logs/` (releases 1.0 and 1.1 alone took 2 hours 35 minutes from a clean checkout; with release 1.2 it has not been run) |
 
 ## Repository
 
@@ -186,8 +230,9 @@ changes. Build results go under `build/`.
 |---|---|
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file |
 | `eco/` | release 1.1: RTL and bench patches, fault patches, and the ECO's make rules |
+| `lanes8/` | release 1.2: the derivative's RTL and bench patches, fault patches, design file and make rules |
 | `tb/` | testbench, reference model, drivers, macro models and the harnesses of the own checks |
-| `constraints/` | SDC per mode (`func`, `shift`, `bist`) |
+| `constraints/` | SDC per mode (`func`, `shift`, `bist`) of each level |
 | `flow/` | floorplan, pins, macros, power grid, scan, clock tree, routing, ECO and view scripts |
 | `tools/` | everything that names the tools or holds their commands |
 | `scripts/` | the project's own short checks |
