@@ -1487,6 +1487,9 @@ four-state check of the final netlist).
 
 The global route of run l8-4 leaves 24 edges over the router's reduced
 capacity after repair, and detailed routing finishes with no violation. The
-overflow stays an open item of the sign-off after two attempts, the north row
-of tables and the interleaved M5 straps (run record "Eight-lane derivative",
-section "Interleaved M5 straps").
+overflow stays an open item of the sign-off after three attempts, the north
+row of tables, the interleaved M5 straps and the fingerprint pins below the
+ingest pins, the last not kept (run record "Eight-lane derivative", section
+"Overflow after three attempts"). Both 256-bit groups of the west edge cross
+the west half of the near-match array, and the one that runs level through
+it makes the congested column.

@@ -197,12 +197,74 @@ capacity (M3 and M5 about 2 and 3% less). Setup at the route check rose from
 113,609 (15,908.7 um2), and the early IR run reads VDD 1.82% (was 1.61%),
 VSS 1.70%.
 
-Two attempts aimed at the project's target of no overflow at global route
-have been made on the derivative: the north row of tables (841 to 39 edges)
-and the interleaved straps (54 to 32, and 24 after repair). Run l8-3 changed
-only the repair margin and is not counted as one. The item stays open in
-``signoff/pending`` with the figure of 24, short of the three attempts after
-which a target may rest; detailed routing finishes with no violation.
+Fingerprint pins below the ingest pins (l8-5, not kept)
+-------------------------------------------------------
+
+We traced the 292 nets of l8-4's congested column (x 120.8 um, y 93 to
+106 um, 11 of its 24 edges) back through their buffers to the cells that
+drive them. 84 start at ``u_rob.fp_data_q``, the fingerprint capture register,
+which stood by the fingerprint pins at the west edge (x 2 to 81 um, y 83 to
+101 um) and sends 256 wires to the fingerprint macro's pins on the east edge
+(x 213 um, y 69 to 116 um). The rest were the near-match array's own
+history and window nets (73 from ``west_history``, 83 from the two window
+registers). The fingerprint bundle thus ran level through the upper half of
+the array, while the horizontal band between the array's two halves
+(y 80 to 87 um) and the strip above the histogram row stayed cool.
+
+Run l8-5 swapped the two west-edge groups, fingerprint pins from y 4.3 um
+and ingest pins above them up to 83.4 um, so that the capture register sits
+by the histogram row and the bundle can reach the east edge south of the
+array. Only ``flow/pins.tcl`` changed, through a setting of the derivative.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at global route
+     - l8-4
+     - l8-5
+   * - Edges over capacity, first route
+     - 32
+     - 14
+   * - Edges over capacity after repair
+     - 24
+     - 26
+
+.. code-block:: text
+
+   l8-5: [INFO GRT-9010] 14 gcell edges exceed the adjusted capacity by 14 tracks; all have free tracks.
+   l8-5: [INFO GRT-9010] 26 gcell edges exceed the adjusted capacity by 26 tracks; all have free tracks.   (after repair)
+
+At global route l8-5 read setup +24.0 ps at SS and hold +10.0 ps at FF,
+with 112,500 cells (15,847 um2). The column at the die centre was gone, but the edges moved to a column at
+x 84 to 95 um, y 44 to 81 um, just west of the through-bus bands
+(``global_route_lanes8_l8-5.png``). Traced the same way, 87 of its 265 nets
+now start at ``u_ingest.i0_data``, the ingest capture register, whose
+256 wires to the history registers at the centre run level through the
+array from their new pins, and only 7 at the fingerprint register. The
+cool band between the array's halves filled. Timing repair then added about
+as many edges as before (12 after design repair, 34 after setup repair,
+26 at the end).
+
+Both 256-bit groups of the west edge have to cross the west half of the
+array, one to the history at the centre and one to the reorder buffer on
+the east edge, and whichever runs level through it makes the hot column.
+The layout of l8-4 stays the release layout, and the pin order of l8-4 is
+kept. Run l8-5 stopped at global route. Its settings are not in the
+repository, so the picture and figures above can be made again only by
+putting the fingerprint group ahead of the ingest group in the west edge of
+``flow/pins.tcl``.
+
+Overflow after three attempts
+-----------------------------
+
+Three different attempts aimed at the project's target of no overflow at
+global route have now been made on the derivative: the north row of tables
+(841 to 39 edges), the interleaved M5 straps (54 to 32, and 24 after
+repair) and the fingerprint pins below the ingest pins (26 after repair,
+not kept). Run l8-3 changed only the repair margin and is not counted as
+one. The item stays open in ``signoff/pending`` with its best figure, 24
+edges of one track each on l8-4, and the cause above. Detailed routing of
+l8-4 finishes with no violation.
 
 Releases 1.0 and 1.1 unchanged
 ------------------------------

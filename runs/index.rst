@@ -10,8 +10,9 @@ router's count of edges over their adjusted capacity. The records beside this
 table give the cause and the fix of each run that decided something. Runs
 eco1 to eco11 are the index-off ECO of release 1.1 on the layout of f13, at
 eight threads; their incremental global routes report no overflow count.
-Runs l8-1 to l8-4 are the eight-lane derivative of release 1.2, at four
-threads; l8-3 failed sign-off on slew, and l8-4 is its release layout.
+Runs l8-1 to l8-5 are the eight-lane derivative of release 1.2, at four
+threads; l8-3 failed sign-off on slew, l8-4 is its release layout, and l8-5
+was an overflow attempt that stopped at global route and was not kept.
 
 .. list-table::
    :header-rows: 1
@@ -331,4 +332,13 @@ threads; l8-3 failed sign-off on slew, and l8-4 is its release layout.
      - 32 (24 after repair)
      - 0
      - 113,609, 15,909
+     - Eight-lane derivative
+   * - l8-5
+     - global route
+     - +24.0
+     - 0
+     - +29.2 / +10.0
+     - 14 (26 after repair)
+     - not routed
+     - 112,500, 15,847
      - Eight-lane derivative

@@ -52,7 +52,7 @@ so they are estimates.
 | Static IR drop at 1.25 x full load | 3% per rail (2.4% at full load) | VDD 1.66%, VSS 2.07% | VDD 1.98%, VSS 1.96% | sign-off and `make power-ir`, fed at the 50 um bump lattice |
 | Idle standard-cell power | within 15% of full load at TT | 6.5% (5.48 of 84.30 mW), no SRAM enabled | 6.3% (7.47 of 119.10 mW), no SRAM enabled | `make power-workloads` on the routed netlists with parasitics |
 | Quarter-load standard-cell power | within 40% of full load at TT | 35.0% (29.49 of 84.30 mW) | 34.2% (40.72 of 119.10 mW) | `make power-workloads` |
-| Global route overflow | none (project's target) | **6 gcell edges over the reduced capacity, open** (three attempts) | **24 edges after repair, open** (841 at the first floorplan; two attempts) | records "Global route overflow" and "Eight-lane derivative" |
+| Global route overflow | none (project's target) | **6 gcell edges over the reduced capacity, open** (three attempts) | **24 edges after repair, open** (841 at the first floorplan; three attempts) | records "Global route overflow" and "Eight-lane derivative" |
 | Flow's final timing | as above | setup +25.8 ps at SS, hold +8.7 ps at FF | setup +21.8 ps, hold +10.3 ps | flow's final checks |
 | Testbench, coverage, mutants | 12 runs, 90% lines and branches | bench 17 of 17 items, coverage 3 of 3, mutants 2 of 2 pass | the same, with four faults of its own caught | sign-off |
 | Equivalence, gate simulation | routed netlist equal to the RTL | proved; every run passes on both netlists | proved; gate simulation 24 of 24 | sign-off |
@@ -119,9 +119,11 @@ Open (each stands in `signoff/pending`):
   history bytes across the array.
 - Release 1.2's global routing leaves 24 gcell edges over their reduced
   capacity after repair (32 at the first route), in the near-match array, and
-  its detailed router finishes with no violation. Two attempts aimed at it
-  are recorded (the north row of tables, 841 to 39, and interleaved M5
-  straps, 54 to 32).
+  its detailed router finishes with no violation. Three different attempts
+  are recorded (the north row of tables, 841 to 39; interleaved M5 straps,
+  54 to 32; the fingerprint pins below the ingest pins, 26, not kept), and
+  what limits it is that the 256-bit ingest and fingerprint groups of the
+  west edge both cross the west half of the near-match array.
 - A `make signoff` from a clean clone has not yet been run with release 1.2.
 - The block has no metal fill, as the platform gives no fill rules; SRAM
   power and timing rest on typical-only views.
