@@ -69,10 +69,9 @@ The first floorplan kept release 1.0's column of tables, two pairs stacked
 against the east side of the bus corridor. With four lanes east of the bus
 the near-match and reorder wires had to cross that column on M6, and the
 first global route (run l8-1) left 841 edges over the reduced capacity, 513 of
-them on M6, with the tightest area at the upper pair's west face::
-
-    [INFO GRT-9011] Tightest area (165.3, 136.8) (167.6, 139.1) um: 121% of what
-    detailed routing can fill; 9.3% of the die is above 100%.
+them on M6. The router put the tightest area at the upper pair's west face,
+from (165.3, 136.8) to (167.6, 139.1) um, at 121% of what detailed routing
+can fill, with 9.3% of the die above 100%.
 
 Moving the tables into the north row (run l8-2) left no flow that has to
 cross them. The placer's own estimate fell from 2,139 to 135, and the global
@@ -183,10 +182,18 @@ themselves: the two nets' straps stand 1.344 um apart, about half the
 2.7 um pitch (``M5_STRAPS_INTERLEAVED``), so that each column carries the
 stacks of one net.
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   l8-3: [INFO GRT-9010] 54 gcell edges exceed the adjusted capacity by 54 tracks   (45 after repair)
-   l8-4: [INFO GRT-9010] 32 gcell edges exceed the adjusted capacity by 32 tracks   (24 after repair)
+   * - Run
+     - Edges over the reduced capacity, first route
+     - After repair
+   * - l8-3
+     - 54
+     - 45
+   * - l8-4
+     - 32
+     - 24
 
 By layer after the first route, l8-4 has 14 on M2, 14 on M4 and 4 on M6.
 About 11 of the 24 left after repair lie in one column just west of the die
@@ -229,10 +236,8 @@ array. Only ``flow/pins.tcl`` changed, through a setting of the derivative.
      - 24
      - 26
 
-.. code-block:: text
-
-   l8-5: [INFO GRT-9010] 14 gcell edges exceed the adjusted capacity by 14 tracks; all have free tracks.
-   l8-5: [INFO GRT-9010] 26 gcell edges exceed the adjusted capacity by 26 tracks; all have free tracks.   (after repair)
+Every edge over capacity in l8-5 still had free physical tracks, as in
+l8-4.
 
 At global route l8-5 read setup +24.0 ps at SS and hold +10.0 ps at FF,
 with 112,500 cells (15,847 um2). The column at the die centre was gone, but the edges moved to a column at

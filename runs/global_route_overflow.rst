@@ -5,8 +5,8 @@ The global router counts gcell edges whose use exceeds their reduced
 capacity (the capacity left after the reserve that the detailed router
 keeps for pin access). Every such edge here still had free physical tracks,
 and detailed routing finished with no violation in every run below. The
-counts are the router's own lines (``GRT-9010``) in the global-route log, and
-the per-layer split is from ``make congestion-picture``, which also draws the
+counts are the global router's own totals in its log (excerpts in
+``tools/README.rst``), and the per-layer split is from ``make congestion-picture``, which also draws the
 pictures in ``runs/images``.
 
 .. list-table::
@@ -85,11 +85,21 @@ own congestion estimate is high, and stops once the RC metric of that estimate
 falls under the target. At the stock-like 0.9 it stopped with the near-match
 array still over capacity, so the target came down to 0.8:
 
-.. code-block:: text
+.. list-table::
+   :header-rows: 1
 
-   f9  (0.9): GRT-9010 22 gcell edges exceed the adjusted capacity by 22 tracks
-   f10 (0.8): GRT-9010  6 gcell edges exceed the adjusted capacity by  6 tracks
-   f11 (0.7): GRT-9010 22 gcell edges exceed the adjusted capacity by 22 tracks
+   * - Run
+     - Target
+     - Edges over the reduced capacity
+   * - f9
+     - 0.9
+     - 22
+   * - f10
+     - 0.8
+     - 6
+   * - f11
+     - 0.7
+     - 22
 
 Run f10 also improved the rest: setup at SS +25.8 ps (f9 +14.7), cell area
 11,946 um2 (f9 12,068) and 79,890 cells, at an SLVT share of 11.5% (5.9%).

@@ -200,7 +200,6 @@ ended, so extraction stopped on 607 unrouted nets:
    eco: repair_route_1: 79 nets at the violations routed again
    eco: repair_route_1: router call 5 left 1308 violations
    eco: repair_route_1: 607 nets at the violations routed again
-   [ERROR RCX-0577] 607 faults of the layout; no parasitics are kept.
 
 The router loop had two faults, both fixed for eco6: a rip-up could follow the
 last call, and the call after a rip-up, which always starts from more
