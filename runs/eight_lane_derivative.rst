@@ -356,4 +356,14 @@ final DEF came out byte for byte the signed-off one) ended::
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF PASS guymon_dcr_lanes8: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-Not run: a ``make signoff`` from a clean clone with all three releases.
+A ``make signoff`` from a clean clone of commit ``2c0c2fd``, with an empty
+home folder, rebuilt all three layouts and exited 0 after 5 hours 21 minutes.
+Its lines for the derivative::
+
+    SIGNOFF PASS guymon_dcr_lanes8: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    scan-shift: PASS 16 chains of 302 to 975 flops (14913 in all)
+    slvt: PASS SLVT share 9.68% of 113609 standard cells
+    power: PASS idle 6.3% (limit 15%) and quarter 34.2% (limit 40%) of full-load standard-cell power 119.10 mW at TT
+
+Releases 1.0 and 1.1 gave SIGNOFF PASS with 29 and 31 checks. The final DEFs
+of all three releases were byte for byte those of the working build.

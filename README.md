@@ -25,7 +25,7 @@ and over the south pins.
 four-state reset, SLVT share, workload power and the hand-off views.** One
 project item stays open, the global router's overflow, at both sizes. It
 stands in `signoff/pending` and below. The last `make signoff` from a clean
-clone covered releases 1.0 and 1.1; it has not been run with release 1.2.
+clone, on commit `2c0c2fd`, rebuilt and signed off all three releases.
 
 ## Targets and results
 
@@ -124,7 +124,6 @@ Open (each stands in `signoff/pending`):
   54 to 32; the fingerprint pins below the ingest pins, 26, not kept), and
   what limits it is that the 256-bit ingest and fingerprint groups of the
   west edge both cross the west half of the near-match array.
-- A `make signoff` from a clean clone has not yet been run with release 1.2.
 - The block has no metal fill, as the platform gives no fill rules; SRAM
   power and timing rest on typical-only views.
 
@@ -152,7 +151,7 @@ drop per workload" and "Hand-off views" in `runs/`, and the run table in
 |---|---|---|---|---|---|---|---|
 | 1.0 | `8382d04` (flow of `a9b6624`) | run f13 | SIGNOFF PASS, `--release` PASS | +30.8 ps, +8.5 ps | 80,254 cells, 11,968 um2 | 103.56 mW | global-route overflow |
 | 1.1, index off | `70812a8` (design of `5e979c5`) | index-off ECO, run eco11, on run f13 | SIGNOFF PASS (30 checks, frozen and faults included), `--release` PASS (31 checks) | +30.8 ps, +8.1 ps | 81,231 cells, 12,070 um2 | 103.62 mW | global-route overflow (as 1.0) |
-| 1.2, eight lanes | `7f7627a` (layout of `8d16be4`) | run l8-4, its own outline | SIGNOFF PASS (29 checks, faults included), `--release` PASS (30 checks, record 22 of 22) | +24.7 ps, +11.3 ps | 113,609 cells, 15,909 um2 | 146.21 mW | global-route overflow (24 edges); no clean-clone `make signoff` yet |
+| 1.2, eight lanes | `7f7627a` (layout of `8d16be4`) | run l8-4, its own outline | SIGNOFF PASS (29 checks, faults included), `--release` PASS (30 checks, record 22 of 22) | +24.7 ps, +11.3 ps | 113,609 cells, 15,909 um2 | 146.21 mW | global-route overflow (24 edges) |
 
 Release 1.1 adds the index-off control (INDEX_CTRL at 0x038, STATUS bit 6,
 descriptor bit 5, ID 0x4443_5202 and IDCODE version 2), so that a copy runs
@@ -170,7 +169,15 @@ netlist with `clk` stopped until INDEX_CTRL has been read (design review row
 CR-4). The record "Index-off ECO" in `runs/` has the method, the runs and the
 figures.
 
-A `make signoff` from a clean clone of commit `70812a8`, with an empty home
+The last `make signoff`, from a clean clone of commit `2c0c2fd` with an empty
+home folder, rebuilt all three layouts and exited 0 after 5 hours 21 minutes:
+release 1.0 SIGNOFF PASS with 29 checks, release 1.1 with 31 and release 1.2
+with 30, each with `make power-ir`, the own checks and the view read-back
+passing. The three final DEFs were byte for byte those of the working build
+(release 1.2: `d919e607`). Later commits change only documents, records and
+`signoff/pending`.
+
+Before that, a `make signoff` from a clean clone of commit `70812a8`, with an empty home
 folder, rebuilt both releases and ran everything that it runs: release 1.0
 SIGNOFF PASS with 28 checks and release 1.1 SIGNOFF PASS with 30, each with
 `make power-ir`, the own checks and the view read-back passing (274 of 274
