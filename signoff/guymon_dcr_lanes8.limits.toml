@@ -91,3 +91,9 @@ output_pct = [0, 50]
 figure = "ingest_beats_per_cycle"
 value = "bench_ingest_beats / bench_ingest_cycles"
 min = 1.0
+
+# Outline of the derivative: 1.6:1, long side east-west, 63% starting
+# utilization of its own netlist with scan flops and macros (248.832 x 155.52 um).
+[[goal]]
+figure = "die_area_um2"
+max = 38750
