@@ -25,6 +25,20 @@ foreach assignment $::env(SYNTH_PARAMETERS) {
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
+# KEPT CELLS AND NETS
+# A list that matches nothing stops the run, so a renamed instance cannot leave its cells unkept.
+foreach {kind patterns} [list cells $::env(SYNTH_DONT_TOUCH_CELLS) nets $::env(SYNTH_DONT_TOUCH_NETS)] {
+    if {$patterns eq ""} {
+        continue
+    }
+    set objects [get_$kind $patterns]
+    if {![llength $objects]} {
+        error "no $kind match $patterns, which are to be kept"
+    }
+    set_dont_touch $objects
+    puts "kept [llength $objects] $kind: $patterns"
+}
+
 # Port budgets count from the mean clock arrival at the registers, while gatesyn counts a port delay on
 # an ideal clock from the source and charges it the depth of its estimated tree. A zero latency makes it
 # count from the registers, as the constraints mean.

@@ -4,9 +4,13 @@ SYNTH_DIR     := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 
+# Instances and nets that synthesis keeps as written (set_dont_touch); release 1.0 names none.
+DONT_TOUCH_CELLS :=
+DONT_TOUCH_NETS  :=
+
 define synth_rules
 $1/inputs.sha256: $3 FORCE
-	$$(call content_stamp,$2 $$(SDC_FILES) $$(LIBS) tools/synth.tcl,$$(SYNTH_VERSION) $$(TOP) $$(PARAMETERS) $$(DONT_USE) $$(CLOCK_GATE) $$(SLVT_LIMIT))
+	$$(call content_stamp,$2 $$(SDC_FILES) $$(LIBS) tools/synth.tcl,$$(SYNTH_VERSION) $$(TOP) $$(PARAMETERS) $$(DONT_USE) $$(CLOCK_GATE) $$(SLVT_LIMIT) $$(DONT_TOUCH_CELLS) $$(DONT_TOUCH_NETS))
 
 $1/$$(TOP).v: $1/inputs.sha256
 	@test -n "$$(SYNTH_VERSION)" || { echo "gatesyn is not installed"; exit 1; }
@@ -15,8 +19,9 @@ $1/$$(TOP).v: $1/inputs.sha256
 	@SYNTH_TOP='$$(TOP)' SYNTH_OUT='$1' SYNTH_FILES='$2' SYNTH_PARAMETERS='$$(PARAMETERS)' \
 	SYNTH_SDC='$$(SYNTH_SDC)' SYNTH_SDC_DIR='$$(SIGNOFF_SDC_DIR)' SYNTH_LIBS='$$(LIBS)' \
 	SYNTH_DONT_USE='$$(DONT_USE)' SYNTH_CLOCK_GATE='$$(CLOCK_GATE)' SYNTH_SLVT_LIMIT='$$(SLVT_LIMIT)' SYNTH_THREADS='$$(THREADS)' \
+	SYNTH_DONT_TOUCH_CELLS='$$(DONT_TOUCH_CELLS)' SYNTH_DONT_TOUCH_NETS='$$(DONT_TOUCH_NETS)' \
 	gatesyn tools/synth.tcl > $1/synth.log 2>&1 || { tail -n 30 $1/synth.log; exit 1; }
-	@grep -E 'FLOW-04[0-6]' $1/synth.log || true
+	@grep -E 'FLOW-04[0-6]|^kept ' $1/synth.log || true
 	@cat $1/summary.txt
 endef
 
