@@ -13,6 +13,7 @@
     "build/lanes8/src/rtl/dcr_mbist_ctrl.sv",
     "build/lanes8/src/rtl/dcr_mem_1p.sv",
     "build/lanes8/src/rtl/dcr_mem_2clk.sv",
+    "build/lanes8/src/rtl/dcr_metal_revision.sv",
     "build/lanes8/src/rtl/dcr_near.sv",
     "build/lanes8/src/rtl/dcr_regs.sv",
     "build/lanes8/src/rtl/dcr_reset_sync.sv",

@@ -56,11 +56,11 @@ else
     [[ -s $netlist ]] || fail "netlist $netlist not found"
     [[ -n $cells && -d $cells ]] || fail "netlist given without a folder of cell models"
     design="netlist $netlist${patches[*]:+ with ${patches[*]}}"
-    # The kit's models replace the clock-gate model of the RTL runs.
+    # The kit's models replace the RTL runs' models of kit cells (clock gate, tie cells).
     {
         echo "$netlist"
         ls "$cells"/*.v
-        ls "$tb_dir"/models/*.sv | grep -v /ICG
+        ls "$tb_dir"/models/*.sv | grep -v '_ASAP7_75t_[A-Z]*\.sv$'
     } > "$list"
     gates=(--gates)
     parameters=()

@@ -178,3 +178,9 @@ fails = "bench:run/test=mbist_fail,mem_stuck=_7__u_,mem_stuck_bit=63,mem_stuck_v
 name = "lanes8_chunk_fixed_40000"
 build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < lanes8/faults/chunk_fixed_40000.patch"
 fails = "bench:run/test=lengths,end_of_stream"
+
+# The revision field's bit 1 on the wrong tie of its pair, which the TAP's IDCODE read shows.
+[[fault]]
+name = "lanes8_revision_bit1_low"
+build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < lanes8/faults/revision_bit1_low.patch"
+fails = "bench:run/test=tap,mbist"
