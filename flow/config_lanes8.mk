@@ -25,7 +25,14 @@ export TABLES_ON_NORTH_ROW = 1
 export M5_STRAPS_INTERLEAVED = 1
 
 # PLACEMENT
-# Placement takes the released level's settings.
+# Placement takes the released level's settings. Clusters of spare cells for metal-only changes are
+# added once the chains are stitched, one every 20 um, so that every cell lies within 15 um of one
+# and a change is wired short. Detailed placement legalises them with the logic, and its hook then
+# fixes the spares and the revision ties, which no later step may move.
+export SPARE_LATTICE_PITCH   = 20
+export SPARE_REACH           = 15
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_cells.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/spare_fix.tcl
 
 # CLOCK TREE
 # The stage-1 band lies 37 um below the thru_in pins and gets its gated clock about 65 ps before the

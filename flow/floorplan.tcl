@@ -42,3 +42,19 @@ puts [format "floorplan: scan flops %d, growth %.1f um2" $scan_count $scan_growt
 puts [format "floorplan: macros %d, area %.1f um2" $macro_count $macro_area]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, %.1f um2" [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] $core_width $core_height $core_area]
 puts [format "floorplan: utilisation %.2f%% against %.0f%%" [expr {100 * $utilisation}] [expr {100 * $::env(FLOORPLAN_UTILIZATION)}]]
+
+# REVISION TIE CELLS
+# The tie pairs of the metal-programmable revision and their bit nets are left as they are, so that
+# tie fan-out repair neither drops the tie with the open output nor gives each load a tie of its own.
+set revision_cells [get_cells -quiet -filter "ref_name =~ TIE*" *u_metal_revision*]
+if {[llength $revision_cells]} {
+    set revision_nets {}
+    foreach net [get_nets -quiet -of_objects [get_pins -of_objects $revision_cells -filter "direction == output"]] {
+        if {[llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+            lappend revision_nets $net
+        }
+    }
+    set_dont_touch $revision_cells
+    set_dont_touch $revision_nets
+    puts "floorplan: [llength $revision_cells] revision tie cells and [llength $revision_nets] bit nets set dont_touch"
+}

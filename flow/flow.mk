@@ -48,16 +48,21 @@ $(FLOW_DIR)/ir/passed: $(FLOW_DIR)/floorplan/$(TOP).def flow/ir_early.tcl flow/b
 ir-early: $(FLOW_DIR)/ir/passed
 
 # PLACEMENT
-PLACE_SCRIPTS := flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/scan_stitch.tcl flow/spare_cells.tcl flow/spare_fix.tcl
 
 $(FLOW_DIR)/place.sha256: FORCE
 	$(call content_stamp,flow/scan_common.tcl $(PLACE_SCRIPTS),$(call config_up_to,CLOCK TREE))
 
 $(FLOW_DIR)/place/$(TOP).def: $(FLOW_DIR)/floorplan/$(TOP).def $(FLOW_DIR)/place.sha256
 	@mkdir -p $(@D)
+	@rm -f $(FLOW_REPORTS)/spare_cells.txt $(@D)/spare_cells.txt
 	$(FLOW_MAKE) do-place
 	cp $(FLOW_RESULTS)/3_place.odb $(@D)/$(TOP).odb
 	cp $(FLOW_REPORTS)/scan_chains.txt $(@D)/scan_chains.txt
+	@if [ -f $(FLOW_REPORTS)/spare_cells.txt ]; then \
+	  cp $(FLOW_REPORTS)/spare_cells.txt $(@D)/spare_cells.txt; \
+	  grep -h '^revision:\|^spares:' $(FLOW_LOGS)/3_3_place_gp.log $(FLOW_LOGS)/3_5_place_dp.log; \
+	fi
 	EXPORT_ODB=$(abspath $(@D)/$(TOP).odb) EXPORT_DEF=$(abspath $@) $(call flow_script,flow/export.tcl,export_place) > /dev/null
 
 place: $(FLOW_DIR)/place/$(TOP).def

@@ -46,10 +46,10 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Tie cells left without a load go.
+# Tie cells left without a load go, except the revision ties, whose open one is kept for a metal change.
 set removed 0
 foreach inst [$block getInsts] {
-    if {![string match TIELO* [[$inst getMaster] getName]]} {
+    if {![string match TIELO* [[$inst getMaster] getName]] || [string match *u_metal_revision* [$inst getName]]} {
         continue
     }
     set net [[$inst findITerm L] getNet]
