@@ -2,8 +2,12 @@
 
 import argparse
 import collections
+import fnmatch
+import math
+import os
 import pathlib
 import re
+import subprocess
 import sys
 import tomllib
 
@@ -21,7 +25,31 @@ OUTLINE_TOLERANCE = 0.001
 UTILISATION_BAND = 0.02
 MIN_ROW_LENGTH = 14.0
 FILLER_MASTERS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
-PASS_THROUGH = re.compile(r"^(BUF|INV|HB)")
+PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
+TAP_REGISTER = re.compile(r"(^|[./])u_tap[./]")
+RESET_SYNCHRONISER = re.compile(r"(^|[./])u_reset_sync[./]")
+
+# SPARE CELLS
+SPARE_LIST = "spare_cells.txt"
+SPARE_LIST_HEADER = ["cluster", "instance", "master", "x_um", "y_um"]
+SPARE_CELL = re.compile(r"^(spare_([cp])\d{2,3})_(\w+)$")
+SPARE_FLAVOUR = "_ASAP7_75t_L"
+SPARE_KINDS = {
+    "inv2_0": "INVx2", "inv2_1": "INVx2", "nand2_0": "NAND2x1", "nand2_1": "NAND2x1",
+    "nor2_0": "NOR2x1", "nor2_1": "NOR2x1", "aoi22": "AOI22x1", "oai22": "OAI22x1", "xor2": "XOR2x1",
+    "buf4": "BUFx4f", "delay": "HB1xp67", "sdff": "SDFHx1", "dffasr": "DFFASRHQNx1",
+    "tiehi": "TIEHIx1", "tielo": "TIELOx1",
+}
+SPARE_TIES = {"tiehi": ("H", "high"), "tielo": ("L", "low")}
+TIED_HIGH = {"SETN", "RESETN"}
+TIED_LOW = {"D", "SI", "SE", "CLK"}
+LIST_TOLERANCE = 0.005
+
+# METAL REVISION
+REVISION_BITS = 4
+REVISION_ROWS = 0.27
+REVISION_GAP = 2.0
 
 
 class Report:
@@ -76,7 +104,7 @@ def read_lefs(lef_dir):
             if not words:
                 continue
             if words[0] == "MACRO":
-                master = {"size": (0.0, 0.0), "block": False, "outputs": set(), "inputs": set()}
+                master = {"size": (0.0, 0.0), "block": False, "outputs": set(), "inputs": set(), "supplies": set()}
                 masters[words[1]] = master
             elif master is None:
                 continue
@@ -88,6 +116,8 @@ def read_lefs(lef_dir):
                 pin = words[1]
             elif words[0] == "DIRECTION" and pin:
                 (master["outputs"] if words[1] == "OUTPUT" else master["inputs"]).add(pin)
+            elif words[0] == "USE" and pin and words[1] in ("POWER", "GROUND"):
+                master["supplies"].add(pin)
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return masters
@@ -341,7 +371,8 @@ def check_layers(design, config, limits, report):
                  f"supply layers {' '.join(sorted(supply_layers))}")
 
 
-def check_scan(design, masters, config, report):
+def check_scan(design, masters, config, report, spares=frozenset(), breakdown=False):
+    """Traces the chains and returns the chain of each flop met and every net that a chain uses."""
     components = design["components"]
     nets = design["nets"]
     pin_net = {}
@@ -390,6 +421,8 @@ def check_scan(design, masters, config, report):
                 return None
         return None
 
+    chain_nets = set()
+
     def scan_sinks(net):
         """Scan inputs and output ports that a net reaches through buffers and inverters."""
         found = []
@@ -400,6 +433,7 @@ def check_scan(design, masters, config, report):
             if current in seen:
                 continue
             seen.add(current)
+            chain_nets.add(current)
             for component, pin in nets.get(current, []):
                 if component == "PIN":
                     if pin.startswith("scan_out"):
@@ -413,11 +447,12 @@ def check_scan(design, masters, config, report):
                         pending.append(output)
         return found
 
-    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH")}
+    scan_flops = {name for name, c in components.items() if c["master"].startswith("SDFH") and name not in spares}
     chains = int(config.get("SCAN_CHAINS", "0"))
     clocks = config.get("SCAN_CLOCKS", "").split()
     report.check("scan flops present", bool(scan_flops), f"{len(scan_flops)} flops")
     stitched = set()
+    chain_of = {}
     lengths = collections.defaultdict(list)
     problems = []
     for index in range(chains):
@@ -428,7 +463,7 @@ def check_scan(design, masters, config, report):
         net = pin_net.get(("PIN", start))
         members = []
         end = None
-        while net is not None and len(members) <= len(scan_flops):
+        while net is not None and len(members) <= len(components):
             sinks = scan_sinks(net)
             if len(sinks) != 1:
                 problems.append(f"chain {index} forks or stops after {len(members)} flops")
@@ -438,6 +473,7 @@ def check_scan(design, masters, config, report):
                 end = pin
                 break
             members.append(component)
+            chain_of.setdefault(component, index)
             net = pin_net.get((component, "QN"))
         if end != f"scan_out[{index}]":
             problems.append(f"chain {index} ends at {end}")
@@ -445,7 +481,7 @@ def check_scan(design, masters, config, report):
         chain_clocks = {clock_port(member) for member in members}
         if len(chain_clocks) != 1 or not chain_clocks <= set(clocks):
             problems.append(f"chain {index} mixes clocks {sorted(str(clock) for clock in chain_clocks)}")
-        taps = [member for member in members if re.search(r"(^|[./])u_tap[./]", member)]
+        taps = [member for member in members if TAP_REGISTER.search(member)]
         if taps:
             problems.append(f"chain {index} holds TAP flop {taps[0]}")
         source = data_source(members[-1]) if members else None
@@ -457,11 +493,311 @@ def check_scan(design, masters, config, report):
     report.check("scan chains stitched port to port", not problems, "; ".join(problems[:5]))
     report.check("scan chain count", chains > 0 and sum(len(value) for value in lengths.values()) == chains,
                  f"{sum(len(value) for value in lengths.values())} clean of {chains}")
-    left_out = sorted(scan_flops - stitched)
-    report.check("every scan flop in a chain", not left_out, f"{len(left_out)} left out" + (f", first {left_out[0]}" if left_out else ""))
+    # Every flop counts, not only the scan flops. The TAP's flops and the reset synchronisers stay out by
+    # design, and the listed spares are tied off.
+    flops = {name for name, c in components.items() if SEQUENTIAL.match(c["master"])}
+    tap_flops = {name for name in flops - stitched if TAP_REGISTER.search(name)}
+    synchronisers = {name for name in flops - stitched - tap_flops if RESET_SYNCHRONISER.search(name)}
+    spare_flops = (flops - stitched - tap_flops - synchronisers) & set(spares)
+    left_out = sorted(flops - stitched - tap_flops - synchronisers - spare_flops)
+    detail = f"{len(left_out)} left out" + (f", first {left_out[0]}" if left_out else "")
+    if breakdown:
+        detail += (f" ({len(flops)} flops, {len(flops & stitched)} in chains, {len(tap_flops)} TAP, "
+                   f"{len(synchronisers)} reset synchroniser, {len(spare_flops)} spare)")
+    report.check("every scan flop in a chain", not left_out, detail)
     uneven = [f"{clock} {min(sizes)}..{max(sizes)}" for clock, sizes in lengths.items() if max(sizes) - min(sizes) > 1]
     report.check("chains of a clock balanced", not uneven,
                  "; ".join(uneven) if uneven else ", ".join(f"{clock} {len(sizes)} x {min(sizes)}" for clock, sizes in lengths.items()))
+    return {"members": chain_of, "nets": chain_nets}
+
+
+def read_spare_list(path):
+    """Cluster, master and location of each spare in the spare script's list."""
+    lines = pathlib.Path(path).read_text().splitlines()
+    if not lines or lines[0].split() != SPARE_LIST_HEADER:
+        raise ValueError(f"{path}: the first line is not '{' '.join(SPARE_LIST_HEADER)}'")
+    spares = {}
+    for number, line in enumerate(lines[1:], 2):
+        words = line.split()
+        if not words:
+            continue
+        try:
+            cluster, instance, master, x, y = words
+            location = (float(x), float(y))
+        except ValueError:
+            raise ValueError(f"{path} line {number}: cannot read '{line.strip()}'") from None
+        if instance in spares:
+            raise ValueError(f"{path} line {number}: {instance} listed twice")
+        spares[instance] = {"cluster": cluster, "master": master, "location": location}
+    return spares
+
+
+def default_spare_list(placed):
+    folder = pathlib.Path(placed).parent
+    for candidate in (folder / SPARE_LIST, folder.parent / "place" / SPARE_LIST):
+        if candidate.exists():
+            return candidate
+    return None
+
+
+def barred_cells(config_path):
+    """DONT_USE_CELLS as make expands it from the flow configuration."""
+    # A parent make passes its command-line variables down through MAKEFLAGS, so they are dropped.
+    environment = {key: value for key, value in os.environ.items()
+                   if key not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL", "MAKEOVERRIDES", "GNUMAKEFLAGS")}
+    result = subprocess.run(["make", "--no-print-directory", "-s", "-r", "-R", "-f", str(config_path), "-f", "-", "barred-cells"],
+                            input="$(info BARRED $(DONT_USE_CELLS))\nbarred-cells:\n\t@:\n",
+                            capture_output=True, text=True, env=environment, timeout=60)
+    lines = [line for line in result.stdout.splitlines() if line.startswith("BARRED")]
+    if result.returncode != 0 or len(lines) != 1:
+        raise ValueError(f"make could not expand DONT_USE_CELLS of {config_path}: "
+                         f"{(result.stderr.strip().splitlines() or ['no output'])[-1]}")
+    patterns = lines[0].split()[1:]
+    if not patterns:
+        raise ValueError(f"DONT_USE_CELLS of {config_path} is empty")
+    return patterns
+
+
+def check_spares(design, masters, config, config_path, listed, list_problem, list_source, chains, report):
+    components = design["components"]
+    nets = design["nets"]
+    pin_net = {}
+    for net, connections in nets.items():
+        for component, pin in connections:
+            pin_net[(component, pin)] = net
+    spares = {name: c for name, c in components.items() if name.startswith("spare_")}
+
+    # LIST OF SPARES
+    if list_problem:
+        report.check("list of spares", False, list_problem)
+    else:
+        problems = []
+        for name in sorted(set(spares) | set(listed)):
+            entry = listed.get(name)
+            component = spares.get(name)
+            if entry is None:
+                problems.append(f"{name} not listed")
+            elif component is None:
+                problems.append(f"{name} listed but not placed")
+            elif entry["master"] != component["master"]:
+                problems.append(f"{name} listed as {entry['master']}, placed as {component['master']}")
+            elif not name.startswith(entry["cluster"] + "_"):
+                problems.append(f"{name} listed in cluster {entry['cluster']}")
+            elif component["location"] is None or max(abs(a - b) for a, b in zip(entry["location"], component["location"])) > LIST_TOLERANCE:
+                problems.append(f"{name} listed at {entry['location']}, placed at {component['location']}")
+        report.check("list of spares", not problems, "; ".join(problems[:5]) if problems else f"{len(listed)} cells in {list_source}, as placed")
+
+    # CLUSTERS
+    clusters = collections.defaultdict(dict)
+    kind_of = {}
+    wrong = []
+    for name, component in sorted(spares.items()):
+        match = SPARE_CELL.match(name)
+        if not match or match.group(3) not in SPARE_KINDS:
+            wrong.append(f"{name} is no spare kind")
+            continue
+        clusters[match.group(1)][match.group(3)] = name
+        kind_of[name] = (match.group(1), match.group(3))
+        if component["master"] != SPARE_KINDS[match.group(3)] + SPARE_FLAVOUR:
+            wrong.append(f"{name} is {component['master']}")
+    for cluster, kinds in sorted(clusters.items()):
+        missing = [kind for kind in SPARE_KINDS if kind not in kinds]
+        if missing:
+            wrong.append(f"{cluster} lacks {' '.join(missing)}")
+    if not spares:
+        report.check("spare clusters", False, "no spare cells in the placed design")
+        return
+    lattice = sum(1 for cluster in clusters if cluster.startswith("spare_c"))
+    counts = collections.Counter(component["master"] for component in spares.values())
+    masters_in_order = list(dict.fromkeys(kind + SPARE_FLAVOUR for kind in SPARE_KINDS.values()))
+    summary = (f"{lattice} lattice and {len(clusters) - lattice} channel clusters of {len(SPARE_KINDS)} cells, "
+               + ", ".join(f"{counts[master]} {master.removesuffix(SPARE_FLAVOUR)}" for master in masters_in_order))
+    report.check("spare clusters", not wrong, "; ".join(wrong[:5]) if wrong else summary)
+
+    try:
+        barred = barred_cells(config_path)
+    except (OSError, ValueError, subprocess.SubprocessError) as error:
+        report.check("spare masters allowed by the flow", False, str(error))
+    else:
+        hits = [f"{master} by {pattern}" for master in sorted(counts) for pattern in barred if fnmatch.fnmatchcase(master, pattern)]
+        report.check("spare masters allowed by the flow", not hits,
+                     "; ".join(hits[:5]) if hits else f"{len(counts)} masters against {len(barred)} patterns of DONT_USE_CELLS")
+
+    loose = [f"{name} {component['status']}" for name, component in sorted(spares.items()) if component["status"] != "FIXED"]
+    report.check("spares fixed", not loose, "; ".join(loose[:5]) if loose else f"{len(spares)} cells")
+
+    # TIES
+    untied = []
+    open_outputs = []
+    inputs = outputs = 0
+    for name, component in sorted(spares.items()):
+        cluster, kind = kind_of.get(name, (None, None))
+        master = masters[component["master"]]
+        for pin in sorted(master["inputs"] - master["supplies"]):
+            net = pin_net.get((name, pin))
+            if pin in TIED_HIGH:
+                allowed = {f"{cluster}_high"}
+            elif pin in TIED_LOW:
+                allowed = {f"{cluster}_low"}
+            else:
+                allowed = {f"{cluster}_high", f"{cluster}_low"}
+            inputs += 1
+            if net not in allowed:
+                untied.append(f"{name} {pin} {'open' if net is None else 'on ' + net}")
+        for pin in sorted(master["outputs"]) if kind not in SPARE_TIES else []:
+            outputs += 1
+            if (name, pin) in pin_net:
+                open_outputs.append(f"{name} {pin} on {pin_net[(name, pin)]}")
+    report.check("spare inputs on their cluster's tie nets", not untied, "; ".join(untied[:5]) if untied else f"{inputs} pins")
+    report.check("spare outputs open", not open_outputs, "; ".join(open_outputs[:5]) if open_outputs else f"{outputs} pins")
+
+    tie_problems = []
+    for cluster, kinds in sorted(clusters.items()):
+        for kind, (pin, level) in SPARE_TIES.items():
+            net = f"{cluster}_{level}"
+            if net not in nets:
+                tie_problems.append(f"no net {net}")
+                continue
+            drivers = [(component, driven) for component, driven in nets[net] if component != "PIN"
+                       and driven in masters[components[component]["master"]]["outputs"]]
+            if drivers != [(kinds.get(kind), pin)]:
+                tie_problems.append(f"{net} driven by {' '.join(f'{c}/{p}' for c, p in drivers) or 'nothing'}")
+            strangers = [component for component, _ in nets[net] if not component.startswith(cluster + "_")]
+            if strangers:
+                tie_problems.append(f"{net} reaches {strangers[0]}")
+    report.check("spare tie nets driven by their own tie cells", not tie_problems,
+                 "; ".join(tie_problems[:5]) if tie_problems else f"{2 * len(clusters)} nets")
+
+    # SCAN AND CLOCKS
+    chained = [f"{name} in chain {chains['members'][name]}" for name in sorted(spares) if name in chains["members"]]
+    chained += sorted({f"{component} {pin} on {net}" for net in chains["nets"] for component, pin in nets.get(net, [])
+                       if component in spares and component not in chains["members"]})
+    spare_flops = sorted(name for name, component in spares.items() if SEQUENTIAL.match(component["master"]))
+    report.check("no spare in a scan chain", not chained, "; ".join(chained[:5]) if chained else f"{len(spare_flops)} spare flops")
+    clocked = [f"{name} CLK {'open' if pin_net.get((name, 'CLK')) is None else 'on ' + pin_net[(name, 'CLK')]}"
+               for name in spare_flops if pin_net.get((name, "CLK")) != f"{kind_of.get(name, ('', ''))[0]}_low"]
+    report.check("no spare on a clock net", not clocked, "; ".join(clocked[:5]) if clocked else "every spare CLK on its low tie")
+
+    # REACH
+    # Each cell is held to the nearest cluster centre, found among the buckets next to its own. A cell
+    # with none within one bucket is measured against every centre.
+    try:
+        reach = float(config.get("SPARE_REACH", ""))
+    except ValueError:
+        report.check("spare reach", False, "no SPARE_REACH in the flow configuration")
+        return
+    centres = {}
+    for cluster, kinds in clusters.items():
+        boxes = [box_of(components[name], masters) for name in kinds.values() if components[name]["location"]]
+        if boxes:
+            centres[cluster] = ((min(box[0] for box in boxes) + max(box[2] for box in boxes)) / 2,
+                                (min(box[1] for box in boxes) + max(box[3] for box in boxes)) / 2)
+    bucket = max(reach, 1.0)
+    buckets = collections.defaultdict(list)
+    for cluster, (x, y) in centres.items():
+        buckets[(int(x // bucket), int(y // bucket))].append((cluster, x, y))
+    worst = (-1.0, None, None, None)
+    unplaced = []
+    for name, component in components.items():
+        if name in spares or FILLER_MASTERS.match(component["master"]) or masters[component["master"]]["block"]:
+            continue
+        if component["location"] is None:
+            unplaced.append(name)
+            continue
+        x1, y1, x2, y2 = box_of(component, masters)
+        x, y = (x1 + x2) / 2, (y1 + y2) / 2
+        column, row = int(x // bucket), int(y // bucket)
+        near = [entry for dx in (-1, 0, 1) for dy in (-1, 0, 1) for entry in buckets.get((column + dx, row + dy), [])]
+        distance, cluster = min(((math.hypot(cx - x, cy - y), cluster) for cluster, cx, cy in near), default=(math.inf, None))
+        if distance > bucket:
+            distance, cluster = min(((math.hypot(cx - x, cy - y), cluster) for cluster, (cx, cy) in centres.items()),
+                                    default=(math.inf, None))
+        if distance > worst[0]:
+            worst = (distance, name, (x, y), cluster)
+    if unplaced or worst[1] is None:
+        report.check("spare reach", False, f"{len(unplaced)} cells unplaced, first {unplaced[0]}" if unplaced else "no placed cells")
+    else:
+        distance, name, (x, y), cluster = worst
+        report.check("spare reach", distance <= reach,
+                     f"worst {distance:.2f} um from {name} (centre {x:.3f} {y:.3f} um) to {cluster}, against at most {reach:g} um")
+
+
+def check_revision(design, masters, report):
+    components = design["components"]
+    nets = design["nets"]
+    pin_net = {}
+    for net, connections in nets.items():
+        for component, pin in connections:
+            pin_net[(component, pin)] = net
+
+    # The generate blocks may come out of synthesis as g_bit[N], g_bit\[N\] or g_bit_N_.
+    pairs = collections.defaultdict(lambda: {"high": [], "low": []})
+    strays = []
+    for name, component in sorted(components.items()):
+        if "u_metal_revision" not in name:
+            continue
+        bit = re.search(r"g_bit\D{0,4}?(\d+)", name)
+        role = {"TIEHIx1": "high", "TIELOx1": "low"}.get(component["master"].split("_")[0])
+        named = re.search(r"u_(high|low)\b", name)
+        if bit is None or role is None or (named and named.group(1) != role):
+            strays.append(f"{name} {component['master']}")
+        else:
+            pairs[int(bit.group(1))][role].append(name)
+    wrong = [f"bit {bit} has {len(roles['high'])} TIEHIx1 and {len(roles['low'])} TIELOx1"
+             for bit, roles in sorted(pairs.items()) if len(roles["high"]) != 1 or len(roles["low"]) != 1]
+    wrong += [f"bit {bit} missing" for bit in range(REVISION_BITS) if bit not in pairs]
+    wrong += [f"bit {bit} beyond {REVISION_BITS} bits" for bit in sorted(pairs) if bit >= REVISION_BITS]
+    report.check("metal revision pairs", not strays and not wrong, "; ".join((strays + wrong)[:5])
+                 if strays or wrong else f"{REVISION_BITS} bits of one TIEHIx1 and one TIELOx1 in u_metal_revision")
+
+    complete = {bit: (components[roles["high"][0]], components[roles["low"][0]], roles["high"][0], roles["low"][0])
+                for bit, roles in sorted(pairs.items()) if len(roles["high"]) == 1 and len(roles["low"]) == 1}
+    placement = []
+    for bit, (high, low, high_name, low_name) in complete.items():
+        placement += [f"{name} {component['status']}" for name, component in ((high_name, high), (low_name, low))
+                      if component["status"] != "FIXED"]
+        if high["location"] is None or low["location"] is None:
+            continue
+        first, second = box_of(high, masters), box_of(low, masters)
+        rise = abs(first[1] - second[1])
+        gap = max(first[0], second[0]) - min(first[2], second[2])
+        if rise > REVISION_ROWS + 1e-6 or gap > REVISION_GAP + 1e-6:
+            placement.append(f"bit {bit} cells {max(gap, 0.0):.3f} um apart and {rise:.2f} um in y")
+    report.check("metal revision pairs fixed side by side", bool(complete) and not placement,
+                 "; ".join(placement[:5]) if placement else
+                 f"{len(complete)} pairs in the same or next row, at most {REVISION_GAP:g} um apart" if complete else "no complete pair")
+
+    def loads(net, driver):
+        for component, pin in nets.get(net, []):
+            if (component, pin) == driver:
+                continue
+            if component == "PIN":
+                if design["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                    return True
+            elif pin in masters[components[component]["master"]]["inputs"]:
+                return True
+        return False
+
+    # Synthesis leaves the unused output on a net of its own with no other pin, which is as open as no net.
+    value = {}
+    outputs = []
+    stubs = 0
+    for bit, (_, _, high_name, low_name) in complete.items():
+        ends = {"H": (high_name, "H"), "L": (low_name, "L")}
+        loaded = [pin for pin, end in ends.items() if end in pin_net and loads(pin_net[end], end)]
+        opened = [pin for pin, end in ends.items() if end not in pin_net or len(nets[pin_net[end]]) == 1]
+        if len(loaded) == 1 and len(opened) == 1:
+            value[bit] = 1 if loaded == ["H"] else 0
+            stubs += ends[opened[0]] in pin_net
+        else:
+            state = ", ".join(f"{pin} {'loaded' if pin in loaded else 'open' if pin in opened else 'on ' + pin_net[end]}"
+                              for pin, end in ends.items())
+            outputs.append(f"bit {bit} {state}")
+    whole = sorted(value) == list(range(REVISION_BITS))
+    report.check("metal revision outputs", whole and not outputs, "; ".join(outputs[:5]) if outputs else
+                 f"{REVISION_BITS}'b{''.join(str(value[bit]) for bit in reversed(range(REVISION_BITS)))}, "
+                 f"{stubs} open outputs on a net of their own" if whole else
+                 f"only bits {' '.join(str(bit) for bit in sorted(value))} read" if value else "no bit read")
 
 
 def main():
@@ -471,6 +807,8 @@ def main():
     parser.add_argument("--lef-dir", required=True)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
+    parser.add_argument("--spares", help=f"list of spare cells, by default {SPARE_LIST} beside the placed DEF "
+                                         f"or in the place folder beside its own")
     arguments = parser.parse_args()
 
     report = Report()
@@ -490,8 +828,28 @@ def main():
     missing = sorted({c["master"] for c in placed["components"].values()} - set(masters))
     if missing:
         report.check("every placed master has a LEF", False, ", ".join(missing[:5]))
+    elif config.get("SPARE_LATTICE_PITCH"):
+        list_source = pathlib.Path(arguments.spares) if arguments.spares else default_spare_list(arguments.placed)
+        listed, list_problem = {}, None
+        try:
+            if list_source is None:
+                list_problem = f"no {SPARE_LIST} beside the placed DEF or in the place folder beside its own"
+            else:
+                listed = read_spare_list(list_source)
+        except OSError as error:
+            list_problem = f"cannot read {list_source}: {error.strerror}"
+        except ValueError as error:
+            list_problem = str(error)
+        chains = check_scan(placed, masters, config, report, spares=set(listed), breakdown=True)
+        check_spares(placed, masters, config, arguments.config, listed, list_problem, list_source, chains, report)
+        check_revision(placed, masters, report)
     else:
         check_scan(placed, masters, config, report)
+        found = sorted(name for name in placed["components"] if name.startswith("spare_"))
+        if found:
+            report.check("no spare cells where none are expected", False, f"{len(found)} found, first {found[0]}")
+        else:
+            print("NOTE no spare cells expected and none found")
     print(f"check_floorplan: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

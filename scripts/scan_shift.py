@@ -7,10 +7,15 @@ import subprocess
 import sys
 from collections import defaultdict
 
+from check_floorplan import read_spare_list
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CHAINS = 16
 EXTRA_BITS = 128
 SCAN_FLOP = re.compile(r"^SDF[HL]")
+SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
+TAP_REGISTER = re.compile(r"(^|[./])u_tap[./]")
+RESET_SYNCHRONISER = re.compile(r"(^|[./])u_reset_sync[./]")
 BUFFER = re.compile(r"^(BUF|HB[0-9]|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
@@ -143,11 +148,55 @@ def trace_chains(instances, aliases):
                 fail(f"{target} has no QN connection")
         chains.append((flops, inversions % 2))
 
-    scan_flops = [name for name, (cell, pins) in instances.items() if SCAN_FLOP.match(cell)]
-    outside = [name for name in scan_flops if name not in in_chains]
+    return chains, in_chains
+
+
+def plain_name(name):
+    """An instance name without the escapes of Verilog or DEF, as in spare_cells.txt."""
+    return name.lstrip("\\").replace("\\", "")
+
+
+# FLOP COUNT
+# Every flop counts, not only the scan flops. The TAP's flops and the reset synchronisers stay out of
+# the chains by design, and the listed spares are tied off.
+def count_flops(instances, in_chains, spares, source):
+    placed = {plain_name(name): cell for name, (cell, pins) in instances.items() if plain_name(name).startswith("spare_")}
+    if placed and spares is None:
+        fail(f"{len(placed)} spare cells in {source}, such as {sorted(placed)[0]}, but no list of spares")
+    listed = {plain_name(name): entry for name, entry in (spares or {}).items()}
+    differ = sorted(name for name in set(placed) | set(listed) if placed.get(name) != listed.get(name, {}).get("master"))
+    if differ:
+        name = differ[0]
+        fail(f"the list of spares and {source} differ in {len(differ)} cells, such as {name}, listed as "
+             f"{listed[name]['master'] if name in listed else 'nothing'} and found as {placed.get(name, 'nothing')}")
+
+    counts = defaultdict(int)
+    outside = []
+    for name, (cell, pins) in instances.items():
+        if not SEQUENTIAL.match(cell):
+            continue
+        plain = plain_name(name)
+        if name in in_chains:
+            kind = "chained"
+        elif TAP_REGISTER.search(plain):
+            kind = "TAP"
+        elif RESET_SYNCHRONISER.search(plain):
+            kind = "reset synchroniser"
+        elif plain in listed:
+            kind = "spare"
+        else:
+            outside.append(plain)
+            continue
+        counts[kind] += 1
     if outside:
-        fail(f"{len(outside)} scan flops are in no chain, such as {outside[0]}")
-    return chains
+        outside.sort()
+        fail(f"{len(outside)} flops are in no chain and are neither TAP registers, reset synchronisers nor listed spares, "
+             f"such as {outside[0]}")
+    spare_in_chain = sorted(plain_name(name) for name in in_chains if plain_name(name) in listed)
+    if spare_in_chain:
+        fail(f"{len(spare_in_chain)} listed spares are in a chain, such as {spare_in_chain[0]}")
+    print(f"scan-shift: {sum(counts.values())} flops, {counts['chained']} in chains, {counts['TAP']} TAP, "
+          f"{counts['reset synchroniser']} reset synchroniser, {counts['spare']} spare")
 
 
 # A clock gate whose test enable comes from a tie cell stays closed in shift while its functional
@@ -237,6 +286,7 @@ def main():
     parser.add_argument("--top", default="guymon_dcr")
     parser.add_argument("--bench", default=os.path.join(ROOT, "tb", "dcr_scan_tb.sv"), help="scan bench that instantiates the top")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--spares", help="list of spare cells (spare_cells.txt of the placement)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -246,7 +296,14 @@ def main():
         fail(f"{source} not found")
     netlist = args.netlist or def_to_verilog(args.def_file, args.lef, args.out)
     instances, aliases = read_netlist(netlist, args.top)
-    chains = trace_chains(instances, aliases)
+    spares = None
+    if args.spares:
+        try:
+            spares = read_spare_list(args.spares)
+        except (OSError, ValueError) as error:
+            fail(f"cannot read the list of spares: {error}")
+    chains, in_chains = trace_chains(instances, aliases)
+    count_flops(instances, in_chains, spares, source)
 
     pattern, samples, bits = simulate(netlist, chains, args)
     errors = []
