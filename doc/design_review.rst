@@ -15,7 +15,8 @@ control), and CR-1 to CR-3 from the review of its RTL patch against the
 specification, again by a reviewer who got only the specification and the
 change. CR-4 was found later by the four-state reset check on the ECO netlist.
 L8-1 to L8-4 come from the review of the release 1.2 plan (see Release 1.2
-plan).
+plan), and SP-1 to SP-5 from the review of the release 1.3 plan (see Release
+1.3 plan).
 
 Runs named ``+test=...`` are testbench runs. The flow runs are the trial
 synthesis, the floorplan IR run and the gating setup check after the clock
@@ -412,3 +413,84 @@ l8-4 is the released layout, signed off with SIGNOFF PASS.
        placed 101,889 cells, and the final DEF of run l8-4 has 113,609
        standard cells (``make lanes8-slvt``), against the review's 108,000
        and under the 216,000 ceiling.
+
+Release 1.3 plan
+----------------
+
+The plan of the spare-cell base and the metal revision was reviewed by one
+reviewer, from the requirements and the whole plan with its release 1.3
+section. Its counts hold when recomputed. About 24,860 um2 of free
+standard-cell area holds about 62 lattice points of 400 um2, 60 clusters of
+1.94 um2 take about 116 um2, under 1% of the placed cell area, and the die of
+38,698.4 um2 is under the outline goal of 38,750 um2. Three findings were
+serious and two minor, and all five are fixed in the plan and in the
+specification, section "Release 1.3: spare cells and metal revision". The
+runs that cover them are the derivative's checks and flow on the release 1.3
+layout, whose results are in the run record "Eight-lane derivative".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - At revision 0010 bits 3, 2 and 0 hang on a TIELOx1 and bit 1 on a
+       TIEHIx1, and each bit net drives the IDCODE capture and the register
+       read multiplexer. The floorplan's tie-fanout repair gives each load a
+       tie of its own and deletes the original, dead-logic removal deletes
+       each pair's open tie, and the scan step's sweep deletes ties without a
+       load. No pair is left, so advancing the revision would need a new
+       wire at every load.
+     - serious
+     - The eight revision ties and four bit nets are ``dont_touch`` from the
+       floorplan on and excluded by name from every sweep, and each pair is
+       placed FIXED side by side.
+     - the floorplan check counting four pairs, each with one output on its
+       bit net and one open; the TAP and register runs reading IDCODE and ID
+       on the final netlist
+   * - SP-2
+     - With every spare ``dont_touch``, about 120 spare flops reach the
+       clock tree step. A ``dont_touch`` flop stops the tree builder, so the
+       derivative never routes and CI's flow fails.
+     - serious
+     - The gates, buffer, delay cell and ties are ``dont_touch`` and the
+       flops are not. Their D and clock sit on ties, so repair leaves them
+       alone.
+     - the derivative's flow through detailed routing in CI; the floorplan
+       check counting every spare after routing
+   * - SP-3
+     - Release 1.1's change added 72 flops, each put into its domain's chain.
+       The same change made with DFFHQNx1 spares would leave every new flop
+       outside the 16 chains, while the scan checks, which count only scan
+       flops, still pass. The TAP's flops clear asynchronously on
+       ``trst_n``, which a DFFHQNx1 cannot.
+     - serious
+     - Each cluster has one SDFHx1, joined to a chain with three
+       connections, and one DFFASRHQNx1 with set and clear. The scan checks
+       count every flop.
+     - the floorplan and scan checks, with a bad case of an unchained flop
+   * - SP-4
+     - The histogram pairs' pin channels are 5.46 um wide (3.3 um of rows
+       inside the halos) and 28 um deep. No phase of a 20 um lattice reaches
+       all four inner channels, so their lowest cells lie 22.5 to 28 um from
+       a cluster, and 42 um in the sketch channels.
+     - minor
+     - A one-row cluster in each pin channel that the lattice misses, and
+       the reach measured from the placed cells. The layout showed that the
+       channels hold no rows (the tap step removes row pieces under 14 um),
+       so no cell stands there; the lattice has 13 columns instead of 12 to
+       reach the core's east and west edges.
+     - the floorplan check's reach figure
+   * - SP-5
+     - NAND2xp5, NOR2xp33, AOI22xp5, OAI22xp5 and XOR2xp5 are barred by the
+       flow and the platform, would be the only such cells in the layout,
+       and cannot be resized in a metal-only change. At SS with 5.76 fF a
+       NOR2xp33 rises in 97 ps with a 197 ps transition, against 43 ps and
+       73 ps for a NOR2x1.
+     - minor
+     - x1 cells of those functions, and one HB1xp67 a cluster for hold.
+     - the floorplan check against the flow's barred cells

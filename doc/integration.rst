@@ -19,6 +19,10 @@ Release 1.2 is an eight-lane derivative of release 1.1 with the same ports. It
 is a separate block, with its own cell name, outline, pin positions and bump
 lattice (see Release 1.2).
 
+Release 1.3 is release 1.2 laid out again with spare cells and a revision set
+by metal, so that it can be changed by a metal-only ECO. It keeps the block,
+pins and bumps of release 1.2 (see Release 1.3).
+
 Layout figures are from the routed layout of run f13 (flow of commit
 ``a9b6624``), and run figures from the whole sign-off run on that layout, which
 ended SIGNOFF PASS. The project's own checks ran on the same layout. A figure
@@ -1116,3 +1120,72 @@ l8-4, and the project's scan shift check passed on that layout.
      - 0
 
 The longest chain, 975 flops, loads in 3.9 us at the 4.0 ns shift period.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2 laid out again as a tapeout base that a metal-only
+ECO can change. The cell name, ports, outline, pin positions, bump lattice,
+clocks, port budgets, registers and scan chains are those of release 1.2, and
+a copy reads the same IDCODE and ID. What is new for the chip team are the
+spare cells and the revision ties, which are part of the block's layout and
+must be kept as they are. The figures of the release 1.3 layout are in the
+run record "Eight-lane derivative".
+
+Spare cells
+~~~~~~~~~~~
+
+* The clusters stand on a 20 um lattice over the standard-cell area, none
+  inside a macro halo or a through-bus band. The macro pin channels have no
+  rows and hold none. Every placed standard cell must lie within 15 um of a
+  cluster centre, and the floorplan check holds the layout to that.
+* A cluster contains 15 LVT cells: two INVx2, two NAND2x1, two
+  NOR2x1, an AOI22x1, an OAI22x1, an XOR2x1, a BUFx4f, an HB1xp67, an SDFHx1,
+  a DFFASRHQNx1, a TIEHIx1 and a TIELOx1. The block holds about 1,200 spare
+  cells.
+* Every spare instance name starts with ``spare_`` and names its cluster
+  (``spare_cNN``). Every spare input is on the
+  cluster's own tie cells and every spare output is open.
+* Every spare is FIXED. The gates, buffer, delay cell and ties are
+  ``dont_touch``. The two flops are not, because the clock tree builder
+  stops at a ``dont_touch`` flop, and they stay in place because their D and
+  clock sit on ties.
+
+Where the chip flow reads the block's netlist or DEF, it must keep every
+``spare_`` cell and its tie nets. Chip-level optimisation, dead-logic
+removal, filler and fill steps and tie cleanup must not remove, resize, move
+or merge them, although their outputs have no load.
+
+The spare flops are on no scan chain, and their clocks are tied low. Test and
+lint tools at chip level will therefore report non-scan flops with a constant
+clock and cells without a load in the block, and these are expected.
+
+Revision ties
+~~~~~~~~~~~~~
+
+The revision field read in IDCODE and ID (interface document, section
+"Revision") comes from four pairs of tie cells in ``u_metal_revision``, one
+TIEHIx1 (``g_bit[N].u_high``) and one TIELOx1 (``g_bit[N].u_low``) side by
+side for each bit. The bit net is on one tie of its pair, and the other tie's
+output is open because it is the bit's other value. The eight ties and four
+bit nets are ``dont_touch`` and FIXED. A chip-level tie cleanup or tie-fanout
+repair that split a pair or removed its open tie would leave the revision
+unchangeable by metal.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change of the block connects spare cells and moves revision
+bits on the metal layers only, and leaves the base layers, outline, pins and
+bumps as they are. A changed revision moves IDCODE and ID together. A new flop
+is a spare SDFHx1 joined to a chain with three connections (SE to
+``scan_en``, SI from the previous flop's output, and the next flop's SI from
+its QN), so the block stays full scan. That chain grows by one flop and
+changes its inversion, and test programs must take the new length and
+inversion, as for release 1.1. A flop that needs an asynchronous clear, such
+as a TAP flop on ``trst_n``, is a spare DFFASRHQNx1. The gates make small
+functions and multiplexers, HB1xp67 fixes a hold miss and BUFx4f drives a
+longer wire. Release 1.4 will be the first such change.
+
+The spares draw leakage only, because none of their inputs switches, and we
+expect the power and drop figures of release 1.2 to change little.

@@ -15,7 +15,7 @@ index request. Ready may change at any edge. Every valid and ready output of
 the router comes from a flop, gated only by the core reset, which is also a
 flop, so it changes only at ``clk`` edges.
 
-Three releases are described. Release 1.1 adds a register bit that turns the
+Four releases are described. Release 1.1 adds a register bit that turns the
 dedupe index off (see Index off), and its ports are those of release 1.0.
 Statements hold for releases 1.0 and 1.1 unless they are marked 1.0 or 1.1.
 
@@ -23,6 +23,10 @@ Release 1.2 is release 1.1 at ``LANES = 8``, built as a separate block. Its
 ports are those of release 1.1, and everything stated for 1.1 holds for it.
 It differs only in CONFIG, the TAP IDCODE and the MBIST fail map, whose values
 are marked 1.2.
+
+Release 1.3 is release 1.2 laid out again with spare cells. It is seen at the
+ports, registers and TAP as release 1.2, and everything stated for 1.2 holds
+for it. Its revision is set by metal alone (see Revision).
 
 Ports
 -----
@@ -807,8 +811,8 @@ Register map
    * - 0x000
      - ID
      - RO
-     - 1.0: 0x4443_5201, 1.1: 0x4443_5202
-     - [7:0] revision
+     - 1.0: 0x4443_5201, 1.1 to 1.3: 0x4443_5202
+     - [31:8] 0x44_4352, [7:0] revision (see Revision)
    * - 0x004
      - CTRL
      - RW
@@ -987,7 +991,7 @@ Shift-IR and Shift-DR only.
    * - IDCODE
      - 0001
      - 32 bits, captures 0x1DC0_1001 in 1.0, 0x2DC0_1001 in 1.1 and
-       0x2DC0_8001 in 1.2
+       0x2DC0_8001 in 1.2 and 1.3 (see Revision)
    * - MBIST
      - 1000
      - 32 bits, see below
@@ -1056,6 +1060,44 @@ at eight), so release 1.2 has its own IDCODE part number, 0xDC08 instead of
      -
      - 23 to 31
      - 29 to 31
+
+Revision
+--------
+
+The revision of a release is read in two places: the version of the TAP
+IDCODE (bits 31:28) and the revision byte of the ID register (bits 7:0). The
+IDCODE also holds the part number in bits 27:12 (0xDC01 at five lanes, 0xDC08
+at eight), a manufacturer field of 0 in bits 11:1, and 1 in bit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Revision
+     - IDCODE
+     - ID
+   * - 1.0
+     - 0x1
+     - 0x1DC0_1001
+     - 0x4443_5201
+   * - 1.1
+     - 0x2
+     - 0x2DC0_1001
+     - 0x4443_5202
+   * - 1.2
+     - 0x2
+     - 0x2DC0_8001
+     - 0x4443_5202
+   * - 1.3
+     - 0x2
+     - 0x2DC0_8001
+     - 0x4443_5202
+
+In 1.3 the revision is a four-bit field set by metal alone, and both reads
+take it from the same four bits. ID bits 7:4 read 0 and bits 3:0 equal the
+IDCODE version. A metal-only change can advance the field, and IDCODE and ID
+then move together. Releases 1.2 and 1.3 have the same function and read the
+same values, so neither read tells them apart.
 
 Test ports
 ----------

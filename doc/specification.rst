@@ -39,7 +39,9 @@ as a functional ECO on the routed database of release 1.0 (see Release 1.1).
 The other sections describe release 1.0 and hold for release 1.1 where they
 are not marked otherwise. Release 1.2 is the function of release 1.1 at
 ``LANES = 8``, laid out afresh as a block of its own (see Release 1.2: the
-eight-lane derivative).
+eight-lane derivative). Release 1.3 lays the derivative out again with spare
+cells and a revision field set by metal, so that it can be changed by a
+metal-only ECO (see Release 1.3: spare cells and metal revision).
 
 Units and pipeline
 ------------------
@@ -1030,9 +1032,11 @@ instructions. The power grid has the layers, widths and pitches of release 1.0
 straps stand differently (see Bump rows and power grid).
 
 The specification's limits on timing, SLVT share and IR drop are also
-unchanged. The derivative's locked limits differ from release 1.0's only in
-the cell ceiling (216,000, twice the expected placed count), and they hold no
-die-area goal yet.
+unchanged. The derivative's locked limits differ from release 1.0's in the
+cell ceiling (216,000, twice the expected placed count) and in the outline
+goal, a die area of at most 38,750 um2 instead of 31,100 um2. That goal was
+locked with release 1.3, after release 1.2 had been signed off, and the die
+of run l8-4 (38,698.4 um2) is under it.
 
 Size
 ~~~~
@@ -1493,3 +1497,213 @@ ingest pins, the last not kept (run record "Eight-lane derivative", section
 "Overflow after three attempts"). Both 256-bit groups of the west edge cross
 the west half of the near-match array, and the one that runs level through
 it makes the congested column.
+
+Release 1.3: spare cells and metal revision
+-------------------------------------------
+
+Neither released layout holds a spare cell, so a change made after the base
+layers are fixed would need a full mask set. Release 1.3 lays the eight-lane
+derivative out again as a tapeout base that a metal-only ECO can change. It
+adds clusters of spare cells over the standard-cell area and a revision field
+that is set by metal alone. The metal-only ECO itself will be release 1.4.
+
+Build
+~~~~~
+
+* The level is still ``guymon_dcr_lanes8``, signed off with the configuration
+  and locked limits of release 1.2. The limits now carry the outline goal
+  (see Release 1.2, What is unchanged).
+* On main the derivative's targets (``make lanes8-TARGET``) build release 1.3.
+  Release 1.2 stays buildable from its release commit ``7f7627a``.
+* The revision wrapper comes with the derivative's RTL patch
+  (``lanes8/rtl.patch``), so ``rtl/`` is not touched. The spare settings
+  stand in the placement section of ``flow/config_lanes8.mk``
+  (``SPARE_LATTICE_PITCH = 20`` and ``SPARE_REACH = 15``, both in um).
+  Release 1.0's settings have none, and releases 1.0 and 1.1 must still build
+  byte for byte as released.
+
+Function, ports, clocks, constraint modes, port budgets, macros, outline, pin
+places, bump lattice and scan chains are those of release 1.2. No spare is on
+a scan chain or on the clock tree, and the spares draw leakage only, so we
+expect timing, power and IR drop to move little. The figures of the release
+1.3 layout, the starting utilisation with and without the spares among them,
+are in the run record "Eight-lane derivative".
+
+Cluster content
+~~~~~~~~~~~~~~~
+
+A cluster contains 15 cells, 7.182 um of row and 1.94 um2. Every cell is LVT,
+the design's first Vt (``_ASAP7_75t_L``), and none is on the flow's list of
+barred cells. An instance is named ``<cluster>_<kind>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 26 46
+
+   * - Cell
+     - Count
+     - Kind
+     - Use in a metal-only change
+   * - ``INVx2``
+     - 2
+     - ``inv2_0``, ``inv2_1``
+     - inversion, and a 2:1 multiplexer with the AOI22 or OAI22
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - ``nand2_0``, ``nand2_1``, ``nor2_0``, ``nor2_1``
+     - small functions
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1 each
+     - ``aoi22``, ``oai22``
+     - small functions, a multiplexer with the inverters
+   * - ``XOR2x1``
+     - 1
+     - ``xor2``
+     - small functions
+   * - ``BUFx4f``
+     - 1
+     - ``buf4``
+     - drives a longer wire
+   * - ``HB1xp67``
+     - 1
+     - ``delay``
+     - fixes a hold miss
+   * - ``SDFHx1``
+     - 1
+     - ``sdff``
+     - a new flop, joined to a scan chain
+   * - ``DFFASRHQNx1``
+     - 1
+     - ``dffasr``
+     - a flop with asynchronous set or clear
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1 each
+     - ``tiehi``, ``tielo``
+     - hold the cluster's inputs
+
+The gates are x1 rather than the weak xp33 and xp5 cells. The flow bars those,
+and a metal-only change cannot resize a cell, so a weak spare would stay weak
+wherever it is used (design review row SP-5). HB1xp67 is the one weak cell
+among them, and the flow leaves the HB delay cells free for hold.
+
+Lattice and reach
+~~~~~~~~~~~~~~~~~
+
+The clusters stand on a square lattice of ``SPARE_LATTICE_PITCH`` (20 um)
+over the core, 13 columns by 8 rows of points, named ``spare_c00`` on. A
+point that falls in a macro, its halo, a through-bus or root-gate region or a
+keep-out moves to the nearest free row area, and is kept only where it reaches
+cells that no other cluster reaches. Two more clusters cover the corners of
+the gap between the south histogram pairs.
+
+No point of a 20 um square lies more than 14.1 um from its centre, so every
+placed standard cell must have a cluster centre within ``SPARE_REACH``
+(15 um). The reach is measured from the placed cells and not from the
+lattice. The script plans the clusters 1 um short of it, so that cells that
+later steps add stay inside. A lattice of 12 columns would have left the
+cells along the west and east core edges about 15.8 um from a cluster, which
+is why the lattice has 13.
+
+The macro pin channels hold no cluster. Short clusters of one row had been
+planned there, but the channels have no rows at all: the tap step removes row
+pieces under 14 um, which would get no tap (see Floorplan), so no standard cell
+can stand in a channel and none needs a spare. The number of clusters, the
+cells of each type and the worst reach of the release 1.3 layout are in the
+run record "Eight-lane derivative".
+
+Connections and placement
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every spare input is on one of the cluster's two tie nets, ``<cluster>_high``
+from its TIEHIx1 and ``<cluster>_low`` from its TIELOx1, and every spare
+output is open. The flops are held inactive as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Inputs low
+     - Inputs high
+   * - ``SDFHx1``
+     - D, SI, SE, CLK
+     -
+   * - ``DFFASRHQNx1``
+     - D, CLK
+     - SETN, RESETN (set and clear inactive)
+
+The gates, buffer, delay cell and ties are ``dont_touch``. The two flops are
+not, because a ``dont_touch`` flop stops the clock tree builder (design
+review row SP-2), and nothing after their creation deletes or repairs a flop
+whose D and clock sit on ties. No spare is stitched into a scan chain or made
+a sink of the clock tree.
+
+The spares are created after global placement, once the chains are stitched,
+each cluster on its lattice point. Detailed placement legalizes them with the
+other cells, and they are then FIXED. A point that falls in a dense bin, as in
+the near-match array, moves to the nearest free site and is never dropped.
+The spare step writes the list of spares beside the scan chain list, one line
+a cell with its cluster, instance, master and place in um, and the checks
+read it.
+
+Use in a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only change connects spares on the metal layers and leaves the base
+layers as they are.
+
+* A new flop is a cluster's SDFHx1. It joins a chain with three connections:
+  SE to ``scan_en``, SI from the previous flop's output, and the next flop's
+  SI from its QN. The design stays full scan, and the chain grows by one flop
+  and changes its inversion.
+* A flop that needs an asynchronous clear, such as a TAP flop on ``trst_n``,
+  is a cluster's DFFASRHQNx1.
+* The gates make small functions, and an AOI22x1 or OAI22x1 with the
+  inverters makes a 2:1 multiplexer. HB1xp67 fixes a hold miss, and BUFx4f
+  drives a longer wire.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+The revision is a four-bit field, ``revision[3:0]`` from the wrapper
+``dcr_metal_revision`` (instance ``u_metal_revision`` in the top). It is the
+version of the TAP IDCODE (bits 31:28) and the revision byte of the ID
+register. The values of each release are given in the interface document,
+section "Revision". Release 1.3 reads as release 1.2, with revision 4'b0010.
+
+Each bit has a generate block ``g_bit[N]`` with a TIEHIx1 (``u_high``) and a
+TIELOx1 (``u_low``) side by side. The bit net is on one of them and the
+other's output is open, so at 4'b0010 bits 3, 2 and 0 hang on ``u_low`` and
+bit 1 on ``u_high``. Each bit net reaches both the TAP and the register read
+multiplexer from its pair. A metal-only change advances the revision by
+moving the net of each changed bit from one tie of its pair to the other, on
+the metal layers only.
+
+The flow would split or delete these pairs. Its tie-fanout repair gives each
+load a tie of its own and deletes the original, dead-logic removal deletes
+the open partner, and the scan step's sweep deletes ties without a load
+(design review row SP-1). The eight ties and four bit nets are therefore
+``dont_touch`` from the floorplan on and excluded by name from every sweep,
+and each pair is placed FIXED, side by side, near its loads.
+
+Checks
+~~~~~~
+
+The derivative's floorplan and scan check (``make lanes8-check-floorplan``)
+reads the list of spares with the layout. It checks:
+
+* the number of clusters and of spare cells of each type, and that no spare
+  is one of the flow's barred cells;
+* that every spare is FIXED, every spare input on its cluster's tie nets and
+  every spare output open;
+* that no spare is on a scan chain or on the clock tree;
+* the distance from every placed standard cell to its nearest cluster,
+  reporting the worst against ``SPARE_REACH``;
+* four revision pairs, each with one output on its bit net and the other
+  open.
+
+The check must fail on a bad case of each kind, among them an untied spare
+input, a missing revision pair and a spare flop on a chain. The scan checks
+count every flop, spares included, and report any flop outside the chains
+that is neither a TAP flop nor a listed spare. The TAP and register bench runs
+read IDCODE and ID on the final netlist, and CI takes the derivative through
+detailed routing.
