@@ -30,21 +30,22 @@ SLVT_LIMIT := 0.25
 BUILD           := build
 FLOW_CONFIG     := flow/config.mk
 THREADS         := 4
+CHECK_THREADS   ?= $(THREADS)
 SIGNOFF_CONFIG  := signoff/$(TOP).toml
 SIGNOFF_SDC_DIR := /opt/signoff
-CI_STEPS        := lint xcheck bench eco-bench eco-compare-check synth equivalence floorplan ir-early place place-report check-floorplan scan-shift slvt cts global-route route equivalence-layout early
 PROOF_LAYOUT_NETLIST = $(BUILD)/flow/route/$(TOP).v
 EARLY_INPUT     = $(FLOW_DIR)/place/$(TOP).def
 
 # Rewrites the stamp $@ only when the content of the files $1 or the settings $2 change, so that
-# a fresh checkout, whose files are all new, redoes nothing.
+# a fresh checkout, whose files are all new, redoes nothing. Each make writes its own temporary
+# file, since CI evaluates one stamp from several makes at once.
 define content_stamp
 @mkdir -p $(@D)
-@{ sha256sum $1 && echo '$2'; } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@D): inputs changed"; fi
+@new=$@.new.$$$$; { sha256sum $1 && echo '$2'; } | sha256sum > $$new; \
+  if cmp -s $$new $@; then rm -f $$new; else mv $$new $@; echo "$(@D): inputs changed"; fi
 endef
 
-.PHONY: all ci ci-steps bench-groups views views-check lint bench synth equivalence equivalence-layout early signoff base-signoff eco-signoff eco-checks power-ir clean FORCE
+.PHONY: all ci ci-layout ci-steps bench-groups views views-check lint bench synth equivalence equivalence-layout early signoff base-signoff eco-signoff eco-checks power-ir clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -101,11 +102,11 @@ lint:
 
 # BENCH
 bench: macro-views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).bench
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(TOP).bench
 
 # The lock, design and bench groups alone.
 bench-groups: macro-views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/$(TOP).bench_groups
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS) --only lock,design,bench --out $(BUILD)/signoff/$(TOP).bench_groups
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -115,7 +116,7 @@ synth: $(SYNTH_NETLIST)
 
 # EARLY SIGN-OFF
 early: $(EARLY_INPUT) macro-views
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(EARLY_INPUT) --out $(BUILD)/signoff/$(TOP).early
+	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS) --early $(EARLY_INPUT) --out $(BUILD)/signoff/$(TOP).early
 
 # SIGN-OFF
 # Rebuilds every stage of the three releases from the sources, runs the whole sign-off of each and then
@@ -129,19 +130,19 @@ SIGNOFF_LOGS    := $(BUILD)/signoff/logs
 
 signoff: final base-views eco macro-views
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: logs release_1.0.log, release_1.1.log and release_1.2.log in $(SIGNOFF_LOGS)"
+	@echo "signoff: logs release_1.0.log, release_1.1.log and release_1.3.log in $(SIGNOFF_LOGS)"
 	@$(MAKE) --no-print-directory base-signoff > $(SIGNOFF_LOGS)/release_1.0.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory eco-signoff > $(SIGNOFF_LOGS)/release_1.1.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory lanes8-final lanes8-base-views > $(SIGNOFF_LOGS)/release_1.2.log 2>&1 & lanes8=$$!; \
+	$(MAKE) --no-print-directory lanes8-final lanes8-base-views > $(SIGNOFF_LOGS)/release_1.3.log 2>&1 & lanes8=$$!; \
 	status=0; \
 	wait $$eco || { status=1; echo "signoff: release 1.1 failed"; }; \
 	if wait $$lanes8; then \
-	  $(MAKE) --no-print-directory lanes8-signoff >> $(SIGNOFF_LOGS)/release_1.2.log 2>&1 || { status=1; echo "signoff: release 1.2 failed"; }; \
+	  $(MAKE) --no-print-directory lanes8-signoff >> $(SIGNOFF_LOGS)/release_1.3.log 2>&1 || { status=1; echo "signoff: release 1.3 failed"; }; \
 	else \
-	  status=1; echo "signoff: the layout of release 1.2 failed"; \
+	  status=1; echo "signoff: the layout of release 1.3 failed"; \
 	fi; \
 	wait $$base || { status=1; echo "signoff: release 1.0 failed"; }; \
-	grep -hE '^SIGNOFF |^[a-z-]+: (PASS|FAIL)|^XCHECK|^power-ir:' $(addprefix $(SIGNOFF_LOGS)/release_,$(addsuffix .log,1.0 1.1 1.2)); \
+	grep -hE '^SIGNOFF |^[a-z-]+: (PASS|FAIL)|^XCHECK|^power-ir:' $(addprefix $(SIGNOFF_LOGS)/release_,$(addsuffix .log,1.0 1.1 1.3)); \
 	exit $$status
 
 # Release 1.0 alone, on its final layout.
@@ -181,18 +182,48 @@ power-ir: macro-views
 	exit $$status
 
 # CI
-# Release 1.0 and the eight-lane derivative run side by side, each line marked with its release.
-# The derivative's bench step runs the lock, design and bench groups only.
-LANES8_CI_STEPS := lint xcheck bench-groups synth equivalence floorplan ir-early place place-report check-floorplan \
-                   cts global-route route equivalence-layout early
+# Each level runs in parts side by side: the checks of its sources, and its layout at the release
+# builds' four threads, so that CI builds the layouts that the releases are built from. The early
+# check starts on the placed layout as soon as it is written and runs beside the clock tree and
+# routing. The sign-off groups take three threads. The early check is given six, with which the
+# derivative's took 18 minutes against 24 on four, while it kept under two cores busy on average.
+# The patched sources are written before the parts start.
+CI_SOURCE_STEPS        := lint xcheck check-floorplan-cases scan-shift-cases bench eco-bench eco-compare-check
+CI_LAYOUT_STEPS        := synth equivalence floorplan ir-early place
+CI_PLACED_STEPS        := place-report check-floorplan scan-shift slvt cts global-route route equivalence-layout
+LANES8_CI_SOURCE_STEPS := lint xcheck bench-groups
+LANES8_CI_LAYOUT_STEPS := synth equivalence floorplan ir-early place
+LANES8_CI_PLACED_STEPS := place-report check-floorplan scan-shift cts global-route route equivalence-layout
+CI_CHECK_THREADS       := 3
+CI_EARLY_THREADS       := 6
+
+# $1 steps, $2 label of each output line, $3 threads of the sign-off runs
+ci_part = ( $(MAKE) --no-print-directory ci-steps CI_RUN='$1' CHECK_THREADS=$(or $3,$(CI_CHECK_THREADS)) 2>&1 | sed -u 's/^/$2: /'; \
+  exit $${PIPESTATUS[0]} )
 
 ci:
-	@status=0; \
-	( $(MAKE) --no-print-directory ci-steps CI_RUN='$(CI_STEPS)' 2>&1 | sed -u 's/^/release 1.0: /'; exit $${PIPESTATUS[0]} ) & base=$$!; \
-	( $(MAKE) --no-print-directory ci-steps CI_RUN='$(LANES8_CI_STEPS:%=lanes8-%)' 2>&1 | sed -u 's/^/release 1.2: /'; exit $${PIPESTATUS[0]} ) & lanes8=$$!; \
-	wait $$base || status=1; \
-	wait $$lanes8 || status=1; \
-	echo "ci: $$([ $$status -eq 0 ] && echo passed || echo failed)"; \
+	@$(MAKE) --no-print-directory eco-sources lanes8-sources macro-views lanes8-macro-views
+	@start=$$(date +%s); \
+	status=0; \
+	$(call ci_part,$(CI_SOURCE_STEPS),release 1.0 sources) & base_sources=$$!; \
+	$(call ci_part,$(LANES8_CI_SOURCE_STEPS:%=lanes8-%),release 1.3 sources) & lanes8_sources=$$!; \
+	$(MAKE) --no-print-directory ci-layout CI_LABEL='release 1.0' CI_PREFIX= \
+	  CI_FIRST='$(CI_LAYOUT_STEPS)' CI_REST='$(CI_PLACED_STEPS)' & base_layout=$$!; \
+	$(MAKE) --no-print-directory ci-layout CI_LABEL='release 1.3' CI_PREFIX=lanes8- \
+	  CI_FIRST='$(LANES8_CI_LAYOUT_STEPS)' CI_REST='$(LANES8_CI_PLACED_STEPS)' & lanes8_layout=$$!; \
+	for part in $$base_sources $$lanes8_sources $$base_layout $$lanes8_layout; do \
+	  wait $$part || status=1; \
+	done; \
+	echo "ci: $$([ $$status -eq 0 ] && echo passed || echo failed) in $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+# A level's layout up to placement, then the early check beside the later stages.
+ci-layout:
+	@$(call ci_part,$(addprefix $(CI_PREFIX),$(CI_FIRST)),$(CI_LABEL) layout) || exit 1; \
+	$(call ci_part,$(CI_PREFIX)early,$(CI_LABEL) early,$(CI_EARLY_THREADS)) & early=$$!; \
+	status=0; \
+	$(call ci_part,$(addprefix $(CI_PREFIX),$(CI_REST)),$(CI_LABEL) layout) || status=1; \
+	wait $$early || status=1; \
 	exit $$status
 
 ci-steps:

@@ -37,7 +37,7 @@ eco-synth: $(ECO_NETLIST)
 # BENCH
 # The bench group that CI runs on the patched design; coverage and mutants run in the whole sign-off.
 eco-bench: eco-sources macro-views
-	signoff run $(ECO_CONFIG) -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_$(ECO_NAME).bench
+	signoff run $(ECO_CONFIG) -j $(CHECK_THREADS) --only lock,design,bench --out $(BUILD)/signoff/$(TOP)_$(ECO_NAME).bench
 
 # COMPARE
 # The patch is found between the two syntheses and bound to the netlist of release 1.0's final
