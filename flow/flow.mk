@@ -9,7 +9,7 @@ PYTHON        ?= python3
 
 include tools/flow.mk
 
-.PHONY: floorplan place place-report ir-early check-floorplan pictures congestion-picture layout-tool-check cts global-route route final base-views base-views-check eco power-sources macro-views readme-picture
+.PHONY: floorplan place place-report ir-early check-floorplan pictures congestion-picture spare-picture layout-tool-check cts global-route route final base-views base-views-check eco power-sources macro-views readme-picture
 
 # Each stamp hashes the stage's scripts and the settings of config.mk up to the stage's own section,
 # so a stage is redone only when something that it reads has changed.
@@ -298,6 +298,18 @@ congestion-picture: $(CONGESTION_ODB) flow/congestion_export.tcl flow/congestion
 	  $(FLOW_MAKE) run OPENROAD_EXE=openroad RUN_SCRIPT=$(abspath flow/congestion_picture.tcl) \
 	  RUN_LOG_NAME_STEM=picture_congestion_$(CONGESTION_RUN) > /dev/null
 	@test -s $(CONGESTION_PICTURE)
+
+# SPARE PICTURE
+# The spare clusters of the routed block over its macros, for the run records, committed with this
+# rule as its generator.
+SPARE_PICTURE := runs/images/$(TOP)_spares.png
+
+spare-picture: $(FINAL_DIR)/$(TOP).def flow/spare_picture.tcl
+	@mkdir -p $(dir $(SPARE_PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_FILE=$(abspath $(SPARE_PICTURE)) \
+	  $(FLOW_MAKE) run OPENROAD_EXE=openroad RUN_SCRIPT=$(abspath flow/spare_picture.tcl) RUN_LOG_NAME_STEM=picture_spares \
+	  | grep '^picture:'
+	@test -s $(SPARE_PICTURE)
 
 # BUMP FEED POINTS FOR SIGN-OFF
 # The early IR run writes the feed points of the bump lattice; the sign-off configuration includes them.
