@@ -37,6 +37,48 @@ foreach inst [$block getInsts] {
 set hold_margin 12
 remove_fillers
 global_route -start_incremental
+
+# A gate fed by a revision tie has a constant output, and the resizer repairs no constant net, so the
+# placer may leave such a gate far from its loads. In run l8-6 an INVx1 stood 94 um from the read
+# multiplexer and its output broke the slew limit at SS (0.388 against 0.32 ns). Each such gate moves
+# beside its loads, so that the long wire is the tie's, and detailed placement below legalises it.
+foreach tie [$block getInsts] {
+    if {![string match *u_metal_revision* [$tie getName]] || ![string match TIE* [[$tie getMaster] getName]]} {
+        continue
+    }
+    foreach tie_pin [$tie getITerms] {
+        if {![$tie_pin isOutputSignal] || [$tie_pin getNet] eq "NULL"} {
+            continue
+        }
+        foreach gate_pin [[$tie_pin getNet] getITerms] {
+            set gate [$gate_pin getInst]
+            if {![$gate_pin isInputSignal] || [$gate getPlacementStatus] ne "PLACED"} {
+                continue
+            }
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach pin [$gate getITerms] {
+                if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} {
+                    continue
+                }
+                foreach load [[$pin getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        set box [[$load getInst] getBBox]
+                        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                        incr count
+                    }
+                }
+            }
+            if {$count} {
+                $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+                puts "eco: [$gate getName] moved beside its $count loads"
+            }
+        }
+    }
+}
+
 repair_timing -hold -hold_margin $hold_margin
 
 # A level whose test-mode tree and hold buffers drive long wires repairs slew and capacitance on the
