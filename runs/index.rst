@@ -12,7 +12,10 @@ eco1 to eco11 are the index-off ECO of release 1.1 on the layout of f13, at
 eight threads; their incremental global routes report no overflow count.
 Runs l8-1 to l8-5 are the eight-lane derivative of release 1.2, at four
 threads; l8-3 failed sign-off on slew, l8-4 is its release layout, and l8-5
-was an overflow attempt that stopped at global route and was not kept.
+was an overflow attempt that stopped at global route and was not kept. Runs
+l8-6 to l8-8 are release 1.3, the derivative with spare cells and the metal
+revision (record "Spare-cell base"): l8-6 failed sign-off on slew, l8-7 was
+not kept, and l8-8 is the release layout.
 
 .. list-table::
    :header-rows: 1
@@ -342,3 +345,30 @@ was an overflow attempt that stopped at global route and was not kept.
      - not routed
      - 112,500, 15,847
      - Eight-lane derivative
+   * - l8-6
+     - GDS, sign-off (electrical failed)
+     - +17.0
+     - 0
+     - +29.6 / +9.6
+     - 33 (21 after repair)
+     - 0
+     - 116,022, 16,102
+     - Spare-cell base
+   * - l8-7
+     - routing (setup missed)
+     - -1.8
+     - -1.8
+     - +32.0 / +12.1
+     - 15 (16 after repair)
+     - 0
+     - 114,050, 15,989 (global route)
+     - Spare-cell base
+   * - l8-8
+     - GDS, sign-off
+     - +17.0
+     - 0
+     - +29.6 / +9.6
+     - 33 (21 after repair)
+     - 0
+     - 116,023, 16,102
+     - Spare-cell base
