@@ -45,17 +45,17 @@ guymon_dcr_lanes8,bench_ingest_beats,6144
 guymon_dcr_lanes8,bench_ingest_cycles,6144
 guymon_dcr_lanes8,bench_window_end_ns,5846.3
 guymon_dcr_lanes8,bench_window_start_ns,1669.06
-guymon_dcr_lanes8,cell_area_um2,15908.7
+guymon_dcr_lanes8,cell_area_um2,16101.8
 guymon_dcr_lanes8,core_area_um2,36970.2
 guymon_dcr_lanes8,die_area_um2,38698.4
 guymon_dcr_lanes8,excepted_endpoints,4189
 guymon_dcr_lanes8,exceptions,22
-guymon_dcr_lanes8,hold_slack_ns,0.011294
+guymon_dcr_lanes8,hold_slack_ns,0.011302
 guymon_dcr_lanes8,ingest_beats_per_cycle,1
 guymon_dcr_lanes8,max_delays_ns,27.404
 guymon_dcr_lanes8,period_ns,0.68
-guymon_dcr_lanes8,power_mw,146.214
-guymon_dcr_lanes8,setup_slack_ns,0.024734
-guymon_dcr_lanes8,synth_cells,87478
+guymon_dcr_lanes8,power_mw,144.438
+guymon_dcr_lanes8,setup_slack_ns,0.025267
+guymon_dcr_lanes8,synth_cells,87335
 guymon_dcr_lanes8,timed_endpoints,103721
-guymon_dcr_lanes8,wire_length_um,1.20885e+06
+guymon_dcr_lanes8,wire_length_um,1.18439e+06
