@@ -426,7 +426,7 @@ standard-cell area holds about 62 lattice points of 400 um2, 60 clusters of
 serious and two minor, and all five are fixed in the plan and in the
 specification, section "Release 1.3: spare cells and metal revision". The
 runs that cover them are the derivative's checks and flow on the release 1.3
-layout, whose results are in the run record "Eight-lane derivative".
+layout, whose results are in the run record "Spare-cell base".
 
 .. list-table::
    :header-rows: 1

@@ -1130,7 +1130,7 @@ clocks, port budgets, registers and scan chains are those of release 1.2, and
 a copy reads the same IDCODE and ID. What is new for the chip team are the
 spare cells and the revision ties, which are part of the block's layout and
 must be kept as they are. The figures of the release 1.3 layout are in the
-run record "Eight-lane derivative".
+run record "Spare-cell base".
 
 Spare cells
 ~~~~~~~~~~~

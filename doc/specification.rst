@@ -1527,7 +1527,7 @@ places, bump lattice and scan chains are those of release 1.2. No spare is on
 a scan chain or on the clock tree, and the spares draw leakage only, so we
 expect timing, power and IR drop to move little. The figures of the release
 1.3 layout, the starting utilisation with and without the spares among them,
-are in the run record "Eight-lane derivative".
+are in the run record "Spare-cell base".
 
 Cluster content
 ~~~~~~~~~~~~~~~
@@ -1609,7 +1609,7 @@ planned there, but the channels have no rows at all: the tap step removes row
 pieces under 14 um, which would get no tap (see Floorplan), so no standard cell
 can stand in a channel and none needs a spare. The number of clusters, the
 cells of each type and the worst reach of the release 1.3 layout are in the
-run record "Eight-lane derivative".
+run record "Spare-cell base".
 
 Connections and placement
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1684,6 +1684,12 @@ the open partner, and the scan step's sweep deletes ties without a load
 (design review row SP-1). The eight ties and four bit nets are therefore
 ``dont_touch`` from the floorplan on and excluded by name from every sweep,
 and each pair is placed FIXED, side by side, near its loads.
+
+A gate that a bit net drives has a constant output, and the flow's repair
+passes over constant nets, so a long wire after such a gate is never
+buffered. The route round therefore moves each of these gates beside its own
+loads, and the long wire is the tie's, which has no slew to lose (run
+record "Spare-cell base", section "Slew of the revision logic").
 
 Checks
 ~~~~~~
