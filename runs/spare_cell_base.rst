@@ -173,6 +173,112 @@ repair and the tree repair of the new netlist spent more SLVT, which the
 synthesis estimate (+6.7 ps against +8.9) foreshadowed. The share stays under
 the specification's 25%.
 
+Sign-off of l8-8
+----------------
+
+The figures of the record (``signoff run --record --only`` the groups that
+give them, ten threads) passed every group that ran::
+
+    PASS  bench        17 of 17 items passed, 283 s
+    PASS  electrical   19 of 19 items passed, 1005 s
+    PASS  slack        63 of 63 items passed, 1012 s
+    PASS  power        5 of 5 items passed, 1166 s
+    PASS  routing      6 of 6 items passed, 1496 s
+    PASS  sdc          31 of 31 items passed, 4066 s
+    PASS  goals        2 of 2 items passed, 0 s
+
+The worst slew at SS is now 0.260 ns (``rebuffer5414/A``). The goals are the
+throughput and the outline (die 38,698 um2 against at most 38,750).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.2 (l8-4)
+     - Release 1.3 (l8-8)
+   * - Setup, every mode and corner
+     - +24.7 ps
+     - +25.3 ps
+   * - Hold, every mode and corner
+     - +11.3 ps
+     - +11.3 ps
+   * - Power at full load, TT
+     - 146.21 mW
+     - 144.44 mW
+   * - Cell area
+     - 15,909 um2
+     - 16,102 um2
+   * - Wire length
+     - 1,208,850 um
+     - 1,184,390 um
+   * - Timed endpoints
+     - 103,721
+     - 103,721
+
+The release run (``signoff run --release``, eight threads, 85 minutes, on
+commit ``22d638a`` with the layout of ``9d601a0``) ran every group and
+ended::
+
+    PASS  gatesim      24 of 24 items passed, 2763 s
+    PASS  drc          3 of 3 items passed, 3073 s
+    PASS  mutants      2 of 2 items passed, 3327 s
+    PASS  sdc          31 of 31 items passed, 4084 s
+    PASS  faults       5 of 5 items passed, 662 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS guymon_dcr_lanes8: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Gate simulation runs every bench run on the synthesized and the final
+netlist, the TAP run (IDCODE 0x2DC0_8001) and the register run (ID
+0x4443_5202) among them. Structure, equivalence, crossings and LVS pass with
+the spares in the netlist, so no check needed a spare listed by name, and no
+pending row was needed for the command. The hand-off views of l8-8
+(``make lanes8-base-views lanes8-base-views-check``) read back 274 of 274
+figures, under the cell name ``guymon_dcr_lanes8`` in the GDS, LEF and
+Liberty.
+
+Power and drop per workload
+---------------------------
+
+``make lanes8-power-ir`` on l8-8, at TT with the extracted parasitics and
+the bump feed of release 1.2. Power is in mW over each bench's window; the
+macro figures and the drops rest on typical-only SRAM views and the
+specification's macro figures, so they are estimates (*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Standard cells
+     - Macros*
+     - Total
+     - Drop VDD*
+     - Drop VSS*
+   * - full load (``+test=workload``)
+     - 113.96
+     - 30.48
+     - 144.44
+     - 1.97%
+     - 1.92%
+   * - quarter load (``+test=quarter``)
+     - 38.85
+     - 7.54
+     - 46.39
+     - 0.67%
+     - 0.69%
+   * - idle (``+test=idle``)
+     - 7.47
+     - 0.00
+     - 7.47
+     - 0.32%
+     - 0.39%
+
+Release 1.2 read 146.21, 47.30 and 7.46 mW and drops of 1.98% and 1.96% at
+full load. The worst VDD point at full load is now the read clock gate of a
+position table on the north row (162.1, 150.9 um), and the worst VSS point a
+clock buffer beside the stage-1 band (133.8, 113.9 um). Only the full-load
+drop is judged against the 2.4% limit; the quarter-load and idle budgets are
+judged by ``make lanes8-checks`` (see Checks of the layout).
+
 Checks of the layout
 --------------------
 
