@@ -368,6 +368,11 @@ derivative's placement followed by its early check:
      - 1,367
      - 1,615
 
+On a clean clone of commit ``1e6d0db``, the release 1.3 commit, with the
+machine otherwise idle, ``.ci/run`` passed in 1,705 s (28 minutes); the
+derivative's early check took 1,354 s and its route DEF again equalled the
+release build's.
+
 Before, the steps ran one after another in each level, and a clean clone
 took 51 minutes. The early check alone took 24 minutes on four threads and
 18 minutes on eight, while it kept under two cores busy on average, so CI

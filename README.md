@@ -100,7 +100,7 @@ its inputs changes.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (`.ci/run`): lint, four-state reset check, the bench groups, synthesis, equivalence, floorplan, early IR, placement, floorplan and scan checks, clock tree, routing with its checks, equivalence of the routed netlist and the early check, for release 1.0 (with release 1.1's bench and the checks' bad cases) and release 1.3 side by side; a clean clone took 31 minutes (record "Spare-cell base") |
+| `make ci` | the test command (`.ci/run`): lint, four-state reset check, the bench groups, synthesis, equivalence, floorplan, early IR, placement, floorplan and scan checks, clock tree, routing with its checks, equivalence of the routed netlist and the early check, for release 1.0 (with release 1.1's bench and the checks' bad cases) and release 1.3 side by side; a clean clone of `1e6d0db` passed in 28 minutes (record "Spare-cell base") |
 | `make TARGET`, `make lanes8-TARGET` | any target for the five-lane block or for the derivative (release 1.3) |
 | `make synth floorplan place cts route final` | the layout stages, each saved as a database and a DEF |
 | `make checks` | own checks: four-state reset, scan shift, SLVT share, power at the three workloads |
