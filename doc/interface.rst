@@ -409,7 +409,9 @@ chunk, wrapping at 16 bits.
 The descriptor of a chunk is presented once the chunk's end beat, its
 fingerprint, its sketch lookup and, on a sketch hit, an accepted reply (or in
 1.1 the pass-over of the hit) are all in, and the previous descriptor has been
-transferred. It does not wait for later traffic. After each transfer
+transferred. It does not wait for later traffic. With nothing else in flight
+and the fingerprint looked up as a miss, the descriptor is presented at the
+93rd ``clk`` edge after the edge that takes the end beat. After each transfer
 ``desc_valid`` is low for at least 5 cycles, so at most one descriptor is
 transferred every 6 cycles.
 
@@ -522,7 +524,8 @@ core's epoch in bit 6 and the chunk's entry, bits 5 to 0 of its sequence number,
 in bits 5 to 0. At most 64 requests are outstanding, and no two outstanding
 requests share an entry. No request is sent until the flush handshake after the
 last core reset has completed. In 1.1 a hit that is passed over with OFF set
-gets no request.
+gets no request. The request pointer steps over one entry every two cycles
+while it does not wait.
 
 Replies
 ~~~~~~~
@@ -537,14 +540,18 @@ order, with the request's tag. A reply is applied when all of these hold:
 Any other reply is accepted and dropped, and counted in STALE_RSP. It changes
 nothing else. ``idx_rsp_ready`` is low while the core is not running. While the
 flush handshake is open, it rises in the same cycle as ``ing_tready`` and then stays
-high except for one or two cycles after each reply taken (two while no chunk is
-in flight). At other times it may be low.
+high except for one or two cycles after each reply taken (two while no
+reorder entry is in use and no beat is in the ingest stages). At other times
+it may be low.
 
 Epoch
 ~~~~~
 
 The register file holds an epoch bit (STATUS bit 2). ``hresetn`` clears it and
-it flips each time the core leaves reset. The core takes the epoch from the
+it flips each time the core leaves reset. A core reset that ends while
+``hresetn`` is low flips it once ``hresetn`` has risen. A core reset asserted
+again within 8 ``clk`` and 8 ``hclk`` cycles of its release may leave it
+unflipped. The core takes the epoch from the
 configuration load that ends its reset and keeps it until its next reset. After
 both resets at power-up the core's epoch is 1. An ``hresetn`` alone clears the
 register but not the core's epoch, so STATUS bit 2 can differ from the tags
@@ -598,8 +605,8 @@ Sketch hits
 ~~~~~~~~~~~
 
 The reorder buffer's request pointer steps through the chunks in chunk order,
-as in 1.0, and decides each sketch hit with the OFF value that the core has in
-the cycle of the decision.
+as in 1.0, one entry every two cycles while it does not wait, and decides each
+sketch hit with the OFF value that the core has in the cycle of the decision.
 
 * With OFF set, the hit is passed over like a miss. No request is sent and no
   reply is awaited, and the pass-over does not wait for the flush handshake.
@@ -783,7 +790,9 @@ Transfers complete with no wait state, OKAY, except in these cases.
 * A write to a threshold register, or in 1.1 to INDEX_CTRL, may be held with
   ``ahb_hreadyout`` low while the previous configuration load is still
   crossing.
-* The transfer in the first cycle after ``hresetn`` rises.
+* The transfers in the first two cycles after ``hresetn`` rises, with two
+  wait cycles for a transfer in the first cycle and one for a transfer in the
+  second.
 
 The bus outputs change only at ``hclk`` edges, also when ``hresetn`` falls.
 From the first ``hclk`` edge at which ``hresetn`` is low until it rises,
@@ -791,7 +800,13 @@ From the first ``hclk`` edge at which ``hresetn`` is low until it rises,
 address phase in the first ``hclk`` cycle after ``hresetn`` rises is captured.
 Its data phase has ``ahb_hreadyout`` low for two cycles, until the register
 file is out of reset and has performed it, and then it completes like any
-other transfer, so it is not lost.
+other transfer, so it is not lost. The register file leaves reset three edges
+after ``hresetn`` rises, so an address phase in the second cycle gets one wait
+cycle and then completes in the same way. A write is performed, and a refused
+transfer then gets its two-cycle ERROR. For example, with ``hresetn`` released
+on an edge, IDLE in the first cycle and a read of ID in the second,
+``ahb_hreadyout`` is low for one cycle and the read then completes OKAY with
+the ID value.
 
 Writes to read-only registers are ignored and get OKAY. Bits not listed read 0
 and ignore writes.
@@ -930,7 +945,8 @@ them. They are read through a snapshot. A write of 1 to CTRL bit 0 sets
 SNAPSHOT_PENDING, the five counters are copied at one ``clk`` edge, and
 SNAPSHOT_PENDING falls when the copies are in the registers. A snapshot asked
 for during a core reset stays pending until the core runs. ``hresetn`` clears
-the snapshot registers but not the counters.
+the snapshot registers but not the counters. A snapshot still pending when
+``hresetn`` asserts is dropped.
 
 .. list-table::
    :header-rows: 1
@@ -956,7 +972,8 @@ A write to THR_RAW, THR_FAST, NEAR_DEN or FAR_DEN sends all four to the core as
 one set. So do the release of ``hresetn`` (with the reset values) and the end
 of each core reset (with the current values). A chunk whose end beat is
 accepted more than 8 ``hclk`` cycles after a write completes, or after
-``hresetn`` rises, is classified with the new set. A chunk whose descriptor was
+``hresetn`` rises, is classified with the new set. The default set can reach
+the core from the first ``hclk`` edge at which ``hresetn`` is low. A chunk whose descriptor was
 transferred before the write started is classified with the old set. Chunks in
 between may get either. A write made while the core is in reset reaches the
 core with the load at the end of the reset.
@@ -1028,6 +1045,8 @@ Macro k is numbered as follows, and its fail bit is bit 3 + k. The map moves
 with ``LANES`` (bit 17 is sketch way 0 at five lanes and context 0 of lane 7
 at eight), so release 1.2 has its own IDCODE part number, 0xDC08 instead of
 0xDC01, and a test that reads only the TAP can tell the maps apart.
+``guymon_dcr`` keeps 0xDC01 at every ``LANES``, so at other lane counts the
+map follows ``LANES`` as read from CONFIG.
 
 .. list-table::
    :header-rows: 1
@@ -1066,8 +1085,9 @@ Revision
 
 The revision of a release is read in two places: the version of the TAP
 IDCODE (bits 31:28) and the revision byte of the ID register (bits 7:0). The
-IDCODE also holds the part number in bits 27:12 (0xDC01 at five lanes, 0xDC08
-at eight), a manufacturer field of 0 in bits 11:1, and 1 in bit 0.
+IDCODE also holds the part number in bits 27:12, a manufacturer field of 0 in
+bits 11:1, and 1 in bit 0. ``guymon_dcr`` has part number 0xDC01 at every
+``LANES``, and ``guymon_dcr_lanes8`` has 0xDC08.
 
 .. list-table::
    :header-rows: 1
