@@ -54,6 +54,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco.mk
+include crossing/crossing.mk
 include lanes8/lanes8.mk
 -include model/model.mk
 
@@ -119,33 +120,27 @@ early: $(EARLY_INPUT) macro-views
 	signoff run $(SIGNOFF_CONFIG) -j $(CHECK_THREADS) --early $(EARLY_INPUT) --out $(BUILD)/signoff/$(TOP).early
 
 # SIGN-OFF
-# Rebuilds every stage of the three releases from the sources, runs the whole sign-off of each and then
-# the project's own checks on each layout, and fails if any fails. Release 1.0 is built first, since the
-# ECO of release 1.1 starts from its final database. The ECO then only reads that database, so its
-# layout and sign-off run beside release 1.0's sign-off, each with a log of its own. The eight-lane
-# derivative is laid out meanwhile, and its sign-off starts once release 1.1's has ended, so that no
-# more than two whole sign-off runs share the machine.
+# Rebuilds both levels of release 1.4 from the sources, the five-lane block (build/lanes5) and the
+# eight-lane derivative (build/lanes8), side by side, and then runs the whole sign-off of each with the
+# project's own checks, one after the other, since one whole sign-off of the derivative takes most of
+# the machine's memory. Releases 1.0 to 1.3 are built from their own release commits.
 SIGNOFF_THREADS := 8
 SIGNOFF_LOGS    := $(BUILD)/signoff/logs
 
-signoff: final base-views eco macro-views
+signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "signoff: logs release_1.0.log, release_1.1.log and release_1.3.log in $(SIGNOFF_LOGS)"
-	@$(MAKE) --no-print-directory base-signoff > $(SIGNOFF_LOGS)/release_1.0.log 2>&1 & base=$$!; \
-	$(MAKE) --no-print-directory eco-signoff > $(SIGNOFF_LOGS)/release_1.1.log 2>&1 & eco=$$!; \
-	$(MAKE) --no-print-directory lanes8-final lanes8-base-views > $(SIGNOFF_LOGS)/release_1.3.log 2>&1 & lanes8=$$!; \
+	@echo "signoff: logs release_1.4_lanes5.log and release_1.4_lanes8.log in $(SIGNOFF_LOGS)"
+	@$(MAKE) --no-print-directory lanes5-final lanes5-base-views > $(SIGNOFF_LOGS)/release_1.4_lanes5.log 2>&1 & lanes5=$$!; \
+	$(MAKE) --no-print-directory lanes8-final lanes8-base-views > $(SIGNOFF_LOGS)/release_1.4_lanes8.log 2>&1 & lanes8=$$!; \
 	status=0; \
-	wait $$eco || { status=1; echo "signoff: release 1.1 failed"; }; \
-	if wait $$lanes8; then \
-	  $(MAKE) --no-print-directory lanes8-signoff >> $(SIGNOFF_LOGS)/release_1.3.log 2>&1 || { status=1; echo "signoff: release 1.3 failed"; }; \
-	else \
-	  status=1; echo "signoff: the layout of release 1.3 failed"; \
-	fi; \
-	wait $$base || { status=1; echo "signoff: release 1.0 failed"; }; \
-	grep -hE '^SIGNOFF |^[a-z-]+: (PASS|FAIL)|^XCHECK|^power-ir:' $(addprefix $(SIGNOFF_LOGS)/release_,$(addsuffix .log,1.0 1.1 1.3)); \
+	wait $$lanes5 || { status=1; echo "signoff: the layout of the five-lane block failed"; }; \
+	wait $$lanes8 || { status=1; echo "signoff: the layout of the eight-lane block failed"; }; \
+	$(MAKE) --no-print-directory lanes5-signoff >> $(SIGNOFF_LOGS)/release_1.4_lanes5.log 2>&1 || { status=1; echo "signoff: the five-lane block failed"; }; \
+	$(MAKE) --no-print-directory lanes8-signoff >> $(SIGNOFF_LOGS)/release_1.4_lanes8.log 2>&1 || { status=1; echo "signoff: the eight-lane block failed"; }; \
+	grep -hE '^SIGNOFF |^[a-z-]+: (PASS|FAIL)|^XCHECK|^power-ir:' $(SIGNOFF_LOGS)/release_1.4_lanes5.log $(SIGNOFF_LOGS)/release_1.4_lanes8.log; \
 	exit $$status
 
-# Release 1.0 alone, on its final layout.
+# One level alone, on its final layout; lanes5-signoff and lanes8-signoff run it with their own names.
 base-signoff: final base-views macro-views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/$(TOP) || status=1; \
@@ -183,12 +178,14 @@ power-ir: macro-views
 
 # CI
 # Each level runs in parts side by side: the checks of its sources, and its layout at the release
-# builds' four threads, so that CI builds the layouts that the releases are built from. The early
+# builds' four threads, so that CI builds the layouts that the release is built from. The early
 # check starts on the placed layout as soon as it is written and runs beside the clock tree and
 # routing. The sign-off groups take three threads. The early check is given six, with which the
 # derivative's took 18 minutes against 24 on four, while it kept under two cores busy on average.
-# The patched sources are written before the parts start.
-CI_SOURCE_STEPS        := lint xcheck check-floorplan-cases scan-shift-cases bench eco-bench eco-compare-check
+# The patched sources are written before the parts start. The checks' bad cases run with the
+# five-lane level's sources.
+CI_SOURCE_STEPS        := lint xcheck bench
+CI_CASE_STEPS          := check-floorplan-cases scan-shift-cases
 CI_LAYOUT_STEPS        := synth equivalence floorplan ir-early place
 CI_PLACED_STEPS        := place-report check-floorplan scan-shift slvt cts global-route route equivalence-layout
 LANES8_CI_SOURCE_STEPS := lint xcheck bench-groups
@@ -202,16 +199,16 @@ ci_part = ( $(MAKE) --no-print-directory ci-steps CI_RUN='$1' CHECK_THREADS=$(or
   exit $${PIPESTATUS[0]} )
 
 ci:
-	@$(MAKE) --no-print-directory eco-sources lanes8-sources macro-views lanes8-macro-views
+	@$(MAKE) --no-print-directory lanes5-sources lanes8-sources lanes5-macro-views lanes8-macro-views
 	@start=$$(date +%s); \
 	status=0; \
-	$(call ci_part,$(CI_SOURCE_STEPS),release 1.0 sources) & base_sources=$$!; \
-	$(call ci_part,$(LANES8_CI_SOURCE_STEPS:%=lanes8-%),release 1.3 sources) & lanes8_sources=$$!; \
-	$(MAKE) --no-print-directory ci-layout CI_LABEL='release 1.0' CI_PREFIX= \
-	  CI_FIRST='$(CI_LAYOUT_STEPS)' CI_REST='$(CI_PLACED_STEPS)' & base_layout=$$!; \
-	$(MAKE) --no-print-directory ci-layout CI_LABEL='release 1.3' CI_PREFIX=lanes8- \
+	$(call ci_part,$(CI_SOURCE_STEPS:%=lanes5-%) $(CI_CASE_STEPS),five lanes sources) & lanes5_sources=$$!; \
+	$(call ci_part,$(LANES8_CI_SOURCE_STEPS:%=lanes8-%),eight lanes sources) & lanes8_sources=$$!; \
+	$(MAKE) --no-print-directory ci-layout CI_LABEL='five lanes' CI_PREFIX=lanes5- \
+	  CI_FIRST='$(CI_LAYOUT_STEPS)' CI_REST='$(CI_PLACED_STEPS)' & lanes5_layout=$$!; \
+	$(MAKE) --no-print-directory ci-layout CI_LABEL='eight lanes' CI_PREFIX=lanes8- \
 	  CI_FIRST='$(LANES8_CI_LAYOUT_STEPS)' CI_REST='$(LANES8_CI_PLACED_STEPS)' & lanes8_layout=$$!; \
-	for part in $$base_sources $$lanes8_sources $$base_layout $$lanes8_layout; do \
+	for part in $$lanes5_sources $$lanes8_sources $$lanes5_layout $$lanes8_layout; do \
 	  wait $$part || status=1; \
 	done; \
 	echo "ci: $$([ $$status -eq 0 ] && echo passed || echo failed) in $$(( $$(date +%s) - start )) s"; \

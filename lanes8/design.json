@@ -16,6 +16,7 @@
     "build/lanes8/src/rtl/dcr_metal_revision.sv",
     "build/lanes8/src/rtl/dcr_near.sv",
     "build/lanes8/src/rtl/dcr_regs.sv",
+    "build/lanes8/src/rtl/dcr_release_sync.sv",
     "build/lanes8/src/rtl/dcr_reset_sync.sv",
     "build/lanes8/src/rtl/dcr_result.sv",
     "build/lanes8/src/rtl/dcr_rob.sv",

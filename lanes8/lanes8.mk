@@ -5,16 +5,16 @@
 LANES8_TOP     := guymon_dcr_lanes8
 LANES8_BUILD   := $(BUILD)/lanes8
 LANES8_SRC     := $(LANES8_BUILD)/src
-LANES8_PATCHES := $(ECO_PATCHES) $(sort $(wildcard lanes8/*.patch))
-LANES8_RTL     := $(patsubst %/guymon_dcr.sv,%/$(LANES8_TOP).sv,$(RTL:%=$(LANES8_SRC)/%)) $(LANES8_SRC)/rtl/dcr_metal_revision.sv
+LANES8_PATCHES := $(ECO_PATCHES) $(CROSSING_PATCHES) $(sort $(wildcard lanes8/*.patch))
+LANES8_RTL     := $(patsubst %/guymon_dcr.sv,%/$(LANES8_TOP).sv,$(RTL:%=$(LANES8_SRC)/%)) $(LANES8_SRC)/rtl/dcr_metal_revision.sv $(LANES8_SRC)/rtl/dcr_release_sync.sv
 LANES8_MODELS  := $(MODELS:%=$(LANES8_SRC)/%) $(LANES8_SRC)/tb/models/TIEHIx1_ASAP7_75t_L.sv $(LANES8_SRC)/tb/models/TIELOx1_ASAP7_75t_L.sv
 
 .PHONY: lanes8-sources lanes8-picture lanes8-signoff
 
 # SOURCES
-# The copy of rtl/ and tb/ takes release 1.1's patches and then the derivative's own, which renames
-# the top, sets the lane count, gives the TAP its own part number and adds the tie cells of the
-# revision field with their models.
+# The copy of rtl/ and tb/ takes release 1.1's patches, the reset and crossing mends of release 1.4 and
+# then the derivative's own, which renames the top, sets the lane count, gives the TAP its own part
+# number and adds the tie cells of the revision field with their models.
 $(LANES8_SRC)/inputs.sha256: FORCE
 	$(call content_stamp,$(ECO_COPIED) $(LANES8_PATCHES),$(LANES8_TOP))
 

@@ -28,7 +28,7 @@ FILLER_MASTERS = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 PASS_THROUGH = re.compile(r"^(BUF|INV|HB|CKINV)")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 TAP_REGISTER = re.compile(r"(^|[./])u_tap[./]")
-RESET_SYNCHRONISER = re.compile(r"(^|[./])u_reset_sync[./]")
+RESET_SYNCHRONISER = re.compile(r"(^|[./])u_(reset|release)_sync[./]")
 
 # SPARE CELLS
 SPARE_LIST = "spare_cells.txt"

@@ -15,7 +15,7 @@ EXTRA_BITS = 128
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 TAP_REGISTER = re.compile(r"(^|[./])u_tap[./]")
-RESET_SYNCHRONISER = re.compile(r"(^|[./])u_reset_sync[./]")
+RESET_SYNCHRONISER = re.compile(r"(^|[./])u_(reset|release)_sync[./]")
 BUFFER = re.compile(r"^(BUF|HB[0-9]|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
