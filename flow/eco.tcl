@@ -81,6 +81,32 @@ foreach tie [$block getInsts] {
 
 repair_timing -hold -hold_margin $hold_margin
 
+# An endpoint that the repair leaves short (RSZ-0064) gets one more delay cell in front of its pin, where
+# its setup slack allows: below half the margin, or below the margin on a path from an input port, which
+# sign-off reads about 2 ps lower than this round. In run l5-1 the first flop of scan chain 5 stayed at
+# 4.2 ps here, with no row room found beside it (RSZ-9913), and read -0.4 ps at FF once routed. Detailed
+# placement below makes the room.
+set short {}
+foreach corner $::env(CORNERS) {
+    foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
+        set pin [get_property $path endpoint]
+        set slack [get_property $path slack]
+        set from_port [llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]
+        if {$slack >= $hold_margin / 2.0 && !$from_port} {
+            continue
+        }
+        set setup [find_timing_paths -to $pin -path_delay max -group_path_count 1]
+        if {![dict exists $short [get_full_name $pin]] && [get_property [lindex $setup 0] slack] >= 100.0} {
+            dict set short [get_full_name $pin] [list $pin $slack $corner]
+        }
+    }
+}
+dict for {pin_name entry} $short {
+    lassign $entry pin slack corner
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins $pin -buffer_name hold_floor -net_name hold_floor
+    puts [format "eco: delay cell before %s, hold %.1f ps at %s" $pin_name $slack $corner]
+}
+
 # A level whose test-mode tree and hold buffers drive long wires repairs slew and capacitance on the
 # extracted wires too, ahead of the setup repair. The stage before it judged them on estimates.
 set repair_slew [expr {[info exists ::env(ROUTE_ECO_REPAIR_DESIGN)] && $::env(ROUTE_ECO_REPAIR_DESIGN)}]
