@@ -137,12 +137,12 @@ reason = "trst_n clears the TAP state and instruction registers directly, as IEE
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core_ctrl.cfg_ack_q", "u_core_ctrl.cfg_index_off", "u_core_ctrl.cfg_request_q", "u_core_ctrl.u_release_sync.release_q", "u_core_ctrl.core_run_q", "u_core_ctrl.snap_ack_q", "u_mbist.fabric_toggle_q", "u_mbist.tap_toggle_q", "u_regs.cfg_toggle_q", "u_regs.mbist_ack_q", "u_regs.request_seen_q", "u_regs.snap_request_q", "u_tap.start_q", "u_tap.status_ack_q"]
-reason = "single-bit toggles, requests and acknowledges of the held-data handshakes between clk, hclk and tck, the index-off bit that the core uses, a level that changes only with a configuration load, and the output of the core's second reset synchroniser, a level that holds the configuration send, qualifies the core's request and status and clears the MBIST copy"
+from = ["u_core_ctrl.cfg_ack_q", "u_core_ctrl.cfg_index_off", "u_core_ctrl.cfg_request_q", "u_core_ctrl.u_release_sync.release_q", "u_core_ctrl.core_run_q", "u_core_ctrl.snap_ack_q", "u_mbist.fabric_toggle_q", "u_mbist.tap_toggle_q", "u_regs.cfg_toggle_q", "u_regs.mbist_ack_q", "u_regs.request_seen_q", "u_regs.snap_request_q", "u_regs.u_reset_sync.stage2_q", "u_tap.start_q", "u_tap.status_ack_q"]
+reason = "single-bit toggles, requests and acknowledges of the held-data handshakes between clk, hclk and tck, the index-off bit that the core uses, a level that changes only with a configuration load, the output of the core's second reset synchroniser, a level that holds the configuration send, qualifies the core's request and status and clears the MBIST copy, and the register file's reset synchroniser output, a level that holds the core's configuration load and snapshot"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.cfg_held_thr_raw", "u_regs.cfg_held_thr_fast", "u_regs.cfg_held_near_den", "u_regs.cfg_held_far_den", "u_regs.cfg_held_epoch", "u_regs.cfg_held_fresh", "u_regs.cfg_held_index_off", "u_regs.cfg_held_index_valid"]
+from = ["u_regs.cfg_held_thr_raw", "u_regs.cfg_held_thr_fast", "u_regs.cfg_held_near_den", "u_regs.cfg_held_far_den", "u_regs.cfg_held_epoch", "u_regs.cfg_held_fresh", "u_regs.cfg_held_index_off"]
 reason = "configuration held stable in hclk until the core acknowledges the synchronised load toggle"
 
 [[crossing]]
