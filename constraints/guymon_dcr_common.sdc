@@ -97,7 +97,7 @@ set_output_delay {*}$fabric_edge -max [expr {$scan_share * $hclk_period}] [get_p
 set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[15]}]
 
 # ASYNCHRONOUS RESETS
-# rst_n reaches only the core reset synchroniser and, in test mode, its bypass. One core period bounds the wire.
+# rst_n reaches only the core's reset synchronisers and, in test mode, their bypass. One core period bounds the wire.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
 # rst_n asserts asynchronously and releases through two flops, so no hold check applies.
 set_false_path -hold -from [get_ports rst_n]
@@ -106,6 +106,10 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $hclk_period -from [get_ports hresetn] -to [all_registers -async_pins]
 # That clear is released through two flops, so its removal check is not needed.
 set_false_path -hold -from [get_ports hresetn] -to [all_registers -async_pins]
+# Through that clear hresetn also reaches the core's synchroniser of the fabric reset level, which may
+# change at any time. That wire has the clear's own bound of one hclk period from the pin, since the
+# pin's bus budget alone is half an hclk period, over the core period of the clocked crossings.
+set_max_delay -ignore_clock_latency $hclk_period -from [get_ports hresetn] -to [get_clocks clk]
 
 # trst_n clears the TAP state and instruction flops directly. TMS is high while it rises, so one tck period bounds it.
 set_max_delay -ignore_clock_latency $tck_period -from [get_ports trst_n]
