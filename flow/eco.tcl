@@ -85,19 +85,30 @@ repair_timing -hold -hold_margin $hold_margin
 # its setup slack allows: below half the margin, or below the margin on a path from an input port, which
 # sign-off reads about 2 ps lower than this round. In run l5-1 the first flop of scan chain 5 stayed at
 # 4.2 ps here, with no row room found beside it (RSZ-9913), and read -0.4 ps at FF once routed. Detailed
-# placement below makes the room.
+# placement below makes the room. A flop in a band region is passed over, since the cell would join its
+# region, whose rows are full (DPL-0038 in run l5-4).
+set fenced {}
+foreach region [$block getRegions] {
+    foreach inst [$region getRegionInsts] {
+        dict set fenced [string map {\\ {}} [$inst getName]] 1
+    }
+}
 set short {}
 foreach corner $::env(CORNERS) {
     foreach path [find_timing_paths -path_delay min -corner $corner -group_path_count 1000 -endpoint_path_count 1 -slack_max $hold_margin] {
         set pin [get_property $path endpoint]
+        set pin_name [get_full_name $pin]
+        if {[dict exists $fenced [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]} {
+            continue
+        }
         set slack [get_property $path slack]
         set from_port [llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]
         if {$slack >= $hold_margin / 2.0 && !$from_port} {
             continue
         }
         set setup [find_timing_paths -to $pin -path_delay max -group_path_count 1]
-        if {![dict exists $short [get_full_name $pin]] && [get_property [lindex $setup 0] slack] >= 100.0} {
-            dict set short [get_full_name $pin] [list $pin $slack $corner]
+        if {![dict exists $short $pin_name] && [get_property [lindex $setup 0] slack] >= 100.0} {
+            dict set short $pin_name [list $pin $slack $corner]
         }
     }
 }
