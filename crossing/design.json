@@ -81,15 +81,15 @@
       "+test=workload",
       "+test=quarter",
       "+test=idle",
-      "+test=lengths,end_of_stream",
-      "+test=core_reset",
-      "+test=fabric_reset",
-      "+test=tap,mbist",
-      "+test=rob",
-      "+test=regs",
-      "+test=mbist_fail +mem_stuck=_1__u_ +mem_stuck_bit=5 +mem_stuck_value=1",
+      "+test=lengths,end_of_stream +power_up=clk_late +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=core_reset +power_up=hclk_late +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=fabric_reset +power_up=clk_late +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=tap,mbist +power_up=hclk_late +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=rob +power_up=clk_late +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=regs +power_up=hclk_late +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=mbist_fail +mem_stuck=_1__u_ +mem_stuck_bit=5 +mem_stuck_value=1 +power_up=clk_late +verilator+rand+reset+2 +verilator+seed+7",
       "+test=off_power_up,off_behind_flush,off_resets",
-      "+test=off_stuck_request,off_replies,off_cleared"
+      "+test=off_stuck_request,off_replies,off_cleared +power_up=hclk_late +verilator+rand+reset+2 +verilator+seed+8"
     ]
   },
   "spec": "doc/specification.rst",

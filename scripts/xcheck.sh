@@ -68,28 +68,37 @@ fi
 echo "$tb_dir/dcr_xcheck_tb.sv" >> "$list"
 
 # RUN
+# One simulation for each power-up order that the bench knows: clk late, and hclk late where the bench
+# takes +power_up (release 1.0's bench has the first alone).
+orders=(clk_late)
+if grep -q 'power_up=' "$tb_dir/dcr_xcheck_tb.sv"; then
+    orders+=(hclk_late)
+fi
 options=("${gates[@]}")
 for parameter in "${parameters[@]}"; do
     options+=(--parameter "$parameter")
 done
-"$simulate" "${options[@]}" dcr_xcheck_tb "$list" > "$out/sim.log" 2>&1
-status=$?
+failed=0
+for order in "${orders[@]}"; do
+    log=$out/sim_$order.log
+    "$simulate" "${options[@]}" dcr_xcheck_tb "$list" "+power_up=$order" > "$log" 2>&1
+    status=$?
 
-# SUMMARY
-unknown=$(sed -n 's/^xcheck: \([a-z_]*\) unknown.*/\1/p' "$out/sim.log" | paste -sd, -)
-early=
-if grep -q '^xcheck: INDEX_CTRL reads 0 before clk has run' "$out/sim.log"; then
-    early=", INDEX_CTRL 0 before clk has run"
-fi
-if [[ $status -eq 0 ]] && grep -q '^XCHECK PASS' "$out/sim.log"; then
-    echo "xcheck: PASS $design, 10 control outputs known after the resets and the init sequence$early"
-    exit 0
-fi
-if [[ -n $unknown ]]; then
-    fail "$design, unknown: $unknown (log $out/sim.log)"
-fi
-register=$(grep -m1 -o 'xcheck: [A-Z_]* reads .*' "$out/sim.log")
-if [[ -n $register ]]; then
-    fail "$design, ${register#xcheck: } (log $out/sim.log)"
-fi
-fail "$design, simulation ended with status $status and no verdict (log $out/sim.log)"
+    # SUMMARY
+    what="$design, ${order/_/ }"
+    unknown=$(sed -n 's/^xcheck: \([a-z_]*\) unknown.*/\1/p' "$log" | paste -sd, -)
+    register=$(grep -m1 -o 'xcheck: [A-Z_]* reads .*' "$log")
+    if [[ $status -eq 0 ]] && grep -q '^XCHECK PASS' "$log"; then
+        echo "xcheck: PASS $what, 10 control outputs known after the resets and the init sequence${register:+, ${register#xcheck: }}"
+        continue
+    fi
+    failed=1
+    if [[ -n $unknown ]]; then
+        echo "xcheck: FAIL $what, unknown: $unknown (log $log)"
+    elif [[ -n $register ]]; then
+        echo "xcheck: FAIL $what, ${register#xcheck: } (log $log)"
+    else
+        echo "xcheck: FAIL $what, simulation ended with status $status and no verdict (log $log)"
+    fi
+done
+exit $failed

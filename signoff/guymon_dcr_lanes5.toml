@@ -177,3 +177,35 @@ fails = "bench:run/test=off_power_up,off_behind_flush,off_resets"
 name = "index_off_reset_load_drops_off"
 build = "make lanes5-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes5/src < crossing/faults/reset_load_drops_off.patch"
 fails = "bench:run/test=off_power_up,off_behind_flush,off_resets"
+
+# The reset and crossing mends of release 1.4, each undone in the copy of the sources.
+
+# A register file that sends before and during its own reset, loaded by the core, which the hclk-late power-up of the register run shows.
+[[fault]]
+name = "crossing_load_in_fabric_reset"
+build = "make lanes5-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes5/src < crossing/faults/load_in_fabric_reset.patch"
+fails = "bench:run/test=regs,power_up=hclk_late,verilator+rand+reset+2,verilator+seed+6"
+
+# The epoch flipped on a request that the core holds from power-up, which the clk-late power-up of the lengths run shows.
+[[fault]]
+name = "crossing_request_unqualified"
+build = "make lanes5-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes5/src < crossing/faults/request_unqualified.patch"
+fails = "bench:run/test=lengths,end_of_stream,power_up=clk_late,verilator+rand+reset+2,verilator+seed+1"
+
+# CORE_RUN read from the core's flop during its reset, which the STATUS reads of a clk-late power-up show.
+[[fault]]
+name = "crossing_status_core_run_unqualified"
+build = "make lanes5-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes5/src < crossing/faults/status_core_run_unqualified.patch"
+fails = "bench:run/test=lengths,end_of_stream,power_up=clk_late,verilator+rand+reset+2,verilator+seed+1"
+
+# The MBIST copy kept through the core reset of a clk-late power-up.
+[[fault]]
+name = "crossing_mbist_copy_kept"
+build = "make lanes5-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes5/src < crossing/faults/mbist_copy_kept.patch"
+fails = "bench:run/test=lengths,end_of_stream,power_up=clk_late,verilator+rand+reset+2,verilator+seed+1"
+
+# A snapshot requested while another is pending, lost.
+[[fault]]
+name = "crossing_second_snapshot_lost"
+build = "make lanes5-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes5/src < crossing/faults/second_snapshot_lost.patch"
+fails = "bench:run/test=regs,power_up=hclk_late,verilator+rand+reset+2,verilator+seed+6"

@@ -160,27 +160,59 @@ reason = "MBIST status held in clk until the TAP or the register file acknowledg
 [[fault]]
 name = "lanes8_idcode_part_dc01"
 build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < lanes8/faults/idcode_part_dc01.patch"
-fails = "bench:run/test=tap,mbist"
+fails = "bench:run/test=tap,mbist,power_up=hclk_late,verilator+rand+reset+2,verilator+seed+4"
 
 [[fault]]
 name = "lanes8_bench_idcode_dc01"
 build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < lanes8/faults/bench_idcode_dc01.patch"
-fails = "bench:run/test=tap,mbist"
+fails = "bench:run/test=tap,mbist,power_up=hclk_late,verilator+rand+reset+2,verilator+seed+4"
 
 # With five lanes the bench reads its lane count from CONFIG and adapts. Only the stuck-bit run on
 # lane 7 names a macro that five lanes do not have.
 [[fault]]
 name = "lanes8_lanes_left_at_five"
 build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < lanes8/faults/lanes_left_at_five.patch"
-fails = "bench:run/test=mbist_fail,mem_stuck=_7__u_,mem_stuck_bit=63,mem_stuck_value=0"
+fails = "bench:run/test=mbist_fail,mem_stuck=_7__u_,mem_stuck_bit=63,mem_stuck_value=0,power_up=clk_late,verilator+rand"
 
 [[fault]]
 name = "lanes8_chunk_fixed_40000"
 build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < lanes8/faults/chunk_fixed_40000.patch"
-fails = "bench:run/test=lengths,end_of_stream"
+fails = "bench:run/test=lengths,end_of_stream,power_up=clk_late,verilator+rand+reset+2,verilator+seed+1"
 
 # The revision field's bit 1 on the wrong tie of its pair, which the TAP's IDCODE read shows.
 [[fault]]
 name = "lanes8_revision_bit1_low"
 build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < lanes8/faults/revision_bit1_low.patch"
-fails = "bench:run/test=tap,mbist"
+fails = "bench:run/test=tap,mbist,power_up=hclk_late,verilator+rand+reset+2,verilator+seed+4"
+
+# The reset and crossing mends of release 1.4, each undone in the copy of the sources.
+
+# A register file that sends before and during its own reset, loaded by the core, which the hclk-late power-up of the register run shows.
+[[fault]]
+name = "crossing_load_in_fabric_reset"
+build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < crossing/faults/load_in_fabric_reset.patch"
+fails = "bench:run/test=regs,rob,power_up=hclk_late,verilator+rand+reset+2,verilator+seed+6"
+
+# The epoch flipped on a request that the core holds from power-up, which the clk-late power-up of the lengths run shows.
+[[fault]]
+name = "crossing_request_unqualified"
+build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < crossing/faults/request_unqualified.patch"
+fails = "bench:run/test=lengths,end_of_stream,power_up=clk_late,verilator+rand+reset+2,verilator+seed+1"
+
+# CORE_RUN read from the core's flop during its reset, which the STATUS reads of a clk-late power-up show.
+[[fault]]
+name = "crossing_status_core_run_unqualified"
+build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < crossing/faults/status_core_run_unqualified.patch"
+fails = "bench:run/test=lengths,end_of_stream,power_up=clk_late,verilator+rand+reset+2,verilator+seed+1"
+
+# The MBIST copy kept through the core reset of a clk-late power-up.
+[[fault]]
+name = "crossing_mbist_copy_kept"
+build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < crossing/faults/mbist_copy_kept.patch"
+fails = "bench:run/test=lengths,end_of_stream,power_up=clk_late,verilator+rand+reset+2,verilator+seed+1"
+
+# A snapshot requested while another is pending, lost.
+[[fault]]
+name = "crossing_second_snapshot_lost"
+build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < crossing/faults/second_snapshot_lost.patch"
+fails = "bench:run/test=regs,rob,power_up=hclk_late,verilator+rand+reset+2,verilator+seed+6"
