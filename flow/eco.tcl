@@ -38,6 +38,12 @@ set hold_margin 12
 remove_fillers
 global_route -start_incremental
 
+# The input port buffers that the global-route stage put back stay as they are (run l5-7, rst_n).
+set port_buffers [get_cells -quiet *_port_buf*]
+if {[llength $port_buffers] > 0} {
+    set_dont_touch $port_buffers
+}
+
 # A gate fed by a revision tie has a constant output, and the resizer repairs no constant net, so the
 # placer may leave such a gate far from its loads. In run l8-6 an INVx1 stood 94 um from the read
 # multiplexer and its output broke the slew limit at SS (0.388 against 0.32 ns). Each such gate moves
@@ -129,6 +135,9 @@ if {$repair_slew} {
     set_case_analysis 0 [get_ports test_mode]
 }
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+if {[llength $port_buffers] > 0} {
+    unset_dont_touch $port_buffers
+}
 detailed_placement
 
 # Every net on a new, resized or moved cell loses its wires and is routed again.

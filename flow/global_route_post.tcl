@@ -1,23 +1,36 @@
-# INPUT PORT BUFFER
-# The earlier repairs take out the buffer behind fp_valid, so that the port drives the reorder
-# buffer's clock-gate enable directly. A buffer goes back in front of every load that is not
-# already a buffer, and stays untouched by the repairs below.
+# INPUT PORT BUFFERS
+# The earlier repairs can take out the buffer behind an input port, so that the port drives logic or
+# flop pins directly: fp_valid lost its buffer to the reorder buffer's clock-gate enable, and in run
+# l5-7 rst_n to the reset synchronisers' clears and their test-mode multiplexers. A buffer goes back in
+# front of every load of such a port that is not already a buffer or an inverter (for fp_valid, every
+# load that is not a buffer), and stays untouched by the repairs below. Clock ports have their trees,
+# and test_mode and scan_en are held by case analysis in every functional mode.
 global_route -start_incremental
 
 set block [ord::get_db_block]
-set port_net [[$block findBTerm fp_valid] getNet]
-set port_loads {}
-foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        lappend port_loads [$iterm getName]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk hclk tck test_mode scan_en}} {
+        continue
+    }
+    set kept [expr {[$bterm getName] eq "fp_valid" ? {^BUF} : {^(BUF|HB|INV)}}]
+    set port_loads {}
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![regexp $kept [[[$iterm getInst] getMaster] getName]]} {
+            lappend port_loads [$iterm getName]
+        }
+    }
+    if {[llength $port_loads] > 0} {
+        set name [regsub -all {[][]} [$bterm getName] _]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $port_loads] \
+            -buffer_name ${name}_port_buf -net_name ${name}_port
+        lappend port_buffers {*}[get_cells ${name}_port_buf*]
+        puts "grt: [$bterm getName] loads moved behind a port buffer: [llength $port_loads]"
     }
 }
-if {[llength $port_loads] > 0} {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins [get_pins $port_loads] \
-        -buffer_name fp_valid_port_buf -net_name fp_valid_port
-    set_dont_touch [get_cells fp_valid_port_buf*]
+if {[llength $port_buffers] > 0} {
+    set_dont_touch $port_buffers
 }
-puts "grt: fp_valid loads moved behind a port buffer: [llength $port_loads]"
 
 # SLEW AFTER HOLD REPAIR
 # Hold buffers that the stage's timing repair adds are never seen by its slew repair, which runs
@@ -31,7 +44,9 @@ repair_timing -setup -setup_margin 5
 detailed_placement
 global_route -end_incremental
 
-unset_dont_touch [get_cells fp_valid_port_buf*]
+if {[llength $port_buffers] > 0} {
+    unset_dont_touch $port_buffers
+}
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
