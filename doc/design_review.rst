@@ -16,7 +16,9 @@ specification, again by a reviewer who got only the specification and the
 change. CR-4 was found later by the four-state reset check on the ECO netlist.
 L8-1 to L8-4 come from the review of the release 1.2 plan (see Release 1.2
 plan), and SP-1 to SP-5 from the review of the release 1.3 plan (see Release
-1.3 plan).
+1.3 plan). RX-1 to RX-4 are faults of releases 1.1 and 1.3 at the crossing
+between the register file and the core, and RX-5 to RX-8 come from the review
+of their mends (see Release 1.4 mends).
 
 Runs named ``+test=...`` are testbench runs. The flow runs are the trial
 synthesis, the floorplan IR run and the gating setup check after the clock
@@ -275,8 +277,10 @@ tree.
        load toggle makes the core take a load whose held OFF had followed the
        synchronised value, still 0, and the core's OFF falls to 0.
      - serious
-     - The held copy ``cfg_held_index_off`` changes only with a send, so a
-       load caused by the reset carries the value last sent.
+     - The held copy ``cfg_held_index_off`` changes only with a send, and the
+       core takes no load while the register file's reset synchroniser, seen
+       on ``clk``, shows the register file in reset, so the reset of the
+       toggle loads nothing.
      - ``+test=off_power_up,off_behind_flush,off_resets`` (``hresetn`` while
        an INDEX_CTRL write may still be crossing, at 0 to 3 cycles after it;
        INDEX_CTRL equals STATUS bit 6 afterwards)
@@ -286,8 +290,9 @@ tree.
        so INDEX_CTRL loads an unknown value from it and the core may run with
        OFF = 1.
      - serious
-     - While the core's reset synchroniser, which ``rst_n`` clears without a
-       clock, shows the core in reset, INDEX_CTRL takes 0 in the fabric reset.
+     - While the core's second reset synchroniser (``u_release_sync``), which
+       ``rst_n`` clears without a clock, shows the core in reset, INDEX_CTRL
+       takes 0 in the fabric reset.
      - the joint-reset cases of ``+test=off_power_up,off_behind_flush,off_resets``
        (OFF comes back 0), and the four-state reset check of ``make eco-checks``
        on the patched RTL and the ECO netlist, which holds ``clk`` stopped
@@ -311,8 +316,8 @@ tree.
        silicon the flop holds 0 or 1 and the handshake converges from either
        (two diagnosis runs that hold it at each value pass).
      - minor
-     - No configuration set is sent while the core reset synchroniser's
-       output, synchronised to ``hclk``, shows the core in reset. With
+     - No configuration set is sent while the output of the core's second
+       reset synchroniser, synchronised to ``hclk``, shows the core in reset. With
        ``clk`` running in the core reset the acknowledge follows the toggle,
        so it is known before the first send, and a write or an ``hresetn``
        release in the reset is sent when the core leaves it.
@@ -494,3 +499,118 @@ layout, whose results are in the run record "Spare-cell base".
      - minor
      - x1 cells of those functions, and one HB1xp67 a cluster for hold.
      - the floorplan check against the flow's barred cells
+
+Release 1.4 mends
+-----------------
+
+RX-1 to RX-4 were shown in the delivered blocks ``guymon_dcr`` (release 1.1)
+and ``guymon_dcr_lanes8`` (release 1.3) by power-up orders in which one clock
+starts late, and by a second snapshot request. The mends were then reviewed by
+a reviewer who got only the specification and the change, who worked the
+power-up orders, each reset alone, short and repeated core resets and
+snapshot spacings through the RTL and a simulation harness of its own.
+RX-5 to RX-8 are its findings. The runs named below are the bench runs of
+both blocks (``+power_up=`` selects the order, from a random start), and the
+faults are the sign-off command's fault entries of both configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RX-1
+     - ``clk`` runs and ``hclk`` is stopped while the core leaves reset, and
+       ``hclk`` starts 400 to 3,000 cycles later with ``hresetn`` low. The
+       fabric reset returns the load toggle to 0, the running core takes it
+       as a load of a held OFF that was never sent, and at the first ``hclk``
+       edge the register file can send a whole set from flops that no reset
+       has set. In about one power-up in four the core runs with OFF = 1,
+       INDEX_CTRL reads 1 and every sketch hit is passed over.
+     - serious
+     - The register file's reset synchroniser output crosses to the core as
+       ``fabric_reset_n``. While it shows the register file in reset the
+       core acknowledges every change of toggle and loads none.
+     - the register run (``hclk`` late, seed 6) and every ``hclk``-late run;
+       fault ``crossing_load_in_fabric_reset``; the four-state reset check in
+       the ``hclk``-late order
+   * - RX-2
+     - ``hclk`` runs and ``clk`` is stopped, and ``hresetn`` is released
+       first. The core's request holds its power-up value, the register file
+       flips its epoch on it, and the core's own request flips it back, so
+       the epoch is 0 in about half the power-ups.
+     - minor
+     - The request counts only while the core reset, synchronised to
+       ``hclk``, is released.
+     - the lengths, fabric-reset and MBIST-fail runs (``clk`` late); fault
+       ``crossing_request_unqualified``
+   * - RX-3
+     - The power-up of RX-2. STATUS shows the core's run flag and OFF and an
+       MBIST copy that no reset has set (0x34 to 0x78 while ``clk`` is
+       stopped), which can satisfy the index-off start procedure before the
+       core has started.
+     - minor
+     - CORE_RUN and INDEX_OFF are qualified by the synchronised core reset,
+       which the core now releases from a second synchroniser
+       (``dcr_release_sync``) two edges after ``core_rst`` has acted, and the
+       MBIST copy is cleared while the core is in reset.
+     - the STATUS reads of every ``clk``-late run; faults
+       ``crossing_status_core_run_unqualified`` and
+       ``crossing_mbist_copy_kept``
+   * - RX-4
+     - A second write of 1 to CTRL while a snapshot is pending is dropped.
+       With the second write one or two cycles after the first, DESC_COUNT
+       lags the descriptors transferred before it.
+     - minor
+     - A write while the copy is in flight is kept in ``snap_again_q``, and a
+       second copy follows the first.
+     - the register run (second write at 0 to 11 cycles); fault
+       ``crossing_second_snapshot_lost``
+   * - RX-5
+     - First form of the RX-1 mend. The send, toggle and held set took a
+       reset term from the synchroniser output, which ``hresetn`` clears
+       asynchronously. An ``hresetn`` that falls within the setup window of a
+       send edge split the send: with 100 ps of skew the toggle and a flag
+       flipped while the held OFF kept its old value, and the core's OFF
+       came up unknown, or an ``hresetn`` alone changed it.
+     - serious
+     - The core-side hold of RX-1 in its place, so that no asynchronous term
+       reaches the register file's data flops. The sign-off crossing check
+       refuses such a term as well.
+     - the sign-off crossing check of both layouts; the skew itself is not
+       simulated
+   * - RX-6
+     - First form of the RX-3 mend. The core cleared its held MBIST word in
+       the core reset while the register file could still be capturing it
+       (a change 14 ps before the capturing edge), so STATUS bits 3 to 5
+       could read a mix of two words for two ``hclk`` cycles.
+     - minor
+     - The core's word is no longer cleared. The register file clears its
+       copy until one edge after the core reset is seen released, so the
+       change of toggle that the core reset makes loads no old word.
+     - the STATUS reads of the ``clk``-late runs and fault
+       ``crossing_mbist_copy_kept``; the capture race is not simulated
+   * - RX-7
+     - First form of the second synchroniser: cleared by the first one's
+       output, a flop, it kept a random 1 in random-start simulation with
+       ``clk`` stopped (52 of 900 power-ups), and the register file then took
+       the core's power-up values.
+     - minor
+     - A four-flop synchroniser cleared by the ``rst_n`` pin itself.
+     - the ``clk``-late runs from random starts and gate simulation from
+       random starts. No run catches a release taken from the first
+       synchroniser, because every run holds ``rst_n`` 8 or more cycles after
+       ``clk`` starts.
+   * - RX-8
+     - A ``rst_n`` pulse of one ``clk`` cycle or less keeps ``core_reset_n``
+       low for about four ``clk`` cycles, about one ``hclk`` period, so the
+       register file may not see the core reset at all.
+     - minor
+     - None. The core's request after the reset still brings the
+       configuration load and a flipped epoch, and only the MBIST bits can
+       show the word from before the reset until the core's next word.
+     - not covered: the bench's shortest core reset is 8 cycles
+

@@ -254,7 +254,14 @@ alone does the following.
      - everything else, a running MBIST included
 
 The core restarts after ``rst_n`` only once ``hclk`` runs and ``hresetn`` is
-released, because it waits for its configuration from the register file. The
+released, because it waits for its configuration from the register file. At
+power-up the two clocks may start in either order, before or after either
+reset is released. From release 1.4 on every order ends as one with both clocks
+running: OFF at 0, epoch 1, the readies up only after both releases, and
+STATUS bits 0 and 3 to 6 at 0 until the core runs. Releases 1.1 to 1.3 can
+start with OFF at 1 or the epoch at 0 when ``hclk`` starts after the ``rst_n``
+release or ``clk`` after the ``hresetn`` release, so with those the chip
+should start both clocks before it releases either reset. The
 interfaces add these rules, detailed in the interface document (sections
 "Resets at the ports" and "Flush handshake").
 
@@ -1185,7 +1192,26 @@ changes its inversion, and test programs must take the new length and
 inversion, as for release 1.1. A flop that needs an asynchronous clear, such
 as a TAP flop on ``trst_n``, is a spare DFFASRHQNx1. The gates make small
 functions and multiplexers, HB1xp67 fixes a hold miss and BUFx4f drives a
-longer wire. Release 1.4 will be the first such change.
+longer wire. The first such change will be a later release.
 
 The spares draw leakage only, because none of their inputs switches, and we
 expect the power and drop figures of release 1.2 to change little.
+
+Release 1.4
+-----------
+
+Release 1.4 mends the crossing between the register file and the core in both
+blocks, so that every power-up order and a second snapshot request behave as
+the interface document states (see Resets above). Ports, pins, outlines, bump
+lattices, clocks, port budgets, registers, scan chains and the values read in
+IDCODE and ID are those of release 1.1 (``guymon_dcr``) and release 1.3
+(``guymon_dcr_lanes8``). Both blocks are laid out afresh, so every hand-off
+view changes, and a chip that used the views of 1.1 or 1.3 must take the new
+ones, with their new clock arrivals and timing models. ``guymon_dcr_lanes8``
+keeps the spare clusters and revision ties of release 1.3 at the same lattice.
+The figures of both layouts are in the run record "Reset and crossing mends".
+
+A copy of release 1.4 cannot be told from one of 1.1 or 1.3 by IDCODE or ID.
+Firmware that must know whether the mends are present can only tell it from
+the chip's own identification.
+

@@ -28,6 +28,14 @@ Release 1.3 is release 1.2 laid out again with spare cells. It is seen at the
 ports, registers and TAP as release 1.2, and everything stated for 1.2 holds
 for it. Its revision is set by metal alone (see Revision).
 
+Release 1.4 mends the crossing between the register file and the core in both
+blocks, release 1.1 as ``guymon_dcr`` and release 1.3 as
+``guymon_dcr_lanes8``, and everything stated for those holds for it. It reads
+the same IDCODE and ID. Releases 1.1 to 1.3 depart from this document after a
+power-up in which ``hclk`` starts after ``rst_n`` is released or ``clk``
+starts after ``hresetn`` is released (OFF, the epoch and STATUS), and when a
+snapshot is requested while another is pending (see Counters).
+
 Ports
 -----
 
@@ -937,13 +945,20 @@ power-up with both resets.
      - The OFF value that the core uses, as seen on ``hclk`` through a
        two-flop synchroniser. 0 during a core reset until the load at its end.
 
+Bits 0 and 3 to 6 read 0 while a core reset holds the core, from a few
+``hclk`` cycles after ``rst_n`` falls, and at power-up also while ``clk`` has
+not started. The MBIST bits stay 0 after the reset until the core's next
+status word.
+
 Counters
 ~~~~~~~~
 
 The counters are 32 bits, count in the core and wrap. A core reset clears
 them. They are read through a snapshot. A write of 1 to CTRL bit 0 sets
 SNAPSHOT_PENDING, the five counters are copied at one ``clk`` edge, and
-SNAPSHOT_PENDING falls when the copies are in the registers. A snapshot asked
+SNAPSHOT_PENDING falls when the copies are in the registers. A write of 1
+while a snapshot is pending is kept, so SNAPSHOT_PENDING stays 1 until a copy
+taken after that write is in the registers. A snapshot asked
 for during a core reset stays pending until the core runs. ``hresetn`` clears
 the snapshot registers but not the counters. A snapshot still pending when
 ``hresetn`` asserts is dropped.
@@ -972,18 +987,19 @@ A write to THR_RAW, THR_FAST, NEAR_DEN or FAR_DEN sends all four to the core as
 one set. So do the release of ``hresetn`` (with the reset values) and the end
 of each core reset (with the current values). A chunk whose end beat is
 accepted more than 8 ``hclk`` cycles after a write completes, or after
-``hresetn`` rises, is classified with the new set. The default set can reach
-the core from the first ``hclk`` edge at which ``hresetn`` is low. A chunk whose descriptor was
+``hresetn`` rises, is classified with the new set. While ``hresetn`` holds the
+register file the core takes no load, so the default set reaches the core
+with the load sent at the release. A chunk whose descriptor was
 transferred before the write started is classified with the old set. Chunks in
 between may get either. A write made while the core is in reset reaches the
 core with the load at the end of the reset.
 
 In 1.1 the set also carries INDEX_CTRL.OFF, and a write to INDEX_CTRL sends the
-whole set as a threshold write does. Every load carries the current
-INDEX_CTRL.OFF, and every load outside a core reset sets the core's OFF, at
-the same edge as its thresholds. After a power-up with both resets the core
-therefore runs with OFF at 0, unless INDEX_CTRL was written before the core
-reset ended.
+whole set as a threshold write does. Every load that a send makes carries the
+current INDEX_CTRL.OFF, and outside a core reset it sets the core's OFF, at
+the same edge as its thresholds. After a power-up with both resets the core therefore runs with OFF at 0,
+unless INDEX_CTRL was written before the core reset ended, in whichever order
+the clocks start.
 
 In 1.1 no set is sent while the core is in reset. A write, or the release of
 ``hresetn``, during a core reset is sent once ``rst_n`` has risen and its
@@ -1112,12 +1128,21 @@ bits 11:1, and 1 in bit 0. ``guymon_dcr`` has part number 0xDC01 at every
      - 0x2
      - 0x2DC0_8001
      - 0x4443_5202
+   * - 1.4, ``guymon_dcr``
+     - 0x2
+     - 0x2DC0_1001
+     - 0x4443_5202
+   * - 1.4, ``guymon_dcr_lanes8``
+     - 0x2
+     - 0x2DC0_8001
+     - 0x4443_5202
 
 In 1.3 the revision is a four-bit field set by metal alone, and both reads
 take it from the same four bits. ID bits 7:4 read 0 and bits 3:0 equal the
 IDCODE version. A metal-only change can advance the field, and IDCODE and ID
 then move together. Releases 1.2 and 1.3 have the same function and read the
-same values, so neither read tells them apart.
+same values, so neither read tells them apart. Release 1.4 keeps the
+revision of 1.1 and 1.3, so neither read tells it from them either.
 
 Test ports
 ----------

@@ -325,10 +325,17 @@ Clocks
 
 The three clocks are asynchronous to each other. Configuration crosses from
 ``hclk`` to ``clk`` as held data with a synchronised load pulse. Counters cross
-back as a snapshot. The MBIST start crosses from ``tck`` as a synchronised
-pulse. The MBIST status returns to the TAP and to the register file as held
-words, each loaded by a synchronised toggle and acknowledged before the next is
-sent. The crossings use two-flop ``dcr_sync`` synchronisers.
+back as a snapshot. A snapshot request made while another is pending is kept,
+and a second copy follows the first. The MBIST start crosses from ``tck`` as a
+synchronised pulse. The MBIST status returns to the TAP and to the register
+file as held words, each loaded by a synchronised toggle and acknowledged
+before the next is sent. The crossings use two-flop ``dcr_sync``
+synchronisers. The register file takes the core's run flag, OFF and request
+only while the core reset, as seen on ``hclk``, is released, and clears its
+copy of the MBIST word until one edge after that, so that the change of
+toggle that the core reset makes loads no old word. STATUS bits 0 and 3 to 6
+therefore read 0 while the core is in reset. Either clock may start late at
+power-up, in either order against the resets.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -387,11 +394,27 @@ Resets
   the reset tree of the whole core, and synthesis keeps it apart from
   ``core_rst``. The two plain flops keep the synchroniser's asynchronous
   assertion away from the ports.
+* The register file reads the core reset as ``core_reset_n`` from a second
+  synchroniser on ``rst_n`` in the core, ``u_core_ctrl.u_release_sync``
+  (``dcr_release_sync``, four flops, bypassed by ``test_mode``). ``rst_n``
+  clears it without a clock, and it is released two ``clk`` edges after the
+  first synchroniser, at the earliest four edges after ``clk`` starts. By
+  then ``core_rst`` has already cleared every core flop that the register file
+  reads (run, OFF, request and the MBIST toggle), so nothing from before the
+  reset, or from power-up, is read on ``hclk`` after it rises.
 * ``hresetn`` goes through a second ``dcr_reset_sync`` and one plain ``hclk``
   flop to ``fabric_rst``, so the AHB-Lite outputs change only at ``hclk``
   edges. The flops that capture an AHB address phase are reset synchronously
   from the raw ``hresetn`` level instead, so that they run from the first
-  ``hclk`` edge after ``hresetn`` rises.
+  ``hclk`` edge after ``hresetn`` rises. The plain flop holds no known value
+  until the first ``hclk`` edge after power-up, while the synchroniser is
+  already cleared by ``hresetn``. The synchroniser's output therefore also
+  crosses to the core as ``fabric_reset_n``, and while it shows the register
+  file in reset the core takes no configuration load and no snapshot
+  request, and acknowledges every change of toggle. So nothing that the
+  register file sends before its own reset has acted is loaded, even when
+  ``hclk`` starts long after the core has left its reset, and the change of
+  toggle that the fabric reset makes loads nothing either.
 * ``trst_n`` drives the asynchronous clears of the TAP state and instruction
   flops directly. It has no release synchroniser, and TMS must be high while it
   rises.
@@ -419,7 +442,8 @@ What a reset of one domain alone does:
      - All chunks, fingerprints, results, descriptors and index requests in
        flight are dropped. Histograms, position tables and sketch are cleared.
        The sequence number restarts at 0, the counters clear, a running MBIST
-       stops and its status clears. The register file resends the thresholds
+       stops and its status clears, in the register file's copy too. The
+       register file resends the thresholds
        and a flipped epoch. The flush handshake runs before the first request,
        and the first descriptor carries the restart bit. In 1.1 the core's OFF
        clears and is loaded again from INDEX_CTRL by the resend.
@@ -918,19 +942,23 @@ the core's value as synchronised for STATUS. The load sent at the release of
 and a later threshold write carries that OFF unchanged. The epoch is kept, as
 in 1.0.
 
-``cfg_held_index_off`` changes only with a send, never in the reset. The reset
-of the load toggle can make the core take a load while ``hresetn`` holds the
-register file, and that load must carry the value last sent, which the core
-already uses. A copy that followed the synchronised value in the reset would
-carry a value two ``hclk`` edges old and could undo a send made just before
-the reset.
+``cfg_held_index_off`` changes only with a send, never in the reset. The
+fabric reset returns the load toggle to 0, and at power-up the held bit has
+never been sent, so the core takes no load while ``fabric_reset_n``, as seen
+on ``clk``, shows the register file in reset (see Resets). The first load
+after the release carries ``index_off_q``, the core's own value. A held bit
+that followed the synchronised value in the reset would carry a value two
+``hclk`` edges old and could undo a send made just before the reset.
 
-The core clears its copy only with ``clk`` running, so the register file also
-synchronises the output of the core's reset synchroniser
-(``u_core_ctrl.u_reset_sync``), which ``rst_n`` clears without a clock. While
-that shows the core in reset, ``index_off_q`` takes 0 in the fabric reset, and
-INDEX_CTRL is never unknown after a power-up, even one in which ``hresetn`` is
-released before ``clk`` starts.
+The core clears its copy only with ``clk`` running, so the register file reads
+it through the core's second reset synchroniser (``core_reset_n``, see
+Resets), which ``rst_n`` clears without a clock and releases only after the
+copy is cleared. While that shows the core in reset, ``index_off_q`` takes 0 in
+the fabric reset and STATUS bit 6 reads 0, so INDEX_CTRL is never unknown after
+a power-up, even one in which ``hresetn`` is released before ``clk`` starts.
+The core's request is read through the same qualifier, so a request that the
+core holds from power-up while ``clk`` is stopped flips no epoch, and the epoch
+flips exactly once for the reset that ends.
 
 The same synchronised output holds every configuration send. No set is sent
 while it shows the core in reset, so a write, or the release of ``hresetn``,
@@ -1505,7 +1533,7 @@ Neither released layout holds a spare cell, so a change made after the base
 layers are fixed would need a full mask set. Release 1.3 lays the eight-lane
 derivative out again as a tapeout base that a metal-only ECO can change. It
 adds clusters of spare cells over the standard-cell area and a revision field
-that is set by metal alone. The metal-only ECO itself will be release 1.4.
+that is set by metal alone. The metal-only ECO itself will be a later release.
 
 Build
 ~~~~~
@@ -1513,8 +1541,9 @@ Build
 * The level is still ``guymon_dcr_lanes8``, signed off with the configuration
   and locked limits of release 1.2. The limits now carry the outline goal
   (see Release 1.2, What is unchanged).
-* On main the derivative's targets (``make lanes8-TARGET``) build release 1.3.
-  Release 1.2 stays buildable from its release commit ``7f7627a``.
+* Release 1.2 stays buildable from its release commit ``7f7627a`` and
+  release 1.3 from ``61bfe41``. On main the derivative's targets
+  (``make lanes8-TARGET``) build release 1.4.
 * The revision wrapper comes with the derivative's RTL patch
   (``lanes8/rtl.patch``), so ``rtl/`` is not touched. The spare settings
   stand in the placement section of ``flow/config_lanes8.mk``
@@ -1713,3 +1742,39 @@ count every flop, spares included, and report any flop outside the chains
 that is neither a TAP flop nor a listed spare. The TAP and register bench runs
 read IDCODE and ID on the final netlist, and CI takes the derivative through
 detailed routing.
+
+Release 1.4: reset and crossing mends
+-------------------------------------
+
+Release 1.4 mends the crossing between the register file (``hclk``) and the
+core (``clk``) in both blocks, so that no state that a reset has not yet
+defined reaches the other domain, reaches STATUS or makes a load. It also
+keeps a snapshot request made while another is pending. The mechanisms are
+described where they belong (Resets, Clocks, Crossing of OFF). The function,
+ports, registers, clocks, modes, port budgets and identification are those of
+release 1.1 in ``guymon_dcr`` and of release 1.3 in ``guymon_dcr_lanes8``, so
+IDCODE and ID read as there.
+
+Build
+~~~~~
+
+* The mends are one RTL patch and one bench patch in ``crossing/``, applied
+  after release 1.1's patches and, for the derivative, before its own.
+  ``rtl/``, ``tb/`` and ``eco/index_off/`` are not touched.
+* ``guymon_dcr`` is laid out afresh in release 1.0's outline, floorplan, pin
+  places and layout settings (``flow/config.mk``), as ``make lanes5-TARGET``
+  (``crossing/crossing.mk``) with results in ``build/lanes5``, and signed off
+  with ``signoff/guymon_dcr_lanes5.toml`` and the locked limits of
+  ``guymon_dcr``. Release 1.1's functional ECO on release 1.0's database is
+  not needed by this layout. Its scripts and configuration stay in the tree,
+  outside the build and CI.
+* ``guymon_dcr_lanes8`` is laid out afresh by the derivative's flow, spare
+  clusters and revision ties included, and signed off with its own
+  configuration and locked limits. The layout stays a base for a metal-only
+  change.
+
+The new registers are few: the snapshot flag ``u_regs.snap_again_q``, the
+MBIST qualifier ``u_regs.mbist_core_ready_q``, the core's synchroniser of
+``fabric_reset_n`` (``u_core_ctrl.u_sync_fabric_reset``) and the four flops of
+``u_core_ctrl.u_release_sync``, a new wrapper ``dcr_release_sync``. The figures of both layouts are in the run
+record "Reset and crossing mends".
