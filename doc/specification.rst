@@ -1024,8 +1024,8 @@ Build
   ``tb/``, with release 1.1's patches and then the derivative's own patches,
   ``lanes8/rtl.patch`` (module name, ``LANES`` default, IDCODE) and
   ``lanes8/tb.patch`` (the benches' top and expected IDCODE). ``rtl/``,
-  ``tb/`` and ``eco/index_off/`` are not touched, so releases 1.0 and 1.1
-  still build byte for byte.
+  ``tb/`` and ``eco/index_off/`` are not touched. From release 1.4 on, the
+  reset and crossing patches of ``crossing/`` come between the two.
 * Every target runs for the derivative as ``make lanes8-TARGET``
   (``lanes8/lanes8.mk``), with results in ``build/lanes8/``, layout settings
   in ``flow/config_lanes8.mk`` and the constraint modes in
@@ -1548,8 +1548,7 @@ Build
   (``lanes8/rtl.patch``), so ``rtl/`` is not touched. The spare settings
   stand in the placement section of ``flow/config_lanes8.mk``
   (``SPARE_LATTICE_PITCH = 20`` and ``SPARE_REACH = 15``, both in um).
-  Release 1.0's settings have none, and releases 1.0 and 1.1 must still build
-  byte for byte as released.
+  Release 1.0's settings have none.
 
 Function, ports, clocks, constraint modes, port budgets, macros, outline, pin
 places, bump lattice and scan chains are those of release 1.2. No spare is on

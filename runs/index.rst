@@ -15,7 +15,11 @@ threads; l8-3 failed sign-off on slew, l8-4 is its release layout, and l8-5
 was an overflow attempt that stopped at global route and was not kept. Runs
 l8-6 to l8-8 are release 1.3, the derivative with spare cells and the metal
 revision (record "Spare-cell base"): l8-6 failed sign-off on slew, l8-7 was
-not kept, and l8-8 is the release layout.
+not kept, and l8-8 is the release layout. Runs l5-1 to l5-8 (``guymon_dcr``) and l8-9 to
+l8-13 (the derivative) are release 1.4, each block laid out afresh with the
+reset and crossing mends (record "Reset and crossing mends"): l5-8 and l8-13
+are the release layouts. Runs l5-2, l5-3 and l5-5 redid the route stage
+alone, on the placement and tree of the run before them.
 
 .. list-table::
    :header-rows: 1
@@ -372,3 +376,120 @@ not kept, and l8-8 is the release layout.
      - 0
      - 116,023, 16,102
      - Spare-cell base
+   * - l5-1
+     - route check
+     - +16.3
+     - 0
+     - +13.7 / -0.4
+     - 17 (4 after repair)
+     - 0
+     - not finished
+     - Reset and crossing mends
+   * - l5-2
+     - route check
+     - +16.3
+     - 0
+     - +22.3 / +4.2
+     - as l5-1
+     - 0
+     - not finished
+     - Reset and crossing mends
+   * - l5-3
+     - GDS
+     - +16.3
+     - 0
+     - +22.3 / +6.4
+     - as l5-1
+     - 0
+     - 80,327, 11,998
+     - Reset and crossing mends
+   * - l5-4
+     - route round (DPL-0038)
+     - not read
+     - not read
+     - not read
+     - 9 after repair
+     - not routed
+     - not finished
+     - Reset and crossing mends
+   * - l5-5
+     - GDS
+     - +17.8
+     - 0
+     - +12.0 / +4.5
+     - as l5-4
+     - 0
+     - 80,775, 11,975
+     - Reset and crossing mends
+   * - l5-6
+     - route check
+     - -1005.7 (hresetn)
+     - -1005.7
+     - +17.4 / +10.7
+     - not read
+     - 0
+     - not finished
+     - Reset and crossing mends
+   * - l5-7
+     - GDS, sign-off groups
+     - +18.2
+     - 0
+     - +19.8 / +7.6
+     - not read
+     - 0
+     - 80,579, 11,945
+     - Reset and crossing mends
+   * - l5-8
+     - GDS, sign-off
+     - +25.8
+     - 0
+     - +19.5 / +7.5
+     - 15 (8 after repair)
+     - 0
+     - 80,594, 11,941
+     - Reset and crossing mends
+   * - l8-9
+     - GDS
+     - +10.0
+     - 0
+     - +33.7 / +11.8
+     - not read
+     - 0
+     - 114,420, 16,026
+     - Reset and crossing mends
+   * - l8-10
+     - GDS, sign-off groups
+     - +15.2
+     - 0
+     - +33.1 / +12.1
+     - 12 (8 after repair)
+     - 0
+     - 114,930, 16,041
+     - Reset and crossing mends
+   * - l8-11
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not finished
+     - Reset and crossing mends
+   * - l8-12
+     - GDS, sign-off groups
+     - +13.7
+     - 0
+     - +33.3 / +12.1
+     - not read
+     - 0
+     - 115,810, 16,120
+     - Reset and crossing mends
+   * - l8-13
+     - GDS, sign-off
+     - +10.8
+     - 0
+     - +30.5 / +11.9
+     - 63 (54 after repair)
+     - 0
+     - 115,250, 16,035
+     - Reset and crossing mends
