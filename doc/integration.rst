@@ -255,8 +255,9 @@ alone does the following.
 
 The core restarts after ``rst_n`` only once ``hclk`` runs and ``hresetn`` is
 released, because it waits for its configuration from the register file. At
-power-up the two clocks may start in either order, before or after either
-reset is released. From release 1.4 on every order ends as one with both clocks
+power-up the two clocks may start in either order, before or after
+``rst_n`` is released, and ``hclk`` runs before ``hresetn`` is released.
+From release 1.4 on every order ends as one with both clocks
 running: OFF at 0, epoch 1, the readies up only after both releases, and
 STATUS bits 0 and 3 to 6 at 0 until the core runs. Releases 1.1 to 1.3 can
 start with OFF at 1 or the epoch at 0 when ``hclk`` starts after the ``rst_n``

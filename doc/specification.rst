@@ -335,7 +335,8 @@ only while the core reset, as seen on ``hclk``, is released, and clears its
 copy of the MBIST word until one edge after that, so that the change of
 toggle that the core reset makes loads no old word. STATUS bits 0 and 3 to 6
 therefore read 0 while the core is in reset. Either clock may start late at
-power-up, in either order against the resets.
+power-up, before or after ``rst_n`` is released, and ``hclk`` runs before
+``hresetn`` is released.
 
 Clock gating
 ~~~~~~~~~~~~
