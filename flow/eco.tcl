@@ -124,6 +124,44 @@ dict for {pin_name entry} $short {
     puts [format "eco: delay cell before %s, hold %.1f ps at %s" $pin_name $slack $corner]
 }
 
+# DELAY CELLS ON LATE PATHS
+# The hold repairs of the earlier stages leave delay cells on paths that turn late once routed. In run
+# l8-15 the 40 worst setup endpoints at SS were input port paths (thru_in_data, idx_rsp_ref) with 48 to
+# 69 ps of hold slack at FF against this round's 12, and thru_in_data[474] missed setup by 1.6 ps behind
+# four delay cells. On each endpoint under the setup margin, every delay cell of its late path steps to
+# a faster one (HB4 to HB3 to HB2 to HB1 to a plain BUFx2), and a step is taken back where the worst hold
+# path through the cell would fall under the margin. Only masters change, so the wires stay valid.
+set faster {HB4xp67 HB3xp67 HB3xp67 HB2xp67 HB2xp67 HB1xp67 HB1xp67 BUFx2}
+set late_endpoints {}
+foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max $::env(SETUP_SLACK_MARGIN) -sort_by_slack] {
+    lappend late_endpoints [get_property $path endpoint]
+}
+set swaps 0
+foreach endpoint $late_endpoints {
+    set path [lindex [find_timing_paths -to $endpoint -path_delay max -group_path_count 1] 0]
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[[$block findInst [get_full_name $cell]] isDoNotTouch]} {
+            continue
+        }
+        while {[regexp {^(HB[1-4]xp67)_ASAP7_75t_(.*)$} [get_property $cell ref_name] -> size vt]} {
+            set old [get_property $cell ref_name]
+            replace_cell $cell [dict get $faster $size]_ASAP7_75t_$vt
+            set hold [get_property [lindex [find_timing_paths -through $pin -path_delay min -group_path_count 1] 0] slack]
+            if {$hold < $hold_margin} {
+                replace_cell $cell $old
+                break
+            }
+            incr swaps
+        }
+    }
+}
+puts "eco: $swaps delay cells made faster on [llength $late_endpoints] endpoints under the setup margin"
+
 # A level whose test-mode tree and hold buffers drive long wires repairs slew and capacitance on the
 # extracted wires too, ahead of the setup repair. The stage before it judged them on estimates.
 set repair_slew [expr {[info exists ::env(ROUTE_ECO_REPAIR_DESIGN)] && $::env(ROUTE_ECO_REPAIR_DESIGN)}]

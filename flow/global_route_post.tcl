@@ -47,6 +47,15 @@ global_route -end_incremental
 if {[llength $port_buffers] > 0} {
     unset_dont_touch $port_buffers
 }
+
+# REROUTE AROUND THE CONGESTION
+# An incremental route with no edits reroutes the nets through gcells still over capacity, with their
+# neighbours. The repairs above end with one such round. Three more took the edges over capacity from 8
+# to 6 on the global route of run l5-9 and from 16 to 8 on that of run l8-14, all of it in the first.
+for {set round 0} {$round < 3} {incr round} {
+    global_route -start_incremental
+    global_route -end_incremental
+}
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max
