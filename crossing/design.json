@@ -84,7 +84,7 @@
       "+test=lengths,end_of_stream +power_up=clk_late +verilator+rand+reset+2 +verilator+seed+1",
       "+test=core_reset +power_up=hclk_late +verilator+rand+reset+2 +verilator+seed+2",
       "+test=fabric_reset +power_up=clk_late +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=tap,mbist +power_up=hclk_late +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=tap,mbist,mbist_reset +power_up=hclk_late_quick +verilator+rand+reset+2 +verilator+seed+27",
       "+test=rob +power_up=clk_late +verilator+rand+reset+2 +verilator+seed+5",
       "+test=regs +power_up=hclk_late +verilator+rand+reset+2 +verilator+seed+6",
       "+test=mbist_fail +mem_stuck=_1__u_ +mem_stuck_bit=5 +mem_stuck_value=1 +power_up=clk_late +verilator+rand+reset+2 +verilator+seed+7",

@@ -153,7 +153,7 @@ reason = "counter snapshot held in clk until the register file takes it on the s
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.tap_status_q", "u_mbist.fabric_status_q"]
-reason = "MBIST status held in clk until the TAP or the register file acknowledges the synchronised toggle"
+reason = "MBIST status held in clk until the TAP or the register file acknowledges the synchronised toggle; the core reset clears it with the toggle, and the register file clears its copy while it sees the core reset"
 
 # FAULTS
 # Each breaks the changed code in the patched copy of the RTL, which make lanes5-sources writes. The
@@ -203,6 +203,18 @@ fails = "bench:run/test=lengths,end_of_stream,power_up=clk_late,verilator+rand+r
 name = "crossing_mbist_copy_kept"
 build = "make lanes5-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes5/src < crossing/faults/mbist_copy_kept.patch"
 fails = "bench:run/test=lengths,end_of_stream,power_up=clk_late,verilator+rand+reset+2,verilator+seed+1"
+
+# The core's status word for the register file kept through a core reset with hclk stopped, which STATUS shows once hclk restarts.
+[[fault]]
+name = "crossing_mbist_status_word_kept"
+build = "make lanes5-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes5/src < crossing/faults/mbist_status_word_kept.patch"
+fails = "bench:run/test=tap,mbist,mbist_reset,power_up=hclk_late_quick,verilator+rand+reset+2,verilator+seed+27"
+
+# The core's status word for the TAP kept through a core reset with tck stopped, which the MBIST capture after the restart shows.
+[[fault]]
+name = "crossing_tap_status_word_kept"
+build = "make lanes5-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes5/src < crossing/faults/tap_status_word_kept.patch"
+fails = "bench:run/test=tap,mbist,mbist_reset,power_up=hclk_late_quick,verilator+rand+reset+2,verilator+seed+27"
 
 # A snapshot requested while another is pending, lost.
 [[fault]]

@@ -153,19 +153,19 @@ reason = "counter snapshot held in clk until the register file takes it on the s
 [[crossing]]
 scheme = "qualified"
 from = ["u_mbist.tap_status_q", "u_mbist.fabric_status_q"]
-reason = "MBIST status held in clk until the TAP or the register file acknowledges the synchronised toggle"
+reason = "MBIST status held in clk until the TAP or the register file acknowledges the synchronised toggle; the core reset clears it with the toggle, and the register file clears its copy while it sees the core reset"
 
 # FAULTS
 # Each undoes part of the derivative's own patch in the copy of the sources that make lanes8-sources writes.
 [[fault]]
 name = "lanes8_idcode_part_dc01"
 build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < lanes8/faults/idcode_part_dc01.patch"
-fails = "bench:run/test=tap,mbist,power_up=hclk_late,verilator+rand+reset+2,verilator+seed+4"
+fails = "bench:run/test=tap,mbist,mbist_reset,power_up=hclk_late_quick,verilator+rand+reset+2,verilator+seed+27"
 
 [[fault]]
 name = "lanes8_bench_idcode_dc01"
 build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < lanes8/faults/bench_idcode_dc01.patch"
-fails = "bench:run/test=tap,mbist,power_up=hclk_late,verilator+rand+reset+2,verilator+seed+4"
+fails = "bench:run/test=tap,mbist,mbist_reset,power_up=hclk_late_quick,verilator+rand+reset+2,verilator+seed+27"
 
 # With five lanes the bench reads its lane count from CONFIG and adapts. Only the stuck-bit run on
 # lane 7 names a macro that five lanes do not have.
@@ -183,7 +183,7 @@ fails = "bench:run/test=lengths,end_of_stream,power_up=clk_late,verilator+rand+r
 [[fault]]
 name = "lanes8_revision_bit1_low"
 build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < lanes8/faults/revision_bit1_low.patch"
-fails = "bench:run/test=tap,mbist,power_up=hclk_late,verilator+rand+reset+2,verilator+seed+4"
+fails = "bench:run/test=tap,mbist,mbist_reset,power_up=hclk_late_quick,verilator+rand+reset+2,verilator+seed+27"
 
 # The reset and crossing mends of release 1.4, each undone in the copy of the sources.
 
@@ -210,6 +210,18 @@ fails = "bench:run/test=lengths,end_of_stream,power_up=clk_late,verilator+rand+r
 name = "crossing_mbist_copy_kept"
 build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < crossing/faults/mbist_copy_kept.patch"
 fails = "bench:run/test=lengths,end_of_stream,power_up=clk_late,verilator+rand+reset+2,verilator+seed+1"
+
+# The core's status word for the register file kept through a core reset with hclk stopped, which STATUS shows once hclk restarts.
+[[fault]]
+name = "crossing_mbist_status_word_kept"
+build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < crossing/faults/mbist_status_word_kept.patch"
+fails = "bench:run/test=tap,mbist,mbist_reset,power_up=hclk_late_quick,verilator+rand+reset+2,verilator+seed+27"
+
+# The core's status word for the TAP kept through a core reset with tck stopped, which the MBIST capture after the restart shows.
+[[fault]]
+name = "crossing_tap_status_word_kept"
+build = "make lanes8-sources && patch -p1 --no-backup-if-mismatch -s -d build/lanes8/src < crossing/faults/tap_status_word_kept.patch"
+fails = "bench:run/test=tap,mbist,mbist_reset,power_up=hclk_late_quick,verilator+rand+reset+2,verilator+seed+27"
 
 # A snapshot requested while another is pending, lost.
 [[fault]]
