@@ -18,7 +18,9 @@ L8-1 to L8-4 come from the review of the release 1.2 plan (see Release 1.2
 plan), and SP-1 to SP-5 from the review of the release 1.3 plan (see Release
 1.3 plan). RX-1 to RX-4 are faults of releases 1.1 and 1.3 at the crossing
 between the register file and the core, and RX-5 to RX-8 come from the review
-of their mends (see Release 1.4 mends).
+of their mends. RX-9 is a fault of release 1.4 that release 1.5 mends, and
+RX-10 to RX-12 come from the review of that mend (see Release 1.4 and 1.5
+mends).
 
 Runs named ``+test=...`` are testbench runs. The flow runs are the trial
 synthesis, the floorplan IR run and the gating setup check after the clock
@@ -500,8 +502,8 @@ layout, whose results are in the run record "Spare-cell base".
      - x1 cells of those functions, and one HB1xp67 a cluster for hold.
      - the floorplan check against the flow's barred cells
 
-Release 1.4 mends
------------------
+Release 1.4 and 1.5 mends
+-------------------------
 
 RX-1 to RX-4 were shown in the delivered blocks ``guymon_dcr`` (release 1.1)
 and ``guymon_dcr_lanes8`` (release 1.3) by power-up orders in which one clock
@@ -509,8 +511,13 @@ starts late, and by a second snapshot request. The mends were then reviewed by
 a reviewer who got only the specification and the change, who worked the
 power-up orders, each reset alone, short and repeated core resets and
 snapshot spacings through the RTL and a simulation harness of its own.
-RX-5 to RX-8 are its findings. The runs named below are the bench runs of
-both blocks (``+power_up=`` selects the order, from a random start), and the
+RX-5 to RX-8 are its findings. RX-9 was shown in the blocks of release 1.4
+by a core reset that ``hclk`` did not run through and by a power-up with
+``hclk`` late, and release 1.5 mends it. Its mend was reviewed in the same
+way, with a harness that also models a synchroniser resolving either way and
+a held word changing within 80 ps of the capturing edge; RX-10 to RX-12 are
+that review's findings. The runs named below are the bench runs of both
+blocks (``+power_up=`` selects the order, from a random start), and the
 faults are the sign-off command's fault entries of both configurations.
 
 .. list-table::
@@ -588,11 +595,13 @@ faults are the sign-off command's fault entries of both configurations.
        (a change 14 ps before the capturing edge), so STATUS bits 3 to 5
        could read a mix of two words for two ``hclk`` cycles.
      - minor
-     - The core's word is no longer cleared. The register file clears its
-       copy until one edge after the core reset is seen released, so the
-       change of toggle that the core reset makes loads no old word.
+     - The register file clears its copy until one edge after the core
+       reset is seen released. Release 1.5 clears the core's word again
+       (RX-9), and the register file's clear removes a mixed copy a few
+       ``hclk`` cycles after ``rst_n`` falls.
      - the STATUS reads of the ``clk``-late runs and fault
-       ``crossing_mbist_copy_kept``; the capture race is not simulated
+       ``crossing_mbist_copy_kept``; the capture race is not simulated in
+       the bench (the review harness of RX-10 to RX-12 models it)
    * - RX-7
      - First form of the second synchroniser: cleared by the first one's
        output, a flop, it kept a random 1 in random-start simulation with
@@ -609,8 +618,56 @@ faults are the sign-off command's fault entries of both configurations.
        low for about four ``clk`` cycles, about one ``hclk`` period, so the
        register file may not see the core reset at all.
      - minor
-     - None. The core's request after the reset still brings the
-       configuration load and a flipped epoch, and only the MBIST bits can
-       show the word from before the reset until the core's next word.
+     - The integration notes require a ``rst_n`` pulse to span two rising
+       ``clk`` edges while ``clk`` runs. The core's request after a shorter
+       one still brings the configuration load and a flipped epoch.
      - not covered: the bench's shortest core reset is 8 cycles
-
+   * - RX-9
+     - The core reset returned the MBIST toggles to 0 and kept the held
+       words, and the register file's acknowledge has no reset. With
+       ``hclk`` stopped through a core reset after an MBIST run, STATUS read
+       MBIST_DONE of that run at the fifth ``hclk`` edge after the restart
+       (the last word sent before the reset). After a power-up with ``hclk``
+       late and ``hresetn`` released at the first to third ``hclk`` edge, the
+       first STATUS read returned 0x28 or 0x1c with no run made (a word
+       never sent), in about one power-up in 16 to 48.
+     - serious
+     - The core reset clears both held words with their toggles (release
+       1.5).
+     - the TAP and MBIST run (``+test=tap,mbist,mbist_reset``, ``hclk`` late
+       with an early ``hresetn`` release, seed 27) at both sizes; faults
+       ``crossing_mbist_status_word_kept`` and
+       ``crossing_tap_status_word_kept``
+   * - RX-10
+     - The TAP's copy of the MBIST status has no view of the core reset. A
+       reset that stops a run leaves the toggle at 0, so the TAP captures
+       0x0000_0004 (running) for the whole reset, and at power-up with
+       ``clk`` late it captures its power-up contents until ``clk`` runs,
+       while STATUS reads 0.
+     - serious
+     - None in release 1.5, which mends only RX-9. The interface document
+       (section TAP) states that the TAP sees the cleared status once the
+       core has left the reset and its next word has crossed, and that the
+       register holds no defined value before ``clk`` has run.
+     - the TAP capture after the restart in the MBIST-reset run; the capture
+       during the reset is not checked
+   * - RX-11
+     - With ``tck`` stopped between scans, the TAP loads the word of a core
+       reset at the third ``tck`` edge after the restart, which is the
+       Capture-DR edge of a scan from Run-Test/Idle, so the first capture
+       returns the word from before the reset (release 1.4 does the same).
+     - minor
+     - None in the RTL. The interface document requires one more ``tck``
+       edge in Run-Test/Idle after the restart before a capture.
+     - the MBIST-reset run, which captures at the fourth edge
+   * - RX-12
+     - A ``rst_n`` glitch between two ``clk`` edges clears the held words on
+       two edges only, and the core can send again before its acknowledge
+       synchroniser has settled, so the toggle is 0 for one cycle, ``tck``
+       never sees it, and the TAP keeps a word from before the reset, or a
+       mix of it and 0, until the next start (about one in 1,500 glitches of
+       20 to 600 ps in the review harness, none at 680 ps or more).
+     - minor
+     - The integration notes require a ``rst_n`` pulse to span two rising
+       ``clk`` edges while ``clk`` runs.
+     - not covered: the bench's shortest core reset is 8 cycles

@@ -259,7 +259,8 @@ power-up the two clocks may start in either order, before or after
 ``rst_n`` is released, and ``hclk`` runs before ``hresetn`` is released.
 From release 1.4 on every order ends as one with both clocks
 running: OFF at 0, epoch 1, the readies up only after both releases, and
-STATUS bits 0 and 3 to 6 at 0 until the core runs. Releases 1.1 to 1.3 can
+STATUS bits 0 and 3 to 6 at 0 until the core runs (the MBIST bits from
+release 1.5 on when ``hclk`` starts late). Releases 1.1 to 1.3 can
 start with OFF at 1 or the epoch at 0 when ``hclk`` starts after the ``rst_n``
 release or ``clk`` after the ``hresetn`` release, so with those the chip
 should start both clocks before it releases either reset. The
@@ -270,6 +271,10 @@ interfaces add these rules, detailed in the interface document (sections
   engine reset and restart with it, so that the first beat afterwards starts
   chunk 0 and the first fingerprint belongs to that chunk. A chunker that kept
   sending the rest of a chunk would have those beats taken as a new chunk.
+* While ``clk`` runs, a ``rst_n`` pulse must span at least two rising ``clk``
+  edges. A shorter one is not a supported reset: the register file may not
+  see it at all, and it can leave the TAP's MBIST status from before it in
+  place (design review rows RX-8 and RX-12).
 * After ``rst_n`` falls, transfers can still complete at the first two ``clk``
   edges. From the third edge the readies and the block's valids are low, and
   ``idx_flush_req`` is high from the fourth. The readies rise no earlier than
@@ -1215,4 +1220,16 @@ The figures of both layouts are in the run record "Reset and crossing mends".
 A copy of release 1.4 cannot be told from one of 1.1 or 1.3 by IDCODE or ID.
 Firmware that must know whether the mends are present can only tell it from
 the chip's own identification.
+
+Release 1.5
+-----------
+
+Release 1.5 clears the core's held MBIST status words in the core reset, so
+that STATUS and the TAP read a cleared MBIST status after a core reset that
+``hclk`` or ``tck`` did not run through, and after a power-up with ``hclk``
+late. Ports, pins, outlines, bump lattices, clocks, port budgets, registers,
+scan chains and the values read in IDCODE and ID are those of release 1.4.
+Both blocks are laid out afresh, so every hand-off view changes again. The
+figures of both layouts are in the run record "MBIST status in the core
+reset".
 

@@ -36,6 +36,12 @@ power-up in which ``hclk`` starts after ``rst_n`` is released or ``clk``
 starts after ``hresetn`` is released (OFF, the epoch and STATUS), and when a
 snapshot is requested while another is pending (see Counters).
 
+Release 1.5 adds one mend to release 1.4 and reads the same IDCODE and ID.
+Release 1.4 departs from this document after a core reset that ``hclk`` or
+``tck`` did not run through, and after a power-up with ``hclk`` late, where
+STATUS and the TAP can show MBIST bits of a word from before the reset or
+of a word never sent (see STATUS and TAP).
+
 Ports
 -----
 
@@ -948,7 +954,10 @@ power-up with both resets.
 Bits 0 and 3 to 6 read 0 while a core reset holds the core, from a few
 ``hclk`` cycles after ``rst_n`` falls, and at power-up also while ``clk`` has
 not started. The MBIST bits stay 0 after the reset until the core's next
-status word.
+status word. When ``hclk`` is stopped through a core reset, the register
+file keeps its copy until ``hclk`` runs again: a read that ends at one of the
+first three ``hclk`` edges after the restart can still return the MBIST bits
+from before the reset, and later reads return them at 0.
 
 Counters
 ~~~~~~~~
@@ -1040,6 +1049,14 @@ in bit 0 starts a run and the other bits are ignored. A start is ignored while
 a run is in progress and while the core is in reset, so a new run needs a start
 after the last one has ended. A run ends about 2,570 ``clk`` cycles after the
 start reaches the core, and a core reset stops it and clears the status.
+The TAP sees the cleared status once the core has left the reset and its
+next status word has crossed, a few ``tck`` cycles later. Until then a
+capture can return the word from before the reset, during the reset too,
+and at power-up before ``clk`` has run the register holds no defined value.
+If ``tck`` is stopped through a core reset, the host must clock ``tck`` at
+least once in Run-Test/Idle after the restart before it goes to Capture-DR,
+because a capture at the third edge after the restart still takes the old
+word.
 
 .. list-table::
    :header-rows: 1
@@ -1136,13 +1153,21 @@ bits 11:1, and 1 in bit 0. ``guymon_dcr`` has part number 0xDC01 at every
      - 0x2
      - 0x2DC0_8001
      - 0x4443_5202
+   * - 1.5, ``guymon_dcr``
+     - 0x2
+     - 0x2DC0_1001
+     - 0x4443_5202
+   * - 1.5, ``guymon_dcr_lanes8``
+     - 0x2
+     - 0x2DC0_8001
+     - 0x4443_5202
 
 In 1.3 the revision is a four-bit field set by metal alone, and both reads
 take it from the same four bits. ID bits 7:4 read 0 and bits 3:0 equal the
 IDCODE version. A metal-only change can advance the field, and IDCODE and ID
 then move together. Releases 1.2 and 1.3 have the same function and read the
-same values, so neither read tells them apart. Release 1.4 keeps the
-revision of 1.1 and 1.3, so neither read tells it from them either.
+same values, so neither read tells them apart. Releases 1.4 and 1.5 keep
+the revision of 1.1 and 1.3, so neither read tells them from those either.
 
 Test ports
 ----------

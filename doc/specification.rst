@@ -324,19 +324,25 @@ Clocks
      - TAP
 
 The three clocks are asynchronous to each other. Configuration crosses from
-``hclk`` to ``clk`` as held data with a synchronised load pulse. Counters cross
-back as a snapshot. A snapshot request made while another is pending is kept,
-and a second copy follows the first. The MBIST start crosses from ``tck`` as a
-synchronised pulse. The MBIST status returns to the TAP and to the register
-file as held words, each loaded by a synchronised toggle and acknowledged
-before the next is sent. The crossings use two-flop ``dcr_sync``
+``hclk`` to ``clk`` as held data with a synchronised load pulse. Counters
+cross back as a snapshot. A snapshot request made while another is pending is
+kept, and a second copy follows the first. The MBIST start crosses from
+``tck`` as a synchronised pulse. The MBIST status returns to the TAP and to
+the register file as held words, each loaded by a synchronised toggle and
+acknowledged before the next is sent. The core reset returns both toggles to 0
+and clears both held words with them. Where a toggle was 1, a receiver whose
+clock did not run through the reset loads the held word on that change once
+its clock runs again, and so takes a cleared word. After the reset the core
+sends its cleared status once more. The crossings use two-flop ``dcr_sync``
 synchronisers. The register file takes the core's run flag, OFF and request
 only while the core reset, as seen on ``hclk``, is released, and clears its
-copy of the MBIST word until one edge after that, so that the change of
-toggle that the core reset makes loads no old word. STATUS bits 0 and 3 to 6
-therefore read 0 while the core is in reset. Either clock may start late at
-power-up, before or after ``rst_n`` is released, and ``hclk`` runs before
-``hresetn`` is released.
+copy of the MBIST word until one edge after that. STATUS bits 0 and 3 to 6
+therefore read 0 while the core is in reset. A word in flight when the reset
+starts can be loaded as a mix of the old word and 0. In the register file that
+copy is cleared a few ``hclk`` cycles after ``rst_n`` falls, and at the TAP
+the core's first word after the reset replaces it at the latest. Either clock
+may start late at power-up, before or after ``rst_n`` is released, and
+``hclk`` runs before ``hresetn`` is released.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -1544,7 +1550,7 @@ Build
   (see Release 1.2, What is unchanged).
 * Release 1.2 stays buildable from its release commit ``7f7627a`` and
   release 1.3 from ``61bfe41``. On main the derivative's targets
-  (``make lanes8-TARGET``) build release 1.4.
+  (``make lanes8-TARGET``) build release 1.5.
 * The revision wrapper comes with the derivative's RTL patch
   (``lanes8/rtl.patch``), so ``rtl/`` is not touched. The spare settings
   stand in the placement section of ``flow/config_lanes8.mk``
@@ -1743,13 +1749,16 @@ that is neither a TAP flop nor a listed spare. The TAP and register bench runs
 read IDCODE and ID on the final netlist, and CI takes the derivative through
 detailed routing.
 
-Release 1.4: reset and crossing mends
--------------------------------------
+Releases 1.4 and 1.5: reset and crossing mends
+----------------------------------------------
 
 Release 1.4 mends the crossing between the register file (``hclk``) and the
 core (``clk``) in both blocks, so that no state that a reset has not yet
 defined reaches the other domain, reaches STATUS or makes a load. It also
-keeps a snapshot request made while another is pending. The mechanisms are
+keeps a snapshot request made while another is pending. Release 1.5 adds the
+clear of the core's two held MBIST status words in the core reset, so that
+STATUS and the TAP also read a cleared status after a core reset that their
+clock did not see, and after a power-up with ``hclk`` late. The mechanisms are
 described where they belong (Resets, Clocks, Crossing of OFF). The function,
 ports, registers, clocks, modes, port budgets and identification are those of
 release 1.1 in ``guymon_dcr`` and of release 1.3 in ``guymon_dcr_lanes8``, so
@@ -1758,14 +1767,16 @@ IDCODE and ID read as there.
 Build
 ~~~~~
 
-* The mends are one RTL patch and one bench patch in ``crossing/``, applied
-  after release 1.1's patches and, for the derivative, before its own.
+* The mends are two RTL patches and two bench patches in ``crossing/``,
+  applied after release 1.1's patches and, for the derivative, before its
+  own. Release 1.5's are ``rtl_mbist_status.patch`` and
+  ``tb_mbist_status.patch``.
   ``rtl/``, ``tb/`` and ``eco/index_off/`` are not touched.
-* ``guymon_dcr`` is laid out afresh in release 1.0's outline, floorplan, pin
-  places and layout settings (``flow/config.mk``), as ``make lanes5-TARGET``
-  (``crossing/crossing.mk``) with results in ``build/lanes5``, and signed off
-  with ``signoff/guymon_dcr_lanes5.toml`` and the locked limits of
-  ``guymon_dcr``. Release 1.1's functional ECO on release 1.0's database is
+* In each release ``guymon_dcr`` is laid out afresh in release 1.0's outline,
+  floorplan, pin places and layout settings (``flow/config.mk``), as ``make
+  lanes5-TARGET`` (``crossing/crossing.mk``) with results in ``build/lanes5``,
+  and signed off with ``signoff/guymon_dcr_lanes5.toml`` and the locked limits
+  of ``guymon_dcr``. Release 1.1's functional ECO on release 1.0's database is
   not needed by this layout. Its scripts and configuration stay in the tree,
   outside the build and CI.
 * ``guymon_dcr_lanes8`` is laid out afresh by the derivative's flow, spare
@@ -1776,5 +1787,7 @@ Build
 The new registers are few: the snapshot flag ``u_regs.snap_again_q``, the
 MBIST qualifier ``u_regs.mbist_core_ready_q``, the core's synchroniser of
 ``fabric_reset_n`` (``u_core_ctrl.u_sync_fabric_reset``) and the four flops of
-``u_core_ctrl.u_release_sync``, a new wrapper ``dcr_release_sync``. The figures of both layouts are in the run
-record "Reset and crossing mends".
+``u_core_ctrl.u_release_sync``, a new wrapper ``dcr_release_sync``. Release
+1.5 adds none. The figures of release 1.4's layouts are in the run record
+"Reset and crossing mends", and those of release 1.5's in "MBIST status in
+the core reset".
