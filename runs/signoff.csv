@@ -45,37 +45,37 @@ guymon_dcr_lanes5,bench_ingest_beats,6144
 guymon_dcr_lanes5,bench_ingest_cycles,6144
 guymon_dcr_lanes5,bench_window_end_ns,5846.3
 guymon_dcr_lanes5,bench_window_start_ns,1669.06
-guymon_dcr_lanes5,cell_area_um2,11941.1
+guymon_dcr_lanes5,cell_area_um2,12086.2
 guymon_dcr_lanes5,core_area_um2,29509.9
 guymon_dcr_lanes5,die_area_um2,31056.1
 guymon_dcr_lanes5,excepted_endpoints,4227
 guymon_dcr_lanes5,exceptions,23
-guymon_dcr_lanes5,hold_slack_ns,0.00762
+guymon_dcr_lanes5,hold_slack_ns,0.006677
 guymon_dcr_lanes5,ingest_beats_per_cycle,1
 guymon_dcr_lanes5,max_delays_ns,27.404
 guymon_dcr_lanes5,period_ns,0.68
-guymon_dcr_lanes5,power_mw,101.521
-guymon_dcr_lanes5,setup_slack_ns,0.029958
-guymon_dcr_lanes5,synth_cells,65802
+guymon_dcr_lanes5,power_mw,102.159
+guymon_dcr_lanes5,setup_slack_ns,0.012808
+guymon_dcr_lanes5,synth_cells,65794
 guymon_dcr_lanes5,timed_endpoints,88936
-guymon_dcr_lanes5,wire_length_um,819195
+guymon_dcr_lanes5,wire_length_um,811156
 guymon_dcr_lanes8,bench_cycles,8692
 guymon_dcr_lanes8,bench_descriptor_latency_max,9
 guymon_dcr_lanes8,bench_ingest_beats,6144
 guymon_dcr_lanes8,bench_ingest_cycles,6144
 guymon_dcr_lanes8,bench_window_end_ns,5846.3
 guymon_dcr_lanes8,bench_window_start_ns,1669.06
-guymon_dcr_lanes8,cell_area_um2,16035.2
+guymon_dcr_lanes8,cell_area_um2,15956.6
 guymon_dcr_lanes8,core_area_um2,36970.2
 guymon_dcr_lanes8,die_area_um2,38698.4
 guymon_dcr_lanes8,excepted_endpoints,4227
 guymon_dcr_lanes8,exceptions,23
-guymon_dcr_lanes8,hold_slack_ns,0.011125
+guymon_dcr_lanes8,hold_slack_ns,0.011555
 guymon_dcr_lanes8,ingest_beats_per_cycle,1
 guymon_dcr_lanes8,max_delays_ns,27.404
 guymon_dcr_lanes8,period_ns,0.68
-guymon_dcr_lanes8,power_mw,146.352
-guymon_dcr_lanes8,setup_slack_ns,0.002577
-guymon_dcr_lanes8,synth_cells,87031
+guymon_dcr_lanes8,power_mw,142.957
+guymon_dcr_lanes8,setup_slack_ns,0.013209
+guymon_dcr_lanes8,synth_cells,87153
 guymon_dcr_lanes8,timed_endpoints,103768
-guymon_dcr_lanes8,wire_length_um,1.2131e+06
+guymon_dcr_lanes8,wire_length_um,1.17307e+06
