@@ -19,7 +19,11 @@ not kept, and l8-8 is the release layout. Runs l5-1 to l5-8 (``guymon_dcr``) and
 l8-13 (the derivative) are release 1.4, each block laid out afresh with the
 reset and crossing mends (record "Reset and crossing mends"): l5-8 and l8-13
 are the release layouts. Runs l5-2, l5-3 and l5-5 redid the route stage
-alone, on the placement and tree of the run before them.
+alone, on the placement and tree of the run before them. Runs l5-9, l5-10
+and l8-14 to l8-16 are release 1.5, each block laid out afresh with the MBIST
+status words cleared in the core reset (record "MBIST status in the core
+reset"): l5-10 and l8-16 are the release layouts, and l8-16 redid the route
+stage alone on the global route of l8-15.
 
 .. list-table::
    :header-rows: 1
@@ -493,3 +497,48 @@ alone, on the placement and tree of the run before them.
      - 0
      - 115,250, 16,035
      - Reset and crossing mends
+   * - l5-9
+     - detailed route, stopped
+     - not read
+     - not read
+     - not read
+     - 22 (8 after repair)
+     - not read
+     - not finished
+     - MBIST status in the core reset
+   * - l5-10
+     - GDS, sign-off
+     - +11.3
+     - 0
+     - +20.7 / +6.2
+     - 22 (6 after repair)
+     - 0
+     - 80,053, 12,086
+     - MBIST status in the core reset
+   * - l8-14
+     - detailed route, stopped
+     - not read
+     - not read
+     - not read
+     - 15 (16 after repair)
+     - not read
+     - not finished
+     - MBIST status in the core reset
+   * - l8-15
+     - route check, failed
+     - -1.6
+     - -1.6
+     - +34.5 / +12.2
+     - 15 (8 after repair)
+     - 0
+     - not read
+     - MBIST status in the core reset
+   * - l8-16
+     - GDS, sign-off
+     - +14.1
+     - 0
+     - +34.5 / +12.2
+     - 15 (8 after repair)
+     - 0
+     - 112,940, 15,957
+     - MBIST status in the core reset
