@@ -235,6 +235,9 @@ On the final DEFs and netlists of l5-10 and l8-16:
   lanes5-base-views-check`` and the same for ``lanes8``, on the rebuilt
   layouts): 274 of 274 figures each.
 
+A clean clone of commit ``c6bcb73`` passed ``make ci``, the command of
+``.ci/run``, in 1,570 s, with sign-off runs sharing the machine.
+
 Not run or not caught
 ---------------------
 
